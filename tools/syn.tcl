@@ -1,0 +1,193 @@
+# ==============================================================================
+# syn.tcl    Synthesis of sueca_dsr for ASAP7
+# ==============================================================================
+
+# Words: out=FOLDER rtl=FOLDER sdc=FILE hierarchy=flat|keep
+set settings [dict create out build/synth rtl rtl sdc constraints/sueca_dsr_func.sdc hierarchy flat]
+foreach word $argv {
+    set key [lindex [split $word =] 0]
+    if {![dict exists $settings $key]} {
+        error "syn.tcl: unknown word $word"
+    }
+    dict set settings $key [string range $word [expr {[string length $key] + 1}] end]
+}
+set out [dict get $settings out]
+file mkdir $out
+
+set_thread_count 4
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir  $platform/lib/NLDM
+
+foreach vt {RVT LVT SLVT} {
+    read_liberty \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+
+# The SRAM Liberty is in ns and pF, so it must come after a cell library,
+# which sets the units to ps and fF.
+read_liberty $lib_dir/fakeram_256x128.lib $lib_dir/fakeram7_64x256.lib
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavor {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeram7_64x256.lef
+flow_source $platform/setRC.tcl
+
+# ------------------------------------------------------------------------------
+# Cells
+# ------------------------------------------------------------------------------
+
+# Weak cells barred as in the platform
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# Every flop must be a DFFHQN with an SDFH twin of its footprint, because the
+# layout swaps them to scan flops. Scan flops, latches and the clock gates
+# other than the instantiated ICGx1 stay out.
+set_dont_use {DFFHQx4_* DFFHQNx3_* DFFLQ* DFFASRHQNx1_* SDF* DHL* DLL*}
+set_dont_use {ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# ------------------------------------------------------------------------------
+# Hierarchy and registers
+# ------------------------------------------------------------------------------
+
+# The netlist is flat. Keeping every module serves only to count cells by unit.
+if {[dict get $settings hierarchy] eq "keep"} {
+    set_keep_hierarchy -all
+}
+
+# Registers keep their names, polarity and twins, so that equivalence and the
+# sign-off comparison with the RTL pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# A four-state simulation of the netlist must not show x where the RTL has a
+# value, as at req_ready after reset, so choices with equal arms are kept.
+set_design_rules -needed_arms
+
+# ------------------------------------------------------------------------------
+# Design and constraints
+# ------------------------------------------------------------------------------
+
+set rtl [dict get $settings rtl]
+set sources [list $rtl/dsr_pkg.sv]
+foreach file [lsort [glob $rtl/*.sv]] {
+    if {$file ni $sources} {
+        lappend sources $file
+    }
+}
+read_rtl -top sueca_dsr {*}$sources
+
+read_sdc -read_dir /opt/signoff [dict get $settings sdc]
+
+# The synthesis timer does not carry the case analysis on test_mode through the
+# ring clock mux, so core_clk reaches the ring registers too. Those paths and
+# the crossings, which the constraints bound to 1000 ps, are cut here alone,
+# or the 5000 ps ring logic and the ring ports get a 1000 ps target.
+set ring_registers [all_registers -clock ring_clk -cells]
+set_false_path -from [get_clocks core_clk] -to $ring_registers
+set_false_path -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -from [get_clocks core_clk] -to [get_ports ring_out_*]
+
+# Port budgets count from the mean clock arrival at the registers. A zero
+# latency keeps the estimate from giving inputs the depth of the clock tree.
+set_clock_latency 0 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+synthesize -effort high -stages $out/stages
+
+write_netlist $out/sueca_dsr.v
+write_register_record $out/registers.tsv
+
+report_results          > $out/results.txt
+report_cell_usage       > $out/cells.txt
+report_estimate         > $out/estimate.txt
+report_checks -path_count 20 > $out/paths.txt
+report_check_types      > $out/electrical.txt
+
+# ------------------------------------------------------------------------------
+# Threshold mix and flop types
+# ------------------------------------------------------------------------------
+
+set flavors [dict create R 0 L 0 SL 0]
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> flavor]} {
+        dict incr flavors $flavor
+    }
+}
+set standard 0
+dict for {flavor count} $flavors {
+    incr standard $count
+}
+set slvt_share [expr {double([dict get $flavors SL]) / $standard}]
+
+set flop_types [dict create]
+foreach cell [all_registers -cells] {
+    if {![get_property $cell is_macro]} {
+        dict incr flop_types [get_property $cell ref_name]
+    }
+}
+
+set report [open $out/mix.txt w]
+puts $report [format "%-28s %8s" "Flavor or flop" "Cells"]
+dict for {flavor count} $flavors {
+    puts $report [format "%-28s %8d" $flavor $count]
+}
+puts $report [format "%-28s %8.1f%%" "SLVT share" [expr {100.0 * $slvt_share}]]
+foreach master [lsort [dict keys $flop_types]] {
+    puts $report [format "%-28s %8d" $master [dict get $flop_types $master]]
+}
+close $report
+
+# ------------------------------------------------------------------------------
+# Cells by unit
+# ------------------------------------------------------------------------------
+
+# Only a run that keeps the hierarchy names each cell after its unit.
+if {[dict get $settings hierarchy] eq "keep"} {
+    set unit_cells [dict create]
+    set unit_flops [dict create]
+    foreach cell [get_cells *] {
+        if {[get_property $cell is_macro]} {
+            continue
+        }
+        set name [get_full_name $cell]
+        set unit "top level"
+        if {[string first / $name] >= 0} {
+            set unit [lindex [split $name /] 0]
+            regsub -all {\[[0-9]+\]} $unit {} unit
+        }
+        dict incr unit_cells $unit
+        dict incr unit_flops $unit [string match DFF* [get_property $cell ref_name]]
+    }
+
+    set report [open $out/units.txt w]
+    puts $report [format "%-24s %8s %8s" "Unit" "Cells" "Flops"]
+    foreach unit [lsort [dict keys $unit_cells]] {
+        puts $report [format "%-24s %8d %8d" $unit [dict get $unit_cells $unit] [dict get $unit_flops $unit]]
+    }
+    close $report
+}
+
+if {$slvt_share > 0.35} {
+    flow_warning "SLVT share [format %.1f [expr {100.0 * $slvt_share}]]% is over the 35% limit"
+}
+
+set unswappable [lsearch -all -inline -not -regexp [dict keys $flop_types] {^DFFHQNx[12]_ASAP7_75t_}]
+if {[llength $unswappable]} {
+    error "flops without a scan twin: $unswappable"
+}
