@@ -1,0 +1,28 @@
+# ==============================================================================
+# Makefile    Build of the Sueca-DSR block
+# ==============================================================================
+
+# The layout reads the copy of the functional constraints that synthesis used.
+LAYOUT_SDC := build/synth/sueca_dsr.sdc
+
+include tools/tools.mk
+include flow/layout.mk
+
+.DEFAULT_GOAL := synth
+
+.PHONY: synth equivalence clean
+
+# ------------------------------------------------------------------------------
+# Synthesis and equivalence
+# ------------------------------------------------------------------------------
+
+synth: $(SYNTH_NETLIST) $(SYNTH_SDC)
+
+equivalence: $(EQUIV_DIR)/equivalent.txt
+
+# ------------------------------------------------------------------------------
+# Cleaning
+# ------------------------------------------------------------------------------
+
+clean: layout-clean
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR)
