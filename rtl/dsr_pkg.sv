@@ -10,7 +10,7 @@ package dsr_pkg;
   // --------------------------------------------------------------------------
 
   // Plane evaluators, 2, 4 or 8 so that a plane wave takes 16 / NUM_EVAL beats
-  localparam int NUM_EVAL    = 4;
+  localparam int NUM_EVAL    = 8;
   localparam int PLANE_BEATS = 16 / NUM_EVAL;
 
   // --------------------------------------------------------------------------
