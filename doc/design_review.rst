@@ -1,0 +1,200 @@
+==========================
+Sueca-DSR Design Review
+==========================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it: traffic, limits, resets and mode changes, and the budgets.
+Findings R1 to R12 come from the first review. S1 to S5 come from a second
+review of the plan with those fixes in, and C1 from a change made while the
+RTL was written. Every fix below is part of the
+specification. Bench runs are selected with ``+test=NAME``.
+
+The findings, their fixes and the runs that cover them are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 33 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Delta waves arrive at one per cycle and one cycle has no credit. That
+       wave and the eight behind it go to the return buffer, and with one
+       write and one read in every pair of cycles the buffer never empties,
+       so throughput stays at one wave per two cycles.
+     - high
+     - While the buffer holds entries and a credit is held, req_ready is 0,
+       so the buffer drains at one wave per cycle and bypass resumes. Waves
+       fill the buffer only while no credit is held, with room kept for every
+       wave in flight.
+     - ``+test=workload`` (credit gaps in a delta stream, return to one wave
+       per cycle), ``+test=credits`` (drain time of a full buffer)
+   * - R2
+     - A delta wave accepted one cycle after a plane wave (E = 4) waits for
+       the plane beats and leaves 11 cycles after acceptance, 15 at E = 2.
+     - high
+     - The newly accepted wave issues its first beat at the next edge. At
+       most two waves are in progress and the collector has two assembly
+       registers. The order after that is set by S1.
+     - ``+test=workload``, with light waves behind plane, RAW_S and
+       conflict waves, and the bench_latency_cycles goal (11)
+   * - R3
+     - E = 5 comes nearest 52,000 cells, but a plane wave still takes four
+       beats, so plane throughput is one wave per 4 cycles instead of 3.2.
+     - medium
+     - E is 2, 4 or 8, whichever brings the first synthesis nearest 52,000.
+     - first synthesis record in runs/, ``+test=workload`` with the plane
+       throughput goal
+   * - R4
+     - Return buffer pointers behind a clock gate enabled only by push and
+       pop are never clocked during reset, so they stay unknown and so do
+       the empty flag and res_valid.
+     - high
+     - Every clock gate's enable includes the synchronized reset. Gates serve
+       only groups of 32 flip-flops or more.
+     - four-state reset simulation (scripts), the bench on the netlists,
+       which fails on an unknown req_ready, wr_ready or res_valid
+   * - R5
+     - req_ready is still 1 at the edge where a synchronous reset clears the
+       intake, so the wave accepted there never returns. wr_ready and
+       ring_out_valid fail alike.
+     - high
+     - Stage 2 of each reset synchronizer clears the port ready and valid
+       flip-flops, so no transfer completes after edge 3. The rest of the
+       domain resets one cycle later, and a transfer at edges 1 to 3 is lost
+       with the pipeline like every earlier one. The plan's gate after the
+       flip-flop was dropped (S4).
+     - ``+test=core_reset``, ``+test=ring_reset``, ``+test=reset_sweep``
+       (both resets together), each with the bench asserting that no
+       handshake completes in reset and making an access in the first cycle
+       after it
+   * - R6
+     - After a core reset alone the core's copy of the credit count is lost
+       and never sent again, so every wave goes to the buffer and req_ready
+       stays 0. Credits returned after the reset for earlier results would
+       also be added to the restored count.
+     - high
+     - Configuration lives only in the core domain and resets to its values.
+       Credits during a core reset are ignored, and the consumer is reset
+       with core_rst_n. A ring reset alone leaves the core running.
+     - ``+test=core_reset`` (traffic after the reset with the reset credit
+       count, credits during it), ``+test=ring_reset`` (waves continue)
+   * - R7
+     - A core reset clears the register that holds read data for the ring
+       while the ring captures it. A reset that ends before the acknowledge
+       falls leaves a stale acknowledge for the next request.
+     - medium
+     - Registers that hold data for a crossing are not reset. Each reset
+       lasts at least 16 core cycles and 8 ring cycles, a full handshake
+       round trip in both clocks.
+     - ``+test=reset_sweep``, resets at their minimum length, alone and
+       together, under random traffic and in each cycle of a ring access
+   * - R8
+     - The last buffer entry is read at edge t and a wave that finishes at t
+       sees an empty buffer and a credit, so both reach the output register
+       at the same edge and one is lost.
+     - medium
+     - A read in flight counts as a buffer entry and as a spent credit.
+     - ``+test=credits`` (small credit counts, where a finishing wave meets
+       the last read), with the scoreboard catching a loss or a reorder
+   * - R9
+     - A synchronous reset on each of about 10,000 flip-flops adds about
+       11,500 cells, 60,000 to 63,000 in all. With about 7,600 um2 of cells
+       the planned 240 x 160 um core is at 50% utilization, not 46%.
+     - medium
+     - Only control state is reset. The outline is set from the first
+       synthesized area, about 250 x 167 um.
+     - first synthesis record and utilization figure in runs/, the CI
+       floorplan check
+   * - R10
+     - Block supply straps on M8 and M9 lie on or beside GPU straps of the
+       other net wherever pitch or offset differ, and their drop would count
+       in both levels' budgets.
+     - medium
+     - The block's grid ends at M7 straps, which are its supply pins, at a
+       pitch the GPU's M8 lands on. Static drop is judged from the M8
+       crossing points, and the limits lock the supply layer to M7.
+     - grid, IR and routing checks of ``make signoff``, the CI floorplan
+       check of supply layers and M7 pitch
+   * - R11
+     - A RAW_S wave with all lanes in the four quads of one bank needs 16
+       depth rows and 4 stencil rows, 20 beats, beyond the 16 that the
+       plan's counters held.
+     - low
+     - Beat counters are 5 bits wide.
+     - ``+test=conflict``, which fails unless that wave is issued
+   * - R12
+     - The return buffer read data has about 318 um to the far end of the
+       output register, and after the derated read, uncertainty and setup no
+       time is left for the wire.
+     - medium
+     - Read data is registered beside the macro column, and the drain counts
+       that register as a read in flight.
+     - placed and signed-off timing of that path (``make signoff``),
+       ``+test=credits``
+   * - S1
+     - A conflict-free RAW_S wave accepted at edge 0 and a plane wave
+       accepted at edge 1 under newer-wave-first order give the RAW_S
+       wave's second beat the slot after all plane beats, so it leaves at
+       edge 13, past the 11-cycle bound.
+     - high
+     - After the newcomer's first beat, the wave with fewer remaining beats
+       goes first, the older one on a tie. A conflict-free RAW_S wave then
+       leaves at most 10 cycles after acceptance.
+     - ``+test=workload`` (latency bound), ``+test=conflict`` (both issue
+       order cases)
+   * - S2
+     - req_ready and wr_ready can both be 1, and a write accepted at edge w
+       takes its slot after the beats of a request accepted at w or just
+       after, so that request reads the data from before the write.
+     - high
+     - req_ready and wr_ready are never 1 in the same cycle, and no request
+       is accepted while a write waits for its slot. Requests and writes
+       take turns under load.
+     - ``+test=writes``, with writes and requests on the same tiles and both
+       interfaces loaded, ``+test=modes`` (headers rewritten between waves)
+   * - S3
+     - A second ring word arrives while the node's access is in progress.
+       ring_in has no ready, so the word is lost and the master waits for a
+       response that never comes.
+     - medium
+     - The master keeps at most one access outstanding on the whole ring.
+       The node drops a word for itself that arrives while it is busy.
+     - ``+test=ring``, and the bench's assertion of the master rule in every
+       run
+   * - S4
+     - With asynchronous reset assertion and a gate after the flip-flop,
+       req_ready and wr_ready fall between clock edges, where the launcher
+       and the write source can sample them inside their setup window.
+     - high
+     - Reset synchronizers assert and release at clock edges. The ready
+       flip-flops are cleared by stage 2 and the rest by stage 3, and no
+       gate follows any output flip-flop.
+     - ``+test=core_reset``, ``+test=reset_sweep`` (the bench fails on any
+       output change away from its clock edge), four-state reset simulation
+       (scripts), port timing of ``make signoff``
+   * - S5
+     - In capture both domains run on core_clk through the clock mux, but
+       no constraint timed capture, so hold on the paths between the
+       domains was never checked.
+     - medium
+     - The shift constraints set test_mode to 1 and leave scan_en free, so
+       shift and capture paths, those between the domains included, get
+       setup and hold checks at 10 ns.
+     - mode shift setup and hold at both corners in ``make signoff``, the
+       scan shift simulation through every chain (scripts)
+   * - C1
+     - The drain rule of R1 formed from the state after each edge needs
+       res_credit, which arrives 450 ps into the cycle at the south edge, to
+       reach the req_ready flip-flop beside the north pins in the same cycle,
+       across about 160 um of the block.
+     - medium
+     - The drain decision is registered beside the return buffer and
+       req_ready reads that copy, one cycle late. One more wave can enter as
+       a drain starts, and the intake reopens one cycle after the buffer is
+       empty. The buffer still drains at one wave per cycle.
+     - every bench run (the model predicts req_ready cycle by cycle),
+       ``+test=workload`` and ``+test=credits`` (drain time bounds)

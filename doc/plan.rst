@@ -1,0 +1,608 @@
+=========================
+Sueca-DSR Specification
+=========================
+
+1 Overview
+==========
+
+Sueca-DSR is the depth/stencil attachment reader of one shader core. It holds
+the current bin's compressed depth (FP32) and stencil (8-bit) tiles, written by
+the depth/stencil test unit, and returns the depth and stencil of one sample per
+lane for waves of 16 lanes. The block is one flat level with the top module
+``sueca_dsr``, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
+100 C). It contains about 52,000 standard cells (estimate) and eight SRAM
+macros.
+
+Requests enter on the north edge. The intake registers each wave, looks up the
+tile's mode in a 256 x 3-bit mode table held in flip-flops, and splits the wave
+into beats, each of which reads at most one row in each payload bank. Every beat
+reads the tile's header, forms the payload row address per bank from the
+header's pointer and reads the four payload banks. Two crossbar stages then
+steer a bank and a field to each lane, and the merge stage adds delta offsets,
+supplies uniform stencil and NONE values and takes in the results of the plane
+evaluators, which run beside the payload path. The beat collector assembles a
+wave over its beats and releases it with its last beat, either straight into
+the output register on the south edge or into the return buffer, which drains
+under credits from the result consumer. Tile writes enter on the east edge and
+take issue slots of their own. Configuration and counters are reached over a
+register ring on its own clock, also on the east edge.
+
+The macros are listed below. Each sits behind a wrapper (``dsr_sram_256x128``,
+``dsr_sram_64x256``).
+
+=============  ===============  =====  ==============  ============================================
+Macro          Cell             Count  Size (um)       Use
+=============  ===============  =====  ==============  ============================================
+Header bank    fakeram_256x128  1      16.72 x 84.00   one 128-bit header per tile index
+Payload banks  fakeram_256x128  4      16.72 x 84.00   tile payload, interleaved by 2x2 quad
+Return buffer  fakeram7_64x256  3      33.25 x 46.80   64 entries of 768 bits, one finished wave each
+=============  ===============  =====  ==============  ============================================
+
+Both cells have one read/write port with all pins on one edge (M4), a read
+delay of 218 ps and 50 ps setup and hold. Their Liberty is a typical view only,
+so every SRAM timing figure in this document is an estimate, and timing derates
+the macros by 10% in place of the 5% OCV of the other cells. Simulation uses
+the project's own models of both macros.
+
+The number of plane evaluators E is the parameter ``NUM_EVAL`` in the package
+``dsr_pkg``. It may be 2, 4 or 8, because E must divide 16 so that a plane
+wave takes exactly 16/E beats. The first synthesis gave 34,000 cells at E = 2,
+35,800 at E = 4 and 41,600 at E = 8, so E is 8, the value nearest the planned
+52,000 cells, and a plane wave takes two beats.
+
+2 Clocks, resets and modes
+==========================
+
+2.1 Clocks
+----------
+
+The block has two clocks, listed below. SDC clock names equal the port names.
+
+==========  =====================  ==========  =======================  ============
+Clock       Mode func              Mode shift  Uncertainty setup/hold   Pin
+==========  =====================  ==========  =======================  ============
+core_clk    1.0 ns                 10.0 ns     30 ps / 8 ps             north centre
+ring_clk    5.0 ns, asynchronous   not used    150 ps / 8 ps            east
+==========  =====================  ==========  =======================  ============
+
+Setup is checked at SS, 0.63 V, 100 C and hold at both the slow and the fast
+corner, with extracted parasitics and 5% OCV. The only paths between the two
+clocks are those of the register handshake (section 9) and the reset
+synchronizers. In mode func the handshake paths are bounded to one core period
+and have no hold check, because the clocks are asynchronous and the held word
+settles well before the synchronized request or acknowledge samples it.
+
+2.2 Modes
+---------
+
+The modes are set by two ports, as the next table shows. Capture is timed with
+the shift constraints.
+
+=======  =========  =======  ==================================================
+Mode     test_mode  scan_en  Clocking
+=======  =========  =======  ==================================================
+func     0          0        core_clk at 1.0 ns, ring_clk at 5.0 ns
+shift    1          1        core_clk at 10 ns clocks both domains
+capture  1          0        as shift
+=======  =========  =======  ==================================================
+
+In the scan modes the ring domain is clocked from core_clk through
+``dsr_clock_mux``, whose select is test_mode, so one shift clock drives all
+eight chains. The shift constraints set test_mode to 1 and leave scan_en free.
+Shift and capture paths, including those between the core and ring domains,
+therefore get setup and hold checks at 10 ns.
+
+Clock gates (``dsr_clock_gate``, a wrapper of ICGx1_ASAP7_75t_R with SE tied
+to scan_en) serve register groups of 32 flip-flops or more that share an
+enable. Every gate's enable includes the synchronized reset, so gated control
+registers are clocked during reset and take their reset values.
+
+2.3 Resets
+----------
+
+core_rst_n and ring_rst_n are asynchronous, active-low inputs. Each is
+synchronized in its own domain by ``dsr_reset_sync``, a chain of three
+flip-flops that both asserts and releases at clock edges. No output of the
+block may change except at a clock edge, and ASAP7 has no scan flip-flop with
+an asynchronous reset. The second stage (``rst_early``) clears the port
+handshake flip-flops (req_ready and wr_ready in the core domain, ring_out_valid
+in the ring domain). The third stage (``rst``) resets the rest of the domain's
+control state one cycle later: valid bits, pointers, counters, credits, the
+mode table and state machines. Datapath registers and the registers that hold
+data for a crossing are not reset, and no gate follows any output flip-flop.
+While test_mode is 1 both synchronized resets are held inactive. The port behaviour,
+counted in clock edges, is given in the interface specification, section 9.
+
+The effect of each reset alone is listed below.
+
+===============================================  ===========================================  ==========================================
+State                                            core_rst_n alone                             ring_rst_n alone
+===============================================  ===========================================  ==========================================
+Pipeline, waves in progress, write buffer        emptied, every accepted wave and write lost  unchanged, traffic continues
+Return buffer and output register                emptied                                      unchanged
+Mode table                                       every tile reads as NONE                     unchanged
+CTRL, CREDIT_INIT, counters                      reset values                                 unchanged
+Outstanding credits                              0, credits during the reset are ignored      unchanged
+SRAM contents                                    kept                                         kept
+Ring node                                        keeps passing words                          cleared, a word to or from it is lost
+Register access in progress                      exactly one response (interface, 11)         lost without response
+===============================================  ===========================================  ==========================================
+
+Because credits that arrive during a core reset are ignored, the result
+consumer must be reset with core_rst_n. ring_rst_n is shared by every ring
+node and the ring master, because ring_in has no ready. A register write whose
+core side has been performed stands after a ring reset.
+
+Each reset pin must stay low for at least 16 core_clk cycles and at least
+8 ring_clk cycles, whether it is asserted alone or together with the other.
+At the nominal clocks this is 40 ns for either pin. The two terms cover the
+following:
+
+* 16 core cycles hold three synchronizer edges, the edge at which stage 3
+  clears the control state, and the ten edges from the intake through the
+  output register and the return buffer read path (14 in all), so that nothing
+  accepted before the reset is still moving when it ends.
+* 8 ring cycles hold one full round trip of the register handshake. Each of
+  its four crossings passes a two-flop synchronizer and at most two registers
+  of the receiving side. A round trip therefore takes at most six ring edges
+  plus eight core edges, and the core edges fit within two ring cycles. A
+  reset of that length ends only after the running side has seen the other
+  side's request or acknowledge fall, so no stale acknowledge meets the next
+  request.
+
+3 Interfaces
+============
+
+The interfaces are summarized below. External delays apply in mode func,
+against the mean clock arrival. The time left inside is the period less the
+external delay and the setup uncertainty, and the capturing flip-flop's setup
+comes out of it. Every port, its bit layout and its rules are given in the
+interface specification.
+
+================  ===========  ========  ==================  ==============  ===========
+Interface         Edge         Clock     Ports               External delay  Left inside
+================  ===========  ========  ==================  ==============  ===========
+Request           north        core_clk  req_*               650 ps          320 ps
+Result, credit    south        core_clk  res_*               450 ps          520 ps
+Tile write        east         core_clk  wr_*                400 ps          570 ps
+Register ring     east         ring_clk  ring_*              2.0 ns          2.85 ns
+Scan and test     east         core_clk  scan_*, test_mode   50% of period   470 ps
+================  ===========  ========  ==================  ==============  ===========
+
+In mode shift every port has 50% of the 10 ns period. The request carries
+158 bits, and the result has 647 outputs, which with res_credit makes 648 pins
+on the south edge. Every input lands in a flip-flop near its pins, and every
+output comes straight from a flip-flop, with no logic and no reset gating after
+it.
+
+4 Tile formats
+==============
+
+Each resident tile covers 8 x 8 pixels with four samples per pixel. Its header
+sits in the header bank at the row equal to its tile index, and its payload in
+the four payload banks from the header's pointer on, at the same rows in every
+bank. The 16 quads of the tile are interleaved over the banks by the low bits
+of the quad coordinates, so the four quads of any aligned 2 x 2 quad group fall
+in four different banks. The modes and their storage are listed below.
+
+=========  ======  =====================  ===============================  ==================================
+Mode       Code    Payload rows per bank  Depth                            Stencil
+=========  ======  =====================  ===============================  ==================================
+NONE       0       0                      1.0                              0
+PLANE      1       0                      plane from the header            header
+DELTA      2       8                      minimum plus 16-bit offset       header
+DELTA_S    3       16                     minimum plus 16-bit offset       per sample, in the depth row
+RAW        4       16                     FP32 per sample                  header
+RAW_S      5       20                     FP32 per sample                  per sample, in four extra rows
+reserved   6, 7    0                      as NONE                          as NONE
+=========  ======  =====================  ===============================  ==================================
+
+A delta is added to the bit pattern of the tile's FP32 minimum as an unsigned
+integer, so delta tiles are lossless. The plane is exact in fixed point and is
+converted to FP32 with round to nearest even, clamped to [0, 1]. With 256 rows
+per bank, the payload banks hold 32 DELTA tiles, 16 DELTA_S or RAW tiles, or
+12 RAW_S tiles at once. The header word, the positions, the payload rows and
+the value of every lane are specified bit for bit in the interface
+specification, sections 2 and 3.
+
+5 Beat formation and issue order
+================================
+
+A beat is one issue slot of the intake. It reads the header bank once and at
+most one row in each payload bank. Every accepted wave has at least one beat,
+and its beat count is set at intake by its mode:
+
+* NONE and the reserved modes take 1 beat, whose reads are not used.
+* PLANE takes 16/E beats. Beat k evaluates lanes kE to kE + E - 1, one lane
+  per evaluator (evaluator j takes lane kE + j), whether the lane is active or
+  not.
+* DELTA, DELTA_S, RAW and RAW_S need one relative row per active lane in the
+  lane's bank, and RAW_S needs two (the depth row and the stencil row 16 + q).
+  For each bank b, occ_b is the 20-bit set of relative rows needed. The beat
+  count is the larger of 1 and the largest popcount of occ_b over the four
+  banks. In each beat every bank with rows left reads its lowest remaining
+  row, and every lane whose row it is takes its depth, its stencil or both
+  from it.
+
+A conflict-free DELTA, DELTA_S or RAW wave is therefore one beat, a
+conflict-free RAW_S wave two beats, and the worst RAW_S wave, with all lanes in
+one bank over all quads and samples, 20 beats. A wave whose mask is 0 takes one
+beat, except a PLANE wave, which always takes 16/E. Beat counters are 5 bits
+wide.
+
+The conflict beats of a wave are its beats beyond the minimum for its mode,
+and never fewer than 0. The minimum is 1 for DELTA, DELTA_S, RAW, NONE and the
+reserved modes, 2 for RAW_S and 16/E for PLANE. A RAW_S wave whose lanes need
+only one depth row and the stencil row in each bank has 2 beats and 0 conflict
+beats, and a RAW_S wave with mask 0 has 1 beat and 0 conflict beats.
+
+At most two waves are in progress, meaning that they have beats not yet
+issued. A wave accepted at edge 0 always issues its first beat at edge 1,
+because the newly accepted wave has priority for one slot. After that the
+remaining beats issue one per edge, and the wave with fewer remaining beats
+goes first. On a tie the older wave goes first. Beats of two waves interleave
+only by this rule. Issue never stalls on the pipeline behind it, so the
+pipeline has no back-pressure. The conditions under which req_ready admits a
+second wave are given in the interface specification, section 4.
+
+Beats are issued at one per cycle under load, so the throughput is set by the
+beat count, as the next table shows.
+
+=========================================================  ================  ===============
+Stream of waves                                            Beats per wave    Waves per cycle
+=========================================================  ================  ===============
+DELTA, DELTA_S, RAW or NONE, conflict-free                 1                 1
+RAW_S, conflict-free                                       2                 1/2
+PLANE with E = 2, 4, 8                                     8, 4, 2           1/8, 1/4, 1/2
+any mode with bank conflicts                               n                 1/n
+=========================================================  ================  ===============
+
+PLANE waves at E = 8 are accepted in pairs, two waves every 4 cycles. A tile
+write takes one slot of its own (section 7).
+
+6 Pipeline and latency
+======================
+
+A one-beat wave accepted at edge 0 passes the stages below. The beat path
+and the plane evaluators run side by side from edge 3.
+
+====  ==============  ===============================================================  ======================================
+Edge  Stage           Beat path                                                        Plane evaluator
+====  ==============  ===============================================================  ======================================
+0     intake          request in the intake register (skid), mode lookup, lane
+                      decode, header address
+1     beat            beat register, header bank read
+2     header          header word registered, payload address = pointer + row          inputs registered
+                      per bank
+3     payload         payload banks read (SRAM output)                                 products in a carry-save tree
+4     payload data    512 bits registered beside the banks                             sum with z0
+5     crossbar 1      bank select per lane                                             normalize
+6     crossbar 2      field and stencil select per lane                                round and clamp
+7     merge           delta add, uniform stencil, NONE, evaluator results, beat
+                      collector releases the finished wave
+8     output          output register (res_*) or return buffer write
+====  ==============  ===============================================================  ======================================
+
+Every beat reads the header bank again, so a plane beat gets z0 and the
+gradients at edge 2 like any other beat. A wave whose last beat issues at
+edge k is released at edge k + 6 and presented on res_* from edge k + 7 when
+it is bypassed. Latency is the presenting edge less the accepting edge. The
+cases that bound it are listed below, for waves that are bypassed.
+
+==================================================================  ===============  =========  =======
+Case                                                                Beats at edges   Presented  Latency
+==================================================================  ===============  =========  =======
+one-beat wave                                                       1                8          8
+conflict-free RAW_S wave alone                                      1, 2             9          9
+conflict-free RAW_S wave, another wave accepted at edge 1           1, 3             10         10
+conflict-free RAW_S wave accepted at edge 1 after a RAW_S wave      2, 4             11         10
+conflict-free RAW_S wave accepted at edge 1 after a PLANE wave      2, 3             10         9
+==================================================================  ===============  =========  =======
+
+The required bound is 11 cycles for DELTA, DELTA_S and RAW waves and
+conflict-free RAW_S waves, with an empty return buffer, a credit held,
+CTRL.BYPASS_EN at 1 and no bank conflict. The design gives 8 for one-beat waves
+and at most 10 for a RAW_S wave next to another wave. One stage can still be
+added where placement shows wire delay. A tile write never delays a wave that
+has been accepted, because it takes its slot only when no wave has beats left.
+
+7 Write ordering
+================
+
+Tile writes share the issue slots with beats. The write port has one write
+buffer W, and req_ready and wr_ready are never 1 in the same cycle. While W
+holds a write, req_ready is 0. Under load requests and writes take turns. The
+handshake rules are in the interface specification, section 4.
+
+A write accepted at edge w takes the first issue slot at which no wave has
+beats left and no wave has just been accepted, so it never falls between the
+beats of one wave and never takes the first slot of a newly accepted wave. In
+its slot it travels down the beat pipeline like a beat. A header write updates
+the mode table entry (from wr_data[2:0]) and the header bank row wr_row at the
+slot edge, where beats read the header bank. A payload write replaces all
+128 bits of row wr_row in bank wr_bank two edges later, where beats read the
+payload banks. A write to a
+reserved bank (5 to 7) takes a slot and changes nothing. Every beat issued
+before the slot therefore reads the old contents, and every beat issued after
+it reads the new ones. Because no request is accepted while W is full, every
+request accepted after the write's edge w sees the write, and every request
+accepted before it does not.
+
+SRAM contents are not reset. A core reset sets every mode to NONE, so a tile
+reads as NONE until its header is written again.
+
+8 Return buffer and credits
+===========================
+
+The return buffer is a FIFO of 64 entries across three 64 x 256 single-port
+macros. Each entry holds one finished wave, {stencil 128, depth 512, wave 6}
+padded to 768 bits, with bits 0 to 255 in the first macro, 256 to 511 in the
+second and 512 to 767 in the third.
+
+A credit is held when the outstanding results (interface specification,
+section 6) plus the reads in flight are fewer than CREDIT_INIT. At most one
+wave finishes per cycle. It goes straight to the output register when the
+buffer is empty (no entries and no read in flight), a credit is held and
+CTRL.BYPASS_EN is 1. Otherwise it is written to the buffer. The output register
+presents each wave for exactly one cycle.
+
+Each macro has one port, so a cycle either writes or reads the buffer. A
+finished wave that goes to the buffer always has the port. A read is issued
+when the buffer has entries, a credit is held (reads in flight counting as
+spent credits) and no write takes the port. The read data is registered beside
+the macro column and then loaded into the output register, so a read whose
+macro is clocked at edge c is presented from edge c + 2. Reads are pipelined at
+one per cycle. A read in flight counts as an entry for the bypass decision and
+as a spent credit, so a bypassed wave and the last buffered wave never reach
+the output register together.
+
+The intake keeps the buffer from overflowing and keeps it draining:
+
+* A wave is accepted only if the entries, the waves in flight (accepted and not
+  yet written to the output register or the buffer, the newly accepted one
+  included) and one more fit in 64.
+* While the buffer holds entries, reads in flight included, and a credit is
+  held, the intake accepts nothing. The buffer then drains at one wave per
+  cycle once the waves in flight are written, and bypass resumes when it is
+  empty. This decision is registered beside the buffer, so it acts one cycle
+  late at the north edge: one more wave can enter as a drain starts, and the
+  intake reopens one cycle after the buffer is empty.
+* While no credit is held, finished waves keep filling the buffer.
+
+Results leave in the order in which the waves finish, which can differ from
+the order of acceptance. With bypass disabled a one-beat wave is written at
+edge 8, read at edge 9 and presented from edge 11.
+
+9 Register ring
+===============
+
+The register ring runs on ring_clk and links the blocks of the GPU from a
+single master. Each node registers every word and passes it on unless the
+word is its own. A word that is done passes unchanged,
+and a word with a hop count above zero passes with the count reduced by one.
+A word that is not done and whose hop count is zero belongs to this node.
+
+The registers live in the core domain, so each has exactly one owner. The node
+holds the address, the write flag and the write data in ring-domain registers
+and raises a request, which crosses to core_clk through a four-phase request
+and acknowledge handshake. The core performs the access, holds the read data in
+a core-domain register and raises the acknowledge. The node raises a request
+only while its synchronized acknowledge is 0. When the acknowledge arrives, the
+node sends the response on ring_out, marked done with hop count 0.
+
+The master keeps at most one access outstanding on the whole ring and sends the
+next word only after the previous one has come back. A word for this node
+that arrives while its access is in progress is dropped, and the testbench
+asserts that the master never sends one. The ring word, the register map and the timing of
+an access are given in the interface specification, sections 7 and 8.
+
+10 Floorplan
+============
+
+The data flow runs from north to south. Requests arrive on the north edge, the
+header and payload banks sit in a row across the middle, and the crossbar and
+result logic lie between the banks and the south edge, where the 648 result
+pins are. The west edge has no pins, so the return buffer stands there as a
+column. The core is about 250 x 167 um, at 46% utilization and an aspect of
+1.5:1 with the long edges north and south (section 14). The trial outline is
+set from the first synthesized area and is fixed at RTL freeze.
+
+Macro positions are given as the lower-left corner in core coordinates. The
+macros have their pins on the west side in orientation N, and MY puts them on
+the east side.
+
+==============  ============================  ===========  ===========================================
+Macro           Position (um)                 Orientation  Pins face
+==============  ============================  ===========  ===========================================
+RB0, RB1, RB2   (2, 8), (2, 60), (2, 112)     MY           east, into the return buffer logic
+B0, B1          (72, 70), (109, 70)           MY, N        the 20 um channel between them
+B2, B3          (144, 70), (181, 70)          MY, N        the 20 um channel between them
+Header          (220, 70)                     N            west, into a 22 um channel beside B3
+==============  ============================  ===========  ===========================================
+
+The banks span y = 70 to 154 um. Their read data pins lie in the lower 37 um of
+each bank, so the payload data registers sit in the two channels and the
+crossbar sits below them, at the centre of the south band. The core is divided
+into the following bands:
+
+* The north band, above the banks, holds the intake, the skid buffer, the mode
+  table and the lane decode, next to the request pins.
+* The bank row holds the payload data registers in the two channels and the
+  header word register and payload address logic in the header channel.
+* The south band holds the crossbar at the centre, the merge and the beat
+  collector below it, and the output register along the south edge. The plane
+  evaluators lie south of the header, away from the crossbar, because both need
+  the lower layers.
+* The strip between the return buffer column and B0 holds the return buffer
+  control, the read data register beside the column and the bypass.
+* The east strip holds the write port, the ring node and its registers, and the
+  scan ports.
+
+The pins are placed by edge as listed below.
+
+=======  ==================================================================================
+Edge     Pins
+=======  ==================================================================================
+north    req_*, core_clk at the centre, core_rst_n (162 pins)
+south    res_* (648 pins)
+east     wr_*, ring_*, ring_clk, ring_rst_n, scan_*, test_mode (259 pins)
+west     none
+=======  ==================================================================================
+
+The result pins run in lane order from west to east, each lane's depth bits
+beside its stencil bits, with res_credit, res_valid and res_wave at the west
+end by the return buffer. The pin order is given in the integration notes.
+
+A placement density limit of 45% over the crossbar region (x = 70 to 200 um,
+y = 10 to 64 um) keeps its centre routable. The
+crossbar gathers 512 bits from four macros and fans them out to 648 pins, so
+its stage delay is set by wire, and the evaluators' carry-save trees compete
+for the same lower layers. Signals and the block's own grid use M1 to M7. M8
+and M9 are left to the GPU grid and carry nothing of the block.
+
+11 Clocking
+===========
+
+core_clk enters at the north centre. A balanced trunk feeds the four quadrants,
+and the SRAM clock pins are on the same register tree as the flip-flops that
+launch into and capture from the macros. The input register banks (the request
+registers along the north edge, the write and test registers along the east
+edge) and the output register bank along the south edge get their own balanced
+branches, because their skew is judged at the port registers. ring_clk has its
+own tree from the east pin, which reaches only the ring node and its side of the
+handshake. In the scan modes ``dsr_clock_mux`` feeds that tree from core_clk.
+
+12 Power grid
+=============
+
+The block's grid ends at M7, whose straps are the supply pins. It is built from
+the following layers:
+
+* M1 and M2 rails along the standard-cell rows.
+* M5 (vertical) and M6 (horizontal) straps over the standard-cell area.
+* A macro grid over each SRAM that connects its M4 supply pins to the straps
+  above.
+* M7 (vertical) straps, alternating VDD and VSS, which are the block's supply
+  pins.
+
+The M7 straps are placed at a pitch of 12.8 um, so that the GPU's
+horizontal M8 straps land on them at every crossing of the same net.
+
+The static drop limit is 3% of the rail voltage on each of VDD and VSS (21 mV
+at the nominal 0.7 V). The analysis takes 3 mW for each 256 x 128 macro and
+2 mW for each 64 x 256 macro, 21 mW for the eight macros, and the standard
+cells at the power of the workload run. Because the macro figures rest on the
+typical-only SRAM data, the macro share of the drop is an estimate.
+
+In a hierarchy the drop limit is shared out between the levels, since their
+drops add. Sueca-DSR is one flat level, so the block-level limit is the whole
+3% at this level. It is judged from the points where the GPU's M8 straps cross
+the M7 supply pins down to the cell rails. The drop in the GPU grid above those
+points belongs to the GPU's own budget.
+
+13 Scan
+=======
+
+Every flip-flop is in one of eight chains, whose lengths are equal within 5%.
+With about 10,000 flip-flops a chain holds about 1,250, so a load takes about
+1,250 shift cycles, 12.5 us at 100 MHz. Flip-flops are swapped to SDFHx1 after
+the floorplan. That cell has a QN output only, so every chain inverts at each
+stage. The chains are stitched by location after global placement, and their
+ports (scan_in, scan_out) are on the east edge. In mode shift the synchronized
+resets are held inactive. No chain ends on the first stage of a synchronizer.
+
+14 Sizes and margins
+====================
+
+14.1 Cells and area
+-------------------
+
+The planned cell count is below, with E = 4.
+
+=====================================================  =================================  =======
+Unit                                                   Module                             Cells
+=====================================================  =================================  =======
+Intake, skid buffer, mode table                        dsr_intake, dsr_mode_table         2,300
+Lane decode and beat sequencer                         dsr_lane_decode                    2,500
+Header and payload address                             dsr_header_path                    1,500
+Tile write port                                        dsr_write_port                     400
+Pipeline fields                                        dsr_beat_pipe                      1,800
+Crossbar, two stages                                   dsr_crossbar                       12,000
+Delta add and merge                                    dsr_merge                          3,500
+Plane evaluators (E = 4)                               dsr_plane_eval                     11,200
+Beat collector                                         dsr_collector                      1,800
+Return buffer control, bypass, output register         dsr_return                         3,100
+Ring node, registers, counters, crossings              dsr_ring                           2,500
+Synchronizers, clock gates                             several                            1,200
+Total                                                                                     43,800
+=====================================================  =================================  =======
+
+Synthesis buffering adds about 20%, which gives about 52,500 cells. Only
+control state is reset, because a synchronous reset on every flip-flop would
+add about 11,500 cells. At most 35% of the cells may be SLVT, and LVT and RVT
+are free.
+
+The flip-flops are estimated by register group in the next table.
+
+================================================================  ============
+Register group                                                    Flip-flops
+================================================================  ============
+Mode table (256 x 3)                                              768
+Intake, skid buffer and write buffer                              460
+Lane decode, beat sequencer and pipeline fields                   900
+Header word and payload data                                      640
+Crossbar stage registers (two stages, 16 lanes)                   2,500
+Merge register                                                    650
+Plane evaluators (E = 4)                                          900
+Beat collector (two assembly registers)                           1,300
+Output register, return buffer read register and control          1,450
+Ring node, registers and counters                                 600
+Total                                                             about 10,000
+================================================================  ============
+
+As SDFHx1 (1.35 x 0.27 um, 0.3645 um2) the flip-flops take about 3,650 um2,
+and the standard cells about 7,600 um2 in all. The macro area follows from
+the LEF sizes:
+
+* 5 x 16.72 x 84.0 = 7,022 um2 for the five 256 x 128 macros.
+* 3 x 33.25 x 46.8 = 4,668 um2 for the three 64 x 256 macros.
+* 11,690 um2 in all.
+
+Utilization is the area of the standard cells and macros over the core area,
+as the floorplan computes it. At 46% the core needs
+(7,600 + 11,690) / 0.46 = 41,940 um2, which at 1.5:1 gives 250 x 167 um
+(41,750 um2, 46.2%). The macros take 28% of the core and the standard cells
+18%. The south edge holds 648 pins on 250 um, one every 0.39 um on average.
+
+14.2 Timing budgets
+-------------------
+
+The main timing margins are derived below at the slow corner with 30 ps setup
+uncertainty. Figures that contain the SRAM read or setup are estimates.
+
+===================================  ==================================================  ==========================================================
+Path                                 Budget                                              Consequence
+===================================  ==================================================  ==========================================================
+Request inputs and req_ready         1000 - 650 - 30 = 320 ps, less the flop setup       every request input lands in a flip-flop near its pin
+Header to payload address            500 ps planned of 970 ps                            header register, 8-bit add, wire to four banks, SRAM setup
+SRAM read                            218 ps typical, about 240 ps derated                every read lands in a flip-flop beside its macro
+Crossbar stage                       up to 120 um of wire on M5 to M7 per stage          two crossbar stages, wire-bound
+Return buffer read to output         about 318 um to the far end of the output register  read data registered beside the column (2 edges)
+Placed timing before routing         within 50 ps of the period                          gate for starting the router
+===================================  ==================================================  ==========================================================
+
+The request interface leaves only 350 ps inside the block, and the 11-cycle
+latency bound leaves room for one added stage at most, so neither the crossbar
+nor the header-to-payload read can simply take more stages. The return buffer
+read is the exception. After the derated read too little of the cycle is left
+for a 318 um wire, so the read data register beside the macro column adds one
+edge, which the drain counts as a read in flight.
+
+Sueca-DSR is one flat level, so timing across a hierarchy does not apply, and
+every path is timed flat.
+
+The figures in this section are the planned values. The first synthesis, at
+E = 4, gave 35,848 cells and 8,333 flip-flops with 5,374 um2 of standard
+cells, and E = 8 gave 41,612 cells, so E was set to 8. Those runs and the first placement are
+recorded in runs/, and the outline follows the synthesized area until RTL
+freeze.
