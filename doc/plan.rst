@@ -18,9 +18,9 @@ tile's mode in a 256 x 3-bit mode table held in flip-flops, and splits the wave
 into beats, each of which reads at most one row in each payload bank. Every beat
 reads the tile's header, forms the payload row address per bank from the
 header's pointer and reads the four payload banks. Two crossbar stages then
-steer a bank and a field to each lane, and the merge stage adds delta offsets,
-supplies uniform stencil and NONE values and takes in the results of the plane
-evaluators, which run beside the payload path. The beat collector assembles a
+steer a bank and a field to each lane and add the delta offsets, and the merge
+stage supplies uniform stencil and NONE values and takes in the results of the
+plane evaluators, which run beside the payload path. The beat collector assembles a
 wave over its beats and releases it with its last beat, either straight into
 the output register on the south edge or into the return buffer, which drains
 under credits from the result consumer. Tile writes enter on the east edge and
@@ -276,10 +276,10 @@ Edge  Stage           Beat path                                                 
                       per bank
 3     payload         payload banks read (SRAM output)                                 products in a carry-save tree
 4     payload data    512 bits registered beside the banks                             sum with z0
-5     crossbar 1      bank select per lane                                             normalize
-6     crossbar 2      field and stencil select per lane                                round and clamp
-7     merge           delta add, uniform stencil, NONE, evaluator results, beat
-                      collector releases the finished wave
+5     crossbar 1      bank and word select per lane                                    normalize
+6     crossbar 2      half-word and stencil select per lane, delta add                 round and clamp
+7     merge           uniform stencil, NONE, evaluator results, beat collector
+                      releases the finished wave
 8     output          output register (res_*) or return buffer write
 ====  ==============  ===============================================================  ======================================
 

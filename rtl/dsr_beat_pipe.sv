@@ -49,6 +49,7 @@ module dsr_beat_pipe
   output logic [LANES-1:0]          select_half,
 
   output logic                      field_valid,
+  output logic [31:0]               field_base,
 
   output logic                      merge_valid,
   output logic                      merge_slot,
@@ -58,8 +59,7 @@ module dsr_beat_pipe
   output logic [WAVE_BITS-1:0]      merge_wave,
   output logic [LANES-1:0]          merge_hit_depth,
   output logic [LANES-1:0]          merge_hit_stencil,
-  output logic [7:0]                merge_stencil,
-  output logic [31:0]               merge_word
+  output logic [7:0]                merge_stencil
 );
 
   function automatic logic payload_mode(input logic [2:0] mode);
@@ -226,7 +226,7 @@ module dsr_beat_pipe
   // Stage 2: payload read
   // ==========================================================================
 
-  // The tile stencil and word ride from here, where the header register
+  // The tile stencil and minimum ride from here, where the header register
   // holds this beat's header.
   logic                  valid_2;
   logic [2:0]            mode_2;
@@ -378,6 +378,7 @@ module dsr_beat_pipe
   end
 
   assign field_valid = valid_4 & payload_mode(mode_4);
+  assign field_base  = word_4;
 
   // ==========================================================================
   // Stage 5: crossbar 2
@@ -407,7 +408,6 @@ module dsr_beat_pipe
     merge_last        <= last_4;
     merge_wave        <= wave_4;
     merge_stencil     <= stencil_4;
-    merge_word        <= word_4;
     merge_hit_depth   <= hit_depth_4;
     merge_hit_stencil <= hit_stencil_4;
   end

@@ -34,9 +34,9 @@ module dsr_collector
   // that no beat carries end as zero, and later beats write their own lanes.
   // A slot is reused one edge after its last beat issues, which brings the
   // next wave here just as the finished one leaves.
-  logic [SLOTS-1:0][WAVE_BITS-1:0]   assembly_wave;
-  logic [SLOTS-1:0][32*LANES-1:0]    assembly_depth;
-  logic [SLOTS-1:0][8*LANES-1:0]     assembly_stencil;
+  logic [SLOTS-1:0][WAVE_BITS-1:0] assembly_wave;
+  logic [SLOTS-1:0][32*LANES-1:0]  assembly_depth;
+  logic [SLOTS-1:0][8*LANES-1:0]   assembly_stencil;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic here;

@@ -21,6 +21,7 @@ module dsr_crossbar
   input  logic [LANES-1:0]     lane_half,
 
   input  logic                 field_valid,
+  input  logic [31:0]          field_base,
 
   output logic [32*LANES-1:0]  lane_field,
   output logic [8*LANES-1:0]   lane_stencil
@@ -125,7 +126,8 @@ module dsr_crossbar
   // Stage 2: field select
   // --------------------------------------------------------------------------
 
-  // A 16-bit delta leaves zero-extended, so the merge adds a 32-bit field
+  // A 16-bit delta is added to the tile minimum here, which leaves the merge
+  // stage with the result select alone.
   logic [LANES-1:0][31:0] field_q;
   logic [LANES-1:0][7:0]  stencil_q;
 
@@ -149,7 +151,7 @@ module dsr_crossbar
       logic [7:0]  stencil_reg;
 
       assign half    = half_q[L] ? word_q[L][31:16] : word_q[L][15:0];
-      assign field   = wide_q ? word_q[L] : {16'd0, half};
+      assign field   = wide_q ? word_q[L] : field_base + {16'd0, half};
       assign stencil = stencil_row_q ? word_q[L][8*byte_q[L] +: 8] : delta_stencil_q[L];
 
       always_ff @(posedge field_clk) begin

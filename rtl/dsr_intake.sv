@@ -70,9 +70,9 @@ module dsr_intake
   // Transfers
   // --------------------------------------------------------------------------
 
-  logic request_accept;
-  logic write_accept;
-  logic last_was_write;
+  logic       request_accept;
+  logic       write_accept;
+  logic       last_was_write;
   logic [6:0] in_flight;
 
   assign request_accept = req_valid & req_ready;

@@ -143,17 +143,17 @@ module dsr_lane_decode
   // Per bank rows and counts
   // --------------------------------------------------------------------------
 
-  logic [BANKS-1:0]                new_any;
-  logic [BANKS-1:0]                raw_ge2;
-  logic [BANKS-1:0]                raw_ge3;
-  logic [BANKS-1:0]                delta_ge2;
-  logic [BANKS-1:0]                delta_ge3;
-  logic [BANKS-1:0][ROW_BITS-1:0]  new_row;
-  logic [BANKS-1:0][ROWS-1:0]      new_rest;
-  logic [BANKS-1:0][4:0]           new_raw_count;
-  logic [BANKS-1:0][3:0]           new_delta_count;
-  logic [BANKS-1:0][4:0]           new_raw_s_count;
-  logic [BANKS-1:0]                new_bank_valid;
+  logic [BANKS-1:0]               new_any;
+  logic [BANKS-1:0]               raw_ge2;
+  logic [BANKS-1:0]               raw_ge3;
+  logic [BANKS-1:0]               delta_ge2;
+  logic [BANKS-1:0]               delta_ge3;
+  logic [BANKS-1:0][ROW_BITS-1:0] new_row;
+  logic [BANKS-1:0][ROWS-1:0]     new_rest;
+  logic [BANKS-1:0][4:0]          new_raw_count;
+  logic [BANKS-1:0][3:0]          new_delta_count;
+  logic [BANKS-1:0][4:0]          new_raw_s_count;
+  logic [BANKS-1:0]               new_bank_valid;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [15:0]         raw_rows;
@@ -163,14 +163,12 @@ module dsr_lane_decode
     logic [7:0]          delta_low;
     logic [3:0]          low_index;
     logic [2:0]          raw_class;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [2:0]          delta_class;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [4:0]          raw_count;
     logic [3:0]          delta_count;
     logic [2:0]          stencil_count;
     logic [ROWS-1:0]     raw_low_wide;
     /* verilator lint_off UNUSEDSIGNAL */
+    logic [2:0]          delta_class;
     logic [ROW_BITS-1:0] raw_index;
     /* verilator lint_on UNUSEDSIGNAL */
 
@@ -275,19 +273,19 @@ module dsr_lane_decode
   // k beats are left), so that the issue order and the ready flags are a few
   // gates deep. The slot loaded at the last edge is fresh: its count is
   // formed in this cycle from the per-bank counts of the decode.
-  logic                               fresh;
-  logic                               fresh_slot;
-  logic                               older_slot;
-  logic [3:0]                         fresh_class;
-  logic [BANKS-1:0][4:0]              fresh_raw_count;
-  logic [BANKS-1:0][3:0]              fresh_delta_count;
-  logic [BANKS-1:0][4:0]              fresh_raw_s_count;
-  logic [SLOTS-1:0][ROWS-1:0]         left_q;
-  logic [SLOTS-1:0][LANES-1:0]        slot_mask;
-  logic [SLOTS-1:0][6*LANES-1:0]      slot_pixel;
-  logic [SLOTS-1:0][2*LANES-1:0]      slot_sample;
-  logic [SLOTS-1:0][2:0]              slot_mode;
-  logic [SLOTS-1:0][TILE_BITS-1:0]    slot_tile;
+  logic                            fresh;
+  logic                            fresh_slot;
+  logic                            older_slot;
+  logic [3:0]                      fresh_class;
+  logic [BANKS-1:0][4:0]           fresh_raw_count;
+  logic [BANKS-1:0][3:0]           fresh_delta_count;
+  logic [BANKS-1:0][4:0]           fresh_raw_s_count;
+  logic [SLOTS-1:0][ROWS-1:0]      left_q;
+  logic [SLOTS-1:0][LANES-1:0]     slot_mask;
+  logic [SLOTS-1:0][6*LANES-1:0]   slot_pixel;
+  logic [SLOTS-1:0][2*LANES-1:0]   slot_sample;
+  logic [SLOTS-1:0][2:0]           slot_mode;
+  logic [SLOTS-1:0][TILE_BITS-1:0] slot_tile;
 
   // --------------------------------------------------------------------------
   // Fresh slot count

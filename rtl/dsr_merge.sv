@@ -1,6 +1,6 @@
 // ============================================================================
 // dsr_merge.sv
-// Delta add and per-lane result select
+// Per-lane result select
 // ============================================================================
 
 module dsr_merge
@@ -8,7 +8,6 @@ module dsr_merge
 (
   input  logic [2:0]             mode,
   input  logic [7:0]             tile_stencil,
-  input  logic [31:0]            tile_word,
   input  logic [LANES-1:0]       hit_depth,
   input  logic [LANES-1:0]       hit_stencil,
   input  logic [32*LANES-1:0]    lane_field,
@@ -23,12 +22,10 @@ module dsr_merge
   // inactive lane, and any other lane is written again by its own beat.
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     logic [31:0] field;
-    logic [31:0] delta_sum;
     logic [31:0] depth;
     logic [7:0]  stencil;
 
-    assign field     = lane_field[32*i +: 32];
-    assign delta_sum = tile_word + {16'd0, field[15:0]};
+    assign field = lane_field[32*i +: 32];
 
     always_comb begin
       case (mode)
@@ -36,19 +33,11 @@ module dsr_merge
           depth   = plane_depth[32*(i % NUM_EVAL) +: 32];
           stencil = tile_stencil;
         end
-        MODE_DELTA: begin
-          depth   = delta_sum;
-          stencil = tile_stencil;
-        end
-        MODE_DELTA_S: begin
-          depth   = delta_sum;
-          stencil = lane_byte[8*i +: 8];
-        end
-        MODE_RAW: begin
+        MODE_DELTA, MODE_RAW: begin
           depth   = field;
           stencil = tile_stencil;
         end
-        MODE_RAW_S: begin
+        MODE_DELTA_S, MODE_RAW_S: begin
           depth   = field;
           stencil = lane_byte[8*i +: 8];
         end
@@ -59,8 +48,8 @@ module dsr_merge
       endcase
     end
 
-    assign lane_depth[32*i +: 32]  = hit_depth[i] ? depth : 32'd0;
-    assign lane_stencil[8*i +: 8]  = hit_stencil[i] ? stencil : 8'd0;
+    assign lane_depth[32*i +: 32] = hit_depth[i] ? depth : 32'd0;
+    assign lane_stencil[8*i +: 8] = hit_stencil[i] ? stencil : 8'd0;
   end
 
 endmodule

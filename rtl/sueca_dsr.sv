@@ -85,27 +85,27 @@ module sueca_dsr
   // Intake and tile writes
   // ==========================================================================
 
-  logic                      intake_valid;
-  logic [WAVE_BITS-1:0]      intake_wave;
-  logic [TILE_BITS-1:0]      intake_tile;
-  logic [LANES-1:0]          intake_mask;
-  logic [6*LANES-1:0]        intake_pixel;
-  logic [2*LANES-1:0]        intake_sample;
-  logic [2:0]                intake_mode;
-  logic                      new_beats_ge2;
-  logic                      new_beats_ge3;
-  logic                      left_zero;
-  logic                      left_le1;
-  logic                      left_le2;
-  logic                      write_pending;
-  logic                      write_issue;
-  logic [2:0]                write_bank;
-  logic [7:0]                write_row;
-  logic [127:0]              write_data;
-  logic [127:0]              payload_data;
-  logic [6:0]                rb_entries;
-  logic                      rb_drain_hold;
-  logic                      fin_valid;
+  logic                 intake_valid;
+  logic [WAVE_BITS-1:0] intake_wave;
+  logic [TILE_BITS-1:0] intake_tile;
+  logic [LANES-1:0]     intake_mask;
+  logic [6*LANES-1:0]   intake_pixel;
+  logic [2*LANES-1:0]   intake_sample;
+  logic [2:0]           intake_mode;
+  logic                 new_beats_ge2;
+  logic                 new_beats_ge3;
+  logic                 left_zero;
+  logic                 left_le1;
+  logic                 left_le2;
+  logic                 write_pending;
+  logic                 write_issue;
+  logic [2:0]           write_bank;
+  logic [7:0]           write_row;
+  logic [127:0]         write_data;
+  logic [127:0]         payload_data;
+  logic [6:0]           rb_entries;
+  logic                 rb_drain_hold;
+  logic                 fin_valid;
 
   dsr_intake u_intake (
     .clk             (core_clk),
@@ -259,38 +259,38 @@ module sueca_dsr
   logic [23:0]               tile_dzdy;
 
   dsr_header_path u_header_path (
-    .clk               (core_clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .header_read       (header_read),
-    .header_tile       (header_tile),
-    .write_issue       (write_issue),
-    .write_bank        (write_bank),
-    .write_row         (write_row),
-    .write_data        (write_data),
-    .header_ce         (header_ce),
-    .header_we         (header_we),
-    .header_addr       (header_addr),
-    .header_wdata      (header_wdata),
-    .header_rdata      (header_rdata),
-    .header_loaded     (beat_valid),
-    .stage_valid       (stage1_valid),
-    .stage_mode        (stage1_mode),
-    .stage_row         (stage1_row),
-    .stage_bank_valid  (stage1_bank_valid),
-    .stage_write       (stage1_write),
-    .stage_write_bank  (stage1_write_bank),
-    .stage_write_row   (stage1_write_row),
-    .payload_data      (payload_data),
-    .bank_ce           (bank_ce),
-    .bank_we           (bank_we),
-    .bank_addr         (bank_addr),
-    .bank_wdata        (bank_wdata),
-    .bank_read         (bank_read),
-    .tile_stencil      (tile_stencil),
-    .tile_word         (tile_word),
-    .tile_dzdx         (tile_dzdx),
-    .tile_dzdy         (tile_dzdy)
+    .clk              (core_clk),
+    .rst              (rst),
+    .scan_en          (scan_en),
+    .header_read      (header_read),
+    .header_tile      (header_tile),
+    .write_issue      (write_issue),
+    .write_bank       (write_bank),
+    .write_row        (write_row),
+    .write_data       (write_data),
+    .header_ce        (header_ce),
+    .header_we        (header_we),
+    .header_addr      (header_addr),
+    .header_wdata     (header_wdata),
+    .header_rdata     (header_rdata),
+    .header_loaded    (beat_valid),
+    .stage_valid      (stage1_valid),
+    .stage_mode       (stage1_mode),
+    .stage_row        (stage1_row),
+    .stage_bank_valid (stage1_bank_valid),
+    .stage_write      (stage1_write),
+    .stage_write_bank (stage1_write_bank),
+    .stage_write_row  (stage1_write_row),
+    .payload_data     (payload_data),
+    .bank_ce          (bank_ce),
+    .bank_we          (bank_we),
+    .bank_addr        (bank_addr),
+    .bank_wdata       (bank_wdata),
+    .bank_read        (bank_read),
+    .tile_stencil     (tile_stencil),
+    .tile_word        (tile_word),
+    .tile_dzdx        (tile_dzdx),
+    .tile_dzdy        (tile_dzdy)
   );
 
   dsr_sram_256x128 u_bank_header (
@@ -342,59 +342,59 @@ module sueca_dsr
   // Beat pipeline and plane evaluators
   // ==========================================================================
 
-  logic                      plane_valid;
-  logic [7*NUM_EVAL-1:0]     plane_dx;
-  logic [7*NUM_EVAL-1:0]     plane_dy;
-  logic [32*NUM_EVAL-1:0]    plane_depth;
-  logic                      select_valid;
-  logic                      select_wide;
-  logic                      select_stencil_row;
-  logic [2*LANES-1:0]        select_bank;
-  logic [2*LANES-1:0]        select_word;
-  logic [2*LANES-1:0]        select_byte;
-  logic [LANES-1:0]          select_half;
-  logic                      field_valid;
-  logic                      merge_valid;
-  logic                      merge_slot;
-  logic                      merge_first;
-  logic                      merge_last;
-  logic [2:0]                merge_mode;
-  logic [WAVE_BITS-1:0]      merge_wave;
-  logic [LANES-1:0]          merge_hit_depth;
-  logic [LANES-1:0]          merge_hit_stencil;
-  logic [7:0]                merge_stencil;
-  logic [31:0]               merge_word;
+  logic                   plane_valid;
+  logic [7*NUM_EVAL-1:0]  plane_dx;
+  logic [7*NUM_EVAL-1:0]  plane_dy;
+  logic [32*NUM_EVAL-1:0] plane_depth;
+  logic                   select_valid;
+  logic                   select_wide;
+  logic                   select_stencil_row;
+  logic [2*LANES-1:0]     select_bank;
+  logic [2*LANES-1:0]     select_word;
+  logic [2*LANES-1:0]     select_byte;
+  logic [LANES-1:0]       select_half;
+  logic                   field_valid;
+  logic [31:0]            field_base;
+  logic                   merge_valid;
+  logic                   merge_slot;
+  logic                   merge_first;
+  logic                   merge_last;
+  logic [2:0]             merge_mode;
+  logic [WAVE_BITS-1:0]   merge_wave;
+  logic [LANES-1:0]       merge_hit_depth;
+  logic [LANES-1:0]       merge_hit_stencil;
+  logic [7:0]             merge_stencil;
 
   dsr_beat_pipe u_beat_pipe (
-    .clk               (core_clk),
-    .rst               (rst),
-    .scan_en           (scan_en),
-    .beat_valid        (beat_valid),
-    .beat_write        (beat_write),
-    .beat_write_bank   (beat_write_bank),
-    .beat_write_row    (beat_write_row),
-    .beat_slot         (beat_slot),
-    .beat_first        (beat_first),
-    .beat_last         (beat_last),
-    .beat_mode         (beat_mode),
-    .beat_wave         (beat_wave),
-    .beat_row          (beat_row),
-    .beat_bank_valid   (beat_bank_valid),
-    .beat_mask         (beat_mask),
-    .beat_pixel        (beat_pixel),
-    .beat_sample       (beat_sample),
-    .tile_stencil      (tile_stencil),
-    .tile_word         (tile_word),
-    .stage1_valid      (stage1_valid),
-    .stage1_mode       (stage1_mode),
-    .stage1_row        (stage1_row),
-    .stage1_bank_valid (stage1_bank_valid),
-    .stage1_write      (stage1_write),
-    .stage1_write_bank (stage1_write_bank),
-    .stage1_write_row  (stage1_write_row),
-    .plane_valid       (plane_valid),
-    .plane_dx          (plane_dx),
-    .plane_dy          (plane_dy),
+    .clk                (core_clk),
+    .rst                (rst),
+    .scan_en            (scan_en),
+    .beat_valid         (beat_valid),
+    .beat_write         (beat_write),
+    .beat_write_bank    (beat_write_bank),
+    .beat_write_row     (beat_write_row),
+    .beat_slot          (beat_slot),
+    .beat_first         (beat_first),
+    .beat_last          (beat_last),
+    .beat_mode          (beat_mode),
+    .beat_wave          (beat_wave),
+    .beat_row           (beat_row),
+    .beat_bank_valid    (beat_bank_valid),
+    .beat_mask          (beat_mask),
+    .beat_pixel         (beat_pixel),
+    .beat_sample        (beat_sample),
+    .tile_stencil       (tile_stencil),
+    .tile_word          (tile_word),
+    .stage1_valid       (stage1_valid),
+    .stage1_mode        (stage1_mode),
+    .stage1_row         (stage1_row),
+    .stage1_bank_valid  (stage1_bank_valid),
+    .stage1_write       (stage1_write),
+    .stage1_write_bank  (stage1_write_bank),
+    .stage1_write_row   (stage1_write_row),
+    .plane_valid        (plane_valid),
+    .plane_dx           (plane_dx),
+    .plane_dy           (plane_dy),
     .select_valid       (select_valid),
     .select_wide        (select_wide),
     .select_stencil_row (select_stencil_row),
@@ -403,16 +403,16 @@ module sueca_dsr
     .select_byte        (select_byte),
     .select_half        (select_half),
     .field_valid        (field_valid),
-    .merge_valid       (merge_valid),
-    .merge_slot        (merge_slot),
-    .merge_first       (merge_first),
-    .merge_last        (merge_last),
-    .merge_mode        (merge_mode),
-    .merge_wave        (merge_wave),
-    .merge_hit_depth   (merge_hit_depth),
-    .merge_hit_stencil (merge_hit_stencil),
-    .merge_stencil     (merge_stencil),
-    .merge_word        (merge_word)
+    .field_base         (field_base),
+    .merge_valid        (merge_valid),
+    .merge_slot         (merge_slot),
+    .merge_first        (merge_first),
+    .merge_last         (merge_last),
+    .merge_mode         (merge_mode),
+    .merge_wave         (merge_wave),
+    .merge_hit_depth    (merge_hit_depth),
+    .merge_hit_stencil  (merge_hit_stencil),
+    .merge_stencil      (merge_stencil)
   );
 
   for (genvar j = 0; j < NUM_EVAL; j++) begin : g_eval
@@ -434,19 +434,19 @@ module sueca_dsr
   // Crossbar, merge and collector
   // ==========================================================================
 
-  logic [32*LANES-1:0] lane_field;
-  logic [8*LANES-1:0]  lane_byte;
-  logic [32*LANES-1:0] lane_depth;
-  logic [8*LANES-1:0]  lane_stencil;
+  logic [32*LANES-1:0]  lane_field;
+  logic [8*LANES-1:0]   lane_byte;
+  logic [32*LANES-1:0]  lane_depth;
+  logic [8*LANES-1:0]   lane_stencil;
   logic [WAVE_BITS-1:0] fin_wave;
-  logic [32*LANES-1:0] fin_depth;
-  logic [8*LANES-1:0]  fin_stencil;
+  logic [32*LANES-1:0]  fin_depth;
+  logic [8*LANES-1:0]   fin_stencil;
 
   dsr_crossbar u_crossbar (
-    .clk          (core_clk),
-    .scan_en      (scan_en),
-    .bank_rdata   (bank_rdata),
-    .bank_read    (bank_read),
+    .clk                (core_clk),
+    .scan_en            (scan_en),
+    .bank_rdata         (bank_rdata),
+    .bank_read          (bank_read),
     .select_valid       (select_valid),
     .select_wide        (select_wide),
     .select_stencil_row (select_stencil_row),
@@ -455,14 +455,14 @@ module sueca_dsr
     .lane_byte          (select_byte),
     .lane_half          (select_half),
     .field_valid        (field_valid),
-    .lane_field   (lane_field),
-    .lane_stencil (lane_byte)
+    .field_base         (field_base),
+    .lane_field         (lane_field),
+    .lane_stencil       (lane_byte)
   );
 
   dsr_merge u_merge (
     .mode         (merge_mode),
     .tile_stencil (merge_stencil),
-    .tile_word    (merge_word),
     .hit_depth    (merge_hit_depth),
     .hit_stencil  (merge_hit_stencil),
     .lane_field   (lane_field),
