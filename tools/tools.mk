@@ -35,6 +35,19 @@ $(SYNTH_SDC): constraints/sueca_dsr_func.sdc
 	cp $< $@
 
 # ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+# Four-state runs from a file list. The kit cell models carry timing checks
+# and paths, which zero-delay runs must not apply.
+SIM_SEED    ?= 1
+SIM_FLAGS   ?= -nospecify --timescale 1ns/1ps --seed $(SIM_SEED) \
+               --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS)
+
+# $(call sim_run,FILE_LIST,TOP,PLUSARGS)
+sim_run      = $(SIM) sim $(SIM_FLAGS) -f $(1) --top $(2) $(3)
+
+# ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
 
