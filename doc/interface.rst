@@ -54,8 +54,9 @@ test_mode        in   1      core_clk  east   50%     1 in the scan modes (shift
 
 The request carries 158 bits (6 + 8 + 16 + 96 + 32). The result has
 647 outputs, and with res_credit the south edge has 648 pins. res_wave,
-res_depth and res_stencil are defined only in a cycle in which res_valid is 1,
-and ring_out_data only in a cycle in which ring_out_valid is 1.
+res_depth and res_stencil hold the last wave presented while res_valid is 0.
+They are undefined from a core reset until the next result, and
+ring_out_data is defined only in a cycle in which ring_out_valid is 1.
 
 2 Bit layouts
 =============
@@ -371,8 +372,10 @@ low:
 
 * req_ready and wr_ready are 0 in every cycle after edge 3 until the reset
   ends. A transfer that completes at edge 1, 2 or 3 is accepted by logic that
-  is still running and is then lost with the pipeline, like every wave and
-  write accepted before the reset.
+  is still running. A wave accepted then, like every wave accepted before
+  the reset, never returns. A tile write accepted then, or less than 32
+  cycles before edge 4, may be performed or lost, so its row holds either the
+  old or the new data after the reset.
 * res_valid is 0 in every cycle after edge 4 at the latest, until a wave
   accepted after the reset finishes.
 * ring_out_valid is 0 in every cycle after ring_clk edge 3 until the ring

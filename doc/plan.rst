@@ -118,7 +118,7 @@ The effect of each reset alone is listed below.
 ===============================================  ===========================================  ==========================================
 State                                            core_rst_n alone                             ring_rst_n alone
 ===============================================  ===========================================  ==========================================
-Pipeline, waves in progress, write buffer        emptied, every accepted wave and write lost  unchanged, traffic continues
+Pipeline, waves in progress, write buffer        emptied, accepted waves lost (1)             unchanged, traffic continues
 Return buffer and output register                emptied                                      unchanged
 Mode table                                       every tile reads as NONE                     unchanged
 CTRL, CREDIT_INIT, counters                      reset values                                 unchanged
@@ -127,6 +127,9 @@ SRAM contents                                    kept                           
 Ring node                                        keeps passing words                          cleared, a word to or from it is lost
 Register access in progress                      exactly one response (interface, 11)         lost without response
 ===============================================  ===========================================  ==========================================
+
+(1) A tile write accepted less than 32 cycles before the pipeline is emptied
+may be performed or lost (interface specification, section 9).
 
 Because credits that arrive during a core reset are ignored, the result
 consumer must be reset with core_rst_n. ring_rst_n is shared by every ring

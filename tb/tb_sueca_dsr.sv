@@ -168,6 +168,10 @@ module tb_sueca_dsr;
   bit       expect_ports_zero  = 0;
   dsr_wave  expect_result      = null;
   int       ready_grace        = 0;
+  bit       result_seen        = 0;
+  logic [5:0]   held_wave;
+  logic [511:0] held_depth;
+  logic [127:0] held_stencil;
   bit       core_checks_on     = 0;
   bit       quiet_now          = 0;
   bit       all_accepted       = 0;
@@ -179,6 +183,7 @@ module tb_sueca_dsr;
   int       core_high_edges    = 0;
   bit       core_reset_seen    = 0;
   int       core_resets        = 0;
+  int       write_low_edges    = -1;
 
   // Throughput and latency
   bit       phase_on           = 0;
@@ -423,6 +428,20 @@ module tb_sueca_dsr;
       if (s_wr_ready !== expect_wr_ready && (s_wr_ready === 1'b1 || ready_grace == 0))
         report.fail($sformatf("wr_ready is %b, expected %b", s_wr_ready, expect_wr_ready));
 
+      // Between results the data outputs hold the last wave presented. A core
+      // reset leaves them undefined until the next result.
+      if (!s_rst_n)
+        result_seen = 0;
+      if (s_res_valid !== 1'b1 && result_seen &&
+          {s_res_wave, s_res_depth, s_res_stencil} !== {held_wave, held_depth, held_stencil})
+        report.fail("res_wave, res_depth or res_stencil changed while res_valid is 0");
+      if (s_res_valid === 1'b1) begin
+        result_seen  = 1;
+        held_wave    = s_res_wave;
+        held_depth   = s_res_depth;
+        held_stencil = s_res_stencil;
+      end
+
       if (s_res_valid === 1'b1) begin
         credits_owed++;
         if (expect_result == null) begin
@@ -492,6 +511,8 @@ module tb_sueca_dsr;
                model.buffer.size(), model.reads.size(), model.in_flight, model.outstanding, model.credit_held,
                model.beats_left(), expect_req_ready, expect_wr_ready, expect_result == null ? -1 : int'(expect_result.id));
 
+    if (wr_fire)
+      write_low_edges = core_low_edges;
     last_req_fire = req_fire;
     last_wr_fire  = wr_fire;
   end
@@ -1138,8 +1159,10 @@ module tb_sueca_dsr;
   // ---------------------------------------------------------------------------
 
   task automatic test_modes();
-    logic [7:0] tiles [$];
-    logic [7:0] tile;
+    logic [7:0]   tiles [$];
+    logic [7:0]   tile;
+    logic [2:0]   mode;
+    logic [127:0] word;
 
     stim.add_standard_tiles();
     for (int kind = 0; kind < 12; kind++) begin
@@ -1176,6 +1199,23 @@ module tb_sueca_dsr;
         stim.queue_request(tile, stim.random_kind(), stim.random_mask());
     end
     wait_quiet();
+    check_counters();
+
+    // Every mode table entry, read once with each mode bit at 0 and once at 1
+    credit_policy = CREDIT_AT_ONCE;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int entry = 0; entry < 256; entry++) begin
+        mode = 3'(entry) ^ {3{pass[0]}};
+        word = stim.usable_header(mode);
+        if (word[2:0] != mode)
+          report.fail($sformatf("testbench: no written rows for a header of mode %0d", mode));
+        stim.queue_header(8'(entry), word);
+      end
+      wait_queues();
+      for (int entry = 0; entry < 256; entry++)
+        stim.queue_request(8'(entry), LANES_FREE, 16'hFFFF);
+      wait_quiet();
+    end
     check_counters();
   endtask
 
@@ -1269,6 +1309,64 @@ module tb_sueca_dsr;
   // Core reset alone
   // ---------------------------------------------------------------------------
 
+  // A payload write accepted at edge 2 or 3 of a core reset is still in the
+  // write buffer or the beat pipeline when stage 3 empties them at edge 4, so
+  // its bank keeps the old row.
+  localparam logic [7:0] TILE_KEPT    = 8'hE0;
+  localparam logic [7:0] KEPT_POINTER = 8'd200;
+
+  task automatic write_into_reset(int accept_edge);
+    request_t     request;
+    logic [127:0] lost;
+    logic [127:0] kept;
+    logic [7:0]   row;
+    realtime      start;
+    int           bank;
+    int           place;
+    int           sample;
+
+    bank   = rng.below(4);
+    place  = rng.below(4);
+    sample = rng.below(4);
+    row    = KEPT_POINTER + 8'(4 * place + sample);
+    kept   = model.payload[bank][row];
+    lost   = ~kept;
+    if (!model.payload_known[bank][row] || !model.header_known[TILE_KEPT])
+      report.fail("testbench: the row under test is not known");
+
+    // The pin falls after edge 0, and the write is offered so that wr_ready
+    // rises after edge accept_edge - 1.
+    write_low_edges = -1;
+    @(negedge core_clk);
+    start      = $realtime;
+    core_rst_n = 0;
+    repeat (accept_edge - 2)
+      @(negedge core_clk);
+    wr_valid = 1;
+    wr_bank  = 3'(bank);
+    wr_row   = row;
+    wr_data  = lost;
+    #(reset_length - ($realtime - start));
+    @(negedge core_clk);
+    core_rst_n = 1;
+    if (write_low_edges != accept_edge)
+      report.fail($sformatf("testbench: the write was accepted at reset edge %0d, not %0d", write_low_edges, accept_edge));
+    model.payload[bank][row]       = kept;
+    model.payload_known[bank][row] = 1;
+
+    // Every lane reads the row under test
+    stim.queue_header(TILE_KEPT, model.header[TILE_KEPT]);
+    request.wave   = '0;
+    request.tile   = TILE_KEPT;
+    request.mask   = 16'hFFFF;
+    for (int lane = 0; lane < LANES; lane++) begin
+      request.pixel[6*lane +: 6]  = make_pixel(bank, place, lane % 4);
+      request.sample[2*lane +: 2] = 2'(sample);
+    end
+    stim.request_queue.push_back(request);
+    wait_quiet();
+  endtask
+
   task automatic test_core_reset();
     logic [31:0] value;
     bit          answered;
@@ -1355,6 +1453,16 @@ module tb_sueca_dsr;
       stim.refresh_tiles();
       wait_quiet();
     end
+
+    // Writes caught by the reset, on rows written long before it
+    credit_policy = CREDIT_AT_ONCE;
+    stim.add_tile(TILE_KEPT, MODE_RAW, KEPT_POINTER, 1);
+    wait_quiet();
+    wait_core(80);
+    write_into_reset(2);
+    wait_core(80);
+    write_into_reset(3);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------------------
