@@ -17,8 +17,8 @@ LAYOUT_RUN       = $(PNR) -threads $(LAYOUT_THREADS) -exit
 
 export LAYOUT_NETLIST LAYOUT_SDC
 
-.PHONY: layout layout-floorplan layout-place layout-picture layout-clean \
-        check-floorplan check-floorplan-selftest
+.PHONY: layout layout-floorplan layout-place layout-picture layout-check layout-clean \
+        check-floorplan check-floorplan-selftest check-placed check-placed-selftest
 
 # ------------------------------------------------------------------------------
 # Content stamps
@@ -33,10 +33,12 @@ $(LAYOUT_STAMPS)/$(1).md5: $(2)
 endef
 
 LAYOUT_SCRIPTS := floorplan scan_swap taps power_grid place_global scan_stitch \
-                  place_detail report_placed
+                  place_detail report_placed placed_netlist check_placed
 
 $(eval $(call content_stamp,netlist,$(LAYOUT_NETLIST)))
 $(eval $(call content_stamp,sdc,$(LAYOUT_SDC)))
+$(eval $(call content_stamp,func_sdc,constraints/sueca_dsr_func.sdc))
+$(eval $(call content_stamp,shift_sdc,constraints/sueca_dsr_shift.sdc))
 $(eval $(call content_stamp,settings,flow/settings.tcl))
 $(eval $(call content_stamp,common,flow/common.tcl))
 $(foreach script,$(LAYOUT_SCRIPTS) picture,$(eval $(call content_stamp,$(script),flow/$(script).tcl)))
@@ -88,6 +90,14 @@ $(LAYOUT_DIR)/placed.def: $(LAYOUT_DIR)/7_place_detail.odb ;
 $(LAYOUT_DIR)/reports/placed_summary.rpt: $(LAYOUT_DIR)/7_place_detail.odb $(call layout_stamps,report_placed sdc)
 	$(call layout_stage,report_placed)
 
+$(LAYOUT_DIR)/placed.v: $(LAYOUT_DIR)/7_place_detail.odb $(call layout_stamps,placed_netlist)
+	$(call layout_stage,placed_netlist)
+
+# The check reads both committed modes, not the copy that synthesis used.
+$(LAYOUT_DIR)/reports/check_placed.rpt: $(LAYOUT_DIR)/7_place_detail.odb \
+        $(call layout_stamps,check_placed func_sdc shift_sdc)
+	$(call layout_stage,check_placed)
+
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
@@ -107,11 +117,13 @@ doc/layout_placed.png: $(LAYOUT_DIR)/layout_placed.png
 layout-floorplan: $(LAYOUT_DIR)/4_power_grid.odb
 
 layout-place: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.txt $(LAYOUT_DIR)/power_sources.toml \
-              $(LAYOUT_DIR)/reports/placed_summary.rpt
+              $(LAYOUT_DIR)/reports/placed_summary.rpt $(LAYOUT_DIR)/placed.v
 
 layout-picture: $(LAYOUT_DIR)/layout_placed.png
 
-layout: layout-place layout-picture check-floorplan
+layout: layout-place layout-picture check-floorplan check-placed
+
+layout-check: check-placed check-floorplan
 
 check-floorplan: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def \
@@ -131,6 +143,12 @@ check-floorplan-selftest:
 	@grep -q "FAIL pin res_valid is on the west edge" $(LAYOUT_LOGS)/selftest.log || \
 	    { cat $(LAYOUT_LOGS)/selftest.log; echo "check-floorplan-selftest: wrong failure"; exit 1; }
 	@echo "check-floorplan-selftest: the west pin is refused"
+
+check-placed: $(LAYOUT_DIR)/reports/check_placed.rpt
+
+# Each faulty copy of the placed design must fail its own check and no other.
+check-placed-selftest: $(LAYOUT_DIR)/reports/check_placed.rpt
+	LAYOUT_RUN="$(LAYOUT_RUN)" scripts/check_placed_selftest.sh
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,68 @@
+# ==============================================================================
+# checks.mk    Own checks and continuous integration
+# ==============================================================================
+
+CI_DIR          := build/ci
+CI_SIGNOFF      := signoff run signoff/sueca_dsr.toml -j 8
+CI_FUNCTION     := lock,design,bench,coverage,mutants
+CI_STEPS        := function synth layout equivalence early
+
+.PHONY: ci ci-function ci-synth ci-layout ci-equivalence ci-early
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+# The sign-off exits 0 on PARTIAL and OPEN too. Besides the status, its last
+# line must be a passing verdict, so that a run cut short fails as well.
+define ci_signoff
+	@mkdir -p $(CI_DIR)
+	@{ $(CI_SIGNOFF) $(1); echo $$? > $(CI_DIR)/$@.status; } 2>&1 | tee $(CI_DIR)/$@.log
+	@status=$$(cat $(CI_DIR)/$@.status); \
+	verdict=$$(tail -n 1 $(CI_DIR)/$@.log); \
+	case "$$verdict" in \
+	    "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) ;; \
+	    *) echo "$@: the sign-off gave no passing verdict"; status=1 ;; \
+	esac; \
+	exit $$status
+endef
+
+ci-function:
+	$(call ci_signoff,--only $(CI_FUNCTION) --out build/signoff/ci_function)
+
+ci-synth: synth
+
+ci-layout: layout check-placed-selftest check-floorplan-selftest
+
+# The netlist variable sets the rule's prerequisite, so it is given to a make
+# of its own.
+ci-equivalence:
+	@$(MAKE) --no-print-directory equivalence EQUIV_NETLIST=$(LAYOUT_DIR)/placed.v
+
+ci-early: $(LAYOUT_DIR)/placed.def
+	$(call ci_signoff,--early $(LAYOUT_DIR)/placed.def --out build/signoff/ci_early)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The steps run in order and the first failure ends the run. The last line
+# printed is the count, which the CI reads.
+ci:
+	@mkdir -p $(CI_DIR)
+	@: > $(CI_DIR)/times.txt
+	@passed=0; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	    echo "ci: $$step"; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory ci-$$step; then \
+	        passed=$$((passed + 1)); \
+	        echo "ci: $$step passed in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/times.txt; \
+	    else \
+	        echo "ci: $$step failed after $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/times.txt; \
+	        echo "ci: $$passed passed, 1 failed"; \
+	        exit 1; \
+	    fi; \
+	done; \
+	echo "ci: all steps in $$(( $$(date +%s) - begin )) s" | tee -a $(CI_DIR)/times.txt; \
+	echo "ci: $$passed passed, 0 failed"
