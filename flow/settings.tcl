@@ -11,6 +11,7 @@ set layout_dir       build/layout
 set report_dir       build/layout/reports
 set netlist_file     build/synth/sueca_dsr.v
 set func_sdc_file    constraints/sueca_dsr_func.sdc
+set shift_sdc_file   constraints/sueca_dsr_shift.sdc
 
 # Make passes its own paths, so the stages and the make include agree.
 if {[info exists ::env(LAYOUT_NETLIST)]} { set netlist_file $::env(LAYOUT_NETLIST) }
@@ -34,10 +35,26 @@ set slow_libs        [concat \
     [list $platform_dir/lib/NLDM/fakeram_256x128.lib \
           $platform_dir/lib/NLDM/fakeram7_64x256.lib]]
 set rc_script        $platform_dir/setRC.tcl
+set rcx_rules        $platform_dir/rcx_patterns.rules
 set tracks_script    $platform_dir/openRoad/make_tracks.tcl
 set site_name        asap7sc7p5t
 set row_height       0.270
 set site_width       0.054
+
+# The FF folder also holds a later SIMPLE view of RVT, so the date stamps of
+# the views are named and every corner reads the same cell set.
+set view_stamps      {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123}
+foreach {corner tag} {fast FF typical TT} {
+    set ${corner}_libs {}
+    foreach vt {R L SL} {
+        foreach {group stamp} $view_stamps {
+            set view [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_${stamp}.lib*]
+            lappend ${corner}_libs $view
+        }
+    }
+    lappend ${corner}_libs $platform_dir/lib/NLDM/fakeram_256x128.lib \
+        $platform_dir/lib/NLDM/fakeram7_64x256.lib
+}
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -145,11 +162,87 @@ set scan_pin_span        {20.0 140.0}
 set scan_ring_clock      ring_clk
 set scan_sync_patterns   {*sync_stage*}
 
+# Window along a chain in which flops are gathered by clock leaf after the
+# tree is built
+set scan_order_window    64
+
 # ------------------------------------------------------------------------------
 # Detailed placement
 # ------------------------------------------------------------------------------
 
 set detail_displacement  40
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Every port that switches gets a buffer of its own before the tree.
+set port_buffer          BUFx4f_ASAP7_75t_R
+
+# LVT buffers keep the insertion delay, and with it the derated part of the
+# skew, short. Clock wires are estimated on M5, where the trunks run.
+set clock_buffers        {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_root_buffer    BUFx12_ASAP7_75t_L
+set clock_wire_layer     M5
+set clock_sink_slew      45
+set clock_max_skew       30
+set sram_clock_pin       clk
+set sram_tap_level       2
+set sram_tap_buffer      BUFx12_ASAP7_75t_L
+
+# The kit's limit on clock pins is 60 ps at the typical corner, and the check
+# holds it at every corner. The tree and the repairs aim at 50 ps on every
+# clock net at the slow corner, which leaves 10 ps for the routed wires.
+set clock_slew_limit     60
+set clock_slew_target    50
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+
+# Margins in ps. Hold is repaired in full on the global routes, whose wires
+# come nearer to the extracted ones, and keeps 5 ps for the difference.
+set setup_margin         10
+set tree_hold_margin     0
+set hold_cells           {HB*xp67_ASAP7_75t_*}
+set route_hold_margin    5
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+# No layer is derated. The first global route left no overflow, with M4,
+# the fullest layer, at 24%.
+set route_adjustments    {}
+
+# ------------------------------------------------------------------------------
+# Detailed routing and fill
+# ------------------------------------------------------------------------------
+
+set filler_cells         [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Sign-off's parasitics, read only where make names their folder
+set eco_spef_slow        ""
+set eco_spef_fast        ""
+if {[info exists ::env(ECO_SPEF_DIR)] && $::env(ECO_SPEF_DIR) ne ""} {
+    set eco_spef_slow    $::env(ECO_SPEF_DIR)/SS.spef
+    set eco_spef_fast    $::env(ECO_SPEF_DIR)/FF.spef
+}
+set eco_hold_margin      0
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+# The fakeram macros have no layout in the kit and stay empty cells, which
+# sign-off reads as black boxes by their LEF pins.
+set gds_layer_file       $platform_dir/KLayout/asap7.lyt
+set cell_gds_files       [lmap vt {R L SL} {set gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds}]
+set gds_empty_cells      {fakeram*}
 
 # ------------------------------------------------------------------------------
 # Reports

@@ -206,7 +206,8 @@ class TclReader:
                             for word in words[1:])
         if name == "concat":
             return " ".join(word.strip() for word in words[1:])
-        if top and name == "if":
+        # Conditions and loops are skipped, so a setting made in one counts as missing.
+        if top and name in ("if", "foreach"):
             return ""
         if top:
             self.fail(f"unparsed command '{name}'")

@@ -1,0 +1,170 @@
+# ==============================================================================
+# scan_order.tcl    Scan chains ordered by clock leaf
+# ==============================================================================
+
+source flow/common.tcl
+open_stage 8_clock_tree.odb
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc is_scan_flop {inst} {
+    string match SDF* [[$inst getMaster] getName]
+}
+
+proc is_buffer {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [llength [$master getMTerms]] == 4 && [regexp {^(BUF|HB)} [$master getName]]}
+}
+
+proc output_net {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getNet]
+        }
+    }
+    return NULL
+}
+
+# The flop whose SI the net reaches, through buffers only
+proc next_in_chain {net} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} {
+                continue
+            }
+            set inst [$term getInst]
+            if {[is_scan_flop $inst] && [[$term getMTerm] getName] eq "SI"} {
+                return $inst
+            }
+            if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return NULL
+}
+
+# ------------------------------------------------------------------------------
+# Chains as stitched
+# ------------------------------------------------------------------------------
+
+set chains {}
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set net [[$block findBTerm "${scan_in_port}\[$i\]"] getNet]
+    set members {}
+    while {[set flop [next_in_chain $net]] ne "NULL"} {
+        lappend members $flop
+        set net [[$flop findITerm QN] getNet]
+    }
+    lappend chains $members
+}
+
+# ------------------------------------------------------------------------------
+# New order
+# ------------------------------------------------------------------------------
+
+# Flops on one leaf of the tree share its latency, so a shift between them
+# needs no hold repair, while most of the shifts between leaves did. In each
+# window of neighbours along the chain, the flops are gathered by leaf, in
+# the order in which the leaves first appear. The windows keep the path of
+# the chain through its band, and both ends stay where they are.
+set ordered_chains {}
+foreach members $chains {
+    set first [lindex $members 0]
+    set last  [lindex $members end]
+    set order [list $first]
+    set middle [lrange $members 1 end-1]
+    for {set start 0} {$start < [llength $middle]} {incr start $scan_order_window} {
+        set groups [dict create]
+        foreach flop [lrange $middle $start [expr {$start + $scan_order_window - 1}]] {
+            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        dict for {leaf flops} $groups {
+            lappend order {*}$flops
+        }
+    }
+    lappend order $last
+    lappend ordered_chains $order
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+
+set moved 0
+foreach members $chains order $ordered_chains {
+    for {set k 1} {$k < [llength $order] - 1} {incr k} {
+        set flop [lindex $order $k]
+        set source [[[lindex $order [expr {$k - 1}]] findITerm QN] getNet]
+        set term [$flop findITerm SI]
+        if {[$term getNet] ne $source} {
+            $term disconnect
+            $term connect $source
+            incr moved
+        }
+    }
+    set last [lindex $order end]
+    set term [$last findITerm SI]
+    set source [[[lindex $order end-1] findITerm QN] getNet]
+    if {[$term getNet] ne $source} {
+        $term disconnect
+        $term connect $source
+        incr moved
+    }
+}
+
+# Buffers that drove only scan inputs are left with no load.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst]} {
+            continue
+        }
+        set net [output_net $inst]
+        if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Chain file
+# ------------------------------------------------------------------------------
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+
+set report [open $layout_dir/scan_chains_ordered.txt w]
+puts $report "# chain  length  input  output  then one flop per line: name x y (um)"
+set leaf_shifts 0
+for {set i 0} {$i < $scan_chain_count} {incr i} {
+    set order [lindex $ordered_chains $i]
+    puts $report "chain $i [llength $order] ${scan_in_port}\[$i\] ${scan_out_port}\[$i\]"
+    set previous ""
+    foreach flop $order {
+        puts $report [format "  %s %.3f %.3f" [$flop getName] {*}[centre $flop]]
+        set leaf [[[$flop findITerm CLK] getNet] getName]
+        if {$previous ne "" && $leaf ne $previous} {
+            incr leaf_shifts
+        }
+        set previous $leaf
+    }
+}
+close $report
+
+puts "Scan order: $moved scan inputs moved, $removed buffers removed, $leaf_shifts shifts between leaves"
+
+save_stage 9_scan_order.odb
