@@ -42,11 +42,11 @@ RESET_X_DIR    := $(SIM_CHECK_DIR)/reset_x
 RESET_X_TB     := tests/reset_x/tb_reset_x.sv
 RESET_X_BAD    := $(RESET_X_DIR)/selftest
 
-# $(call reset_x_run,NAME,DESIGN_FILES)
+# $(call reset_x_run,NAME,DESIGN_FILES,PLUSARGS)
 define reset_x_run
 	@mkdir -p $(RESET_X_DIR)
 	@printf '%s\n' $(2) $(RESET_X_TB) > $(RESET_X_DIR)/$(1).f
-	$(call sim_run,$(RESET_X_DIR)/$(1).f,tb_reset_x) > $(RESET_X_DIR)/$(1).log 2>&1 || \
+	$(call sim_run,$(RESET_X_DIR)/$(1).f,tb_reset_x,$(3)) > $(RESET_X_DIR)/$(1).log 2>&1 || \
 	    { tail -n 20 $(RESET_X_DIR)/$(1).log; exit 1; }
 	@grep -q "reset-x: PASS" $(RESET_X_DIR)/$(1).log || { tail -n 20 $(RESET_X_DIR)/$(1).log; exit 1; }
 	@echo "check-reset-x: $(1) $$(grep -h '^reset-x: checked' $(RESET_X_DIR)/$(1).log | cut -d' ' -f2-)"

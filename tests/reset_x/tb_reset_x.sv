@@ -122,6 +122,7 @@ module tb_reset_x;
   int          core_samples = 0;
   int          ring_samples = 0;
   bit          result_seen  = 0;
+  bit          stitched     = $test$plusargs("stitched");
   bit          answer_seen  = 0;
   logic [47:0] answer       = '0;
 
@@ -141,7 +142,9 @@ module tb_reset_x;
       core_samples++;
       if ($isunknown({req_ready, wr_ready}))
         fail($sformatf("req_ready %b wr_ready %b", req_ready, wr_ready));
-      if ($isunknown(scan_out))
+      // On a stitched netlist scan_out is the last flop of a chain, a data
+      // register with no reset, so it is judged only where it is tied.
+      if (!stitched && $isunknown(scan_out))
         fail($sformatf("scan_out %b", scan_out));
       if (!core_rst_n && (req_ready !== 1'b0 || wr_ready !== 1'b0))
         fail("a ready is not 0 during the reset");
