@@ -8,6 +8,7 @@ LAYOUT_SDC := build/synth/sueca_dsr.sdc
 include tools/tools.mk
 include flow/layout.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
 include scripts/signoff.mk

@@ -125,19 +125,28 @@ signed-off netlist.
 7 Hand-off views
 ================
 
-The Makefile builds the views below from the signed-off database.
+The views for the shader core are written to ``build/handoff`` from the
+signed-off layout by ``make handoff``. ``make check-handoff`` confirms that
+each of them is present and not empty, and that the LEF, both Liberty
+models, the netlist, the final DEF and the pin order name the same 1069
+signal pins. The views are listed below.
 
-==============  ====================================================
-View            Content
-==============  ====================================================
-GDS             layout of the block
-LEF             abstract with pins, obstructions and M7 supply pins
-Liberty SS      timing model at SS, 0.63 V, 100 C
-Liberty FF      timing model at the fast corner, for hold
-Netlist         signed-off gate-level netlist, scan chains stitched
-SPEF            extracted parasitics of the block
-SDC             constraints for mode func and mode shift
-==============  ====================================================
+======================  ===================================================  =================
+File                    Content                                              Corner
+======================  ===================================================  =================
+sueca_dsr.gds           layout of the block, SRAM macros as empty cells      any
+sueca_dsr.lef           abstract with pins, M7 supply pins, M1 to M7 closed  any
+sueca_dsr_ss.lib        timing model of mode func                            SS, 0.63 V, 100 C
+sueca_dsr_ff.lib        timing model of mode func                            FF, 0.77 V, 0 C
+sueca_dsr.v             signed-off netlist, scan chains stitched             any
+sueca_dsr.spef          extracted parasitics, one RC set for both corners    any
+sueca_dsr_func.sdc      constraints of mode func                             any
+sueca_dsr_shift.sdc     constraints of mode shift                            any
+sueca_dsr_pins.txt      edge, layer and position of each pin, in edge order  any
+======================  ===================================================  =================
 
-The SRAM timing inside the block rests on typical-only macro models, derated
-by 10%, so the SRAM figures in these views are estimates.
+Each timing model is written with only its own corner's libraries loaded, so
+the FF model carries the fast clock-to-output and serves hold checks at the
+top. The models carry no driving cell on the inputs, and the top applies its
+own. The SRAM-related timing in these views rests on the typical-only SRAM
+Liberty, derated by 10% at both corners, and is therefore an estimate.
