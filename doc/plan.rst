@@ -407,8 +407,9 @@ header and payload banks sit in a row across the middle, and the crossbar and
 result logic lie between the banks and the south edge, where the 648 result
 pins are. The west edge has no pins, so the return buffer stands there as a
 column. The core is about 250 x 167 um, at 46% utilization and an aspect of
-1.5:1 with the long edges north and south (section 14). The trial outline is
-set from the first synthesized area and is fixed at RTL freeze.
+1.5:1 with the long edges north and south (section 14). The outline was set
+from the synthesized area and is fixed at RTL freeze to a core of
+246.078 x 164.160 um (section 14.3).
 
 Macro positions are given as the lower-left corner in core coordinates. The
 macros have their pins on the west side in orientation N, and MY puts them on
@@ -606,6 +607,27 @@ every path is timed flat.
 
 The figures in this section are the planned values. The first synthesis, at
 E = 4, gave 35,848 cells and 8,333 flip-flops with 5,374 um2 of standard
-cells, and E = 8 gave 41,612 cells, so E was set to 8. Those runs and the first placement are
-recorded in runs/, and the outline follows the synthesized area until RTL
-freeze.
+cells, and E = 8 gave 41,612 cells, so E was set to 8. Those runs and the
+first placement are recorded in runs/.
+
+14.3 Frozen outline
+-------------------
+
+The RTL is frozen at commit cc846cb, and the outline is fixed from the
+synthesized area of that RTL as follows. The netlist has 42,083 cells and
+9,009 flip-flops. Counted with every flip-flop at the size of its scan twin,
+the standard cells take 6,889.8 um2, and with the macros' 11,690.7 um2 the
+placed area is 18,580.5 um2.
+
+* Core area at 46% utilization: 18,580.5 / 0.46 = 40,392 um2.
+* Core height at 1.5:1: sqrt(40,392 / 1.5) = 164.1 um, rounded to 608 rows
+  of 0.27 um, 164.160 um.
+* Core width: 40,392 / 164.160 = 246.06 um, rounded to 4,557 sites of
+  0.054 um, 246.078 um.
+* Die: the core with a margin of 1.08 um on every side, 248.238 x 166.320 um.
+
+The core is 40,396 um2 at an aspect of 1.499:1, about 4 um narrower and 3 um
+lower than the plan's 250 x 167 um, because the design has 42,000 cells
+rather than the planned 52,000. The macro positions of section 8 are
+unchanged, and the header bank ends 9.4 um from the east edge of the core.
+The routed layout fills it to 48.1% (runs/route_first.rst).

@@ -42,14 +42,22 @@ foreach inst [$block getInsts] {
 
 set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
 set core_rows   [expr {round(sqrt($core_area / $core_aspect) / $row_height)}]
+set core_sites  [expr {round($core_area / ($core_rows * $row_height) / $site_width)}]
+
+puts [format "Cells %.1f um2, macros %.1f um2, derived core %d rows x %d sites" \
+    $cell_area $macro_area $core_rows $core_sites]
+
+# The outline is frozen, so the derived size is only reported beside it.
+set core_rows   $frozen_core_rows
+set core_sites  $frozen_core_sites
 set core_height [expr {$core_rows * $row_height}]
-set core_sites  [expr {round($core_area / $core_height / $site_width)}]
 set core_width  [expr {$core_sites * $site_width}]
 set die_width   [expr {$core_width + 2 * $core_margin}]
 set die_height  [expr {$core_height + 2 * $core_margin}]
 
-puts [format "Cells %.1f um2, macros %.1f um2, core %.3f x %.3f um (%d rows)" \
-    $cell_area $macro_area $core_width $core_height $core_rows]
+puts [format "Frozen core %.3f x %.3f um (%d rows), utilization %.1f%%" \
+    $core_width $core_height $core_rows \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
     -die_area  [list 0 0 $die_width $die_height] \

@@ -66,6 +66,10 @@ set target_utilization   0.46
 set core_aspect          1.5
 set core_margin          1.08
 
+# Outline fixed at RTL freeze from the synthesized area of that RTL
+set frozen_core_rows     608
+set frozen_core_sites    4557
+
 # Lower-left corner in um from the core origin. MY faces the pins east.
 # Macros snap to the sites in x, and in y to 2.16 um, where the rows and
 # the M4 tracks of the macro pins meet.
