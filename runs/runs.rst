@@ -1,0 +1,48 @@
+=================
+Sueca-DSR runs
+=================
+
+1 Run table
+===========
+
+Each run that decided something is listed below with the stage it reached.
+WNS and TNS are core_clk setup at the slow corner (SS) in mode func, hold is
+the worst hold slack (FF once a clock tree exists), and area is the standard
+cell area, or the utilization where the record gives it. A dash marks a figure
+that the stage does not have. Figures that contain an SRAM rest on its
+typical-only Liberty and are estimates.
+
+=======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
+Record                   Commit      Stage             WNS (ps)   TNS     Hold (ps)    Overflow    DRC    Area
+=======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
+synth_first.rst          0eaa66f     synthesis, E = 4  -135 (1)   -       -20 (1)      -           -      5,374 um2, 35,848 cells
+synth_first.rst          0e8039a     synthesis, E = 8  -127 (1)   -       -            -           -      41,612 cells
+place_first.rst          4945d3e     placement, E = 4  +51.1 (2)  0       -10.2 (2)    0 (3)       -      46.8% (6,154 um2)
+place_first.rst          0e8039a     placement, E = 8  +30.7 (2)  0       -7.4 (2)     0 (3)       -      47.4% at placement
+route_first.rst          cc846cb     placement         +45.4 (2)  0       -10.7 (2)    0 (3)       -      47.2% at placement
+clock_tree_first.rst     cc846cb     clock tree        -          -       -            -           -      874 clock buffers, 50 ps slew aim
+hold_repair_first.rst    cc846cb     detailed route    -          -       +9.4         0           0      3,984 to 2,300 hold cells
+route_first.rst          cc846cb     GDS               +30.2      0       +9.4         0           0      7,722 um2, 48.5%
+signoff_first.rst        cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
+signoff.csv              cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
+=======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
+
+The marks in the table are explained below.
+
+* (1) Synthesis estimate with ideal clocks and fan-out wires, before any
+  repair.
+* (2) Placed design with ideal clocks and wires estimated from placement,
+  after the placement repair.
+* (3) Global route estimate.
+
+The commit is that of the RTL and flow that the run used. The last row is the
+run recorded with ``--record`` in ``signoff.csv``, which the sign-off command
+compares every later run against.
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit cc846cb. Every run from the clock tree on used
+that RTL, and the outline is fixed from its synthesized area, as the
+specification derives in section 14.3. After the freeze an RTL change needs a
+reason from a report, a review or a failing test.
