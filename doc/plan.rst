@@ -476,6 +476,13 @@ branches, because their skew is judged at the port registers. ring_clk has its
 own tree from the east pin, which reaches only the ring node and its side of the
 handshake. In the scan modes ``dsr_clock_mux`` feeds that tree from core_clk.
 
+The tree as built differs from this plan. It is the tree builder's from the
+north pin, with a skew bound of 30 ps and a slew aim of 50 ps, and the SRAM
+clock pins are hung on it one buffer stage above the registers' depth. No
+explicit trunk or separate branches for the port register banks were built,
+and the ring registers sit on a subtree behind ``dsr_clock_mux``. The routed
+tree meets the port skew and slew limits (runs/route_first.rst).
+
 12 Power grid
 =============
 

@@ -69,6 +69,11 @@ Open:
   sign-off command's `clocks` check, so no own script repeats them.
 - 2,300 hold cells remain, most at port inputs, whose outside delay may be
   0 ps, and at SRAM inputs, which need 50 ps of hold.
+- The clock tree is the tree builder's from the north pin, with the SRAM
+  clock pins hung on it one stage above the registers. No explicit trunk to
+  the four quadrants and no separate branches for the port register banks
+  were built, and ring_clk's registers sit on a subtree behind the clock mux.
+  Skew, port skew and slew pass sign-off (42.7 ps, 23.3 ps, 32.0 ps).
 
 ## Building
 
