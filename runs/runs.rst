@@ -25,6 +25,7 @@ hold_repair_first.rst    cc846cb     detailed route    -          -       +9.4  
 route_first.rst          cc846cb     GDS               +30.2      0       +9.4         0           0      7,722 um2, 48.5%
 signoff_first.rst        cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
 signoff.csv              cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
+signoff_clean.rst        509208c     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -35,9 +36,10 @@ The marks in the table are explained below.
   after the placement repair.
 * (3) Global route estimate.
 
-The commit is that of the RTL and flow that the run used. The last row is the
-run recorded with ``--record`` in ``signoff.csv``, which the sign-off command
-compares every later run against.
+The commit is that of the RTL and flow that the run used. The row of
+``signoff.csv`` is the run recorded with ``--record``, which the sign-off
+command compares every later run against, and the last row is ``make signoff``
+from a clean checkout, which matched it.
 
 2 RTL freeze
 ============

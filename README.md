@@ -49,7 +49,9 @@ Closed:
 
 - The whole sign-off gives SIGNOFF PASS on the routed layout in modes func
   and shift at SS, TT and FF, with its figures recorded in
-  `runs/signoff.csv`. The list of open items, `signoff/pending`, is empty.
+  `runs/signoff.csv`. `make signoff` from a clean checkout of commit 509208c
+  rebuilt the same layout and gave SIGNOFF PASS with the record matched
+  (`runs/signoff_clean.rst`). The list of open items, `signoff/pending`, is empty.
 - The own checks of `make signoff-checks` pass on the same layout: SLVT share,
   utilization, scan chains, M7 supply straps and drop sources, clock slew at
   every tree pin at each corner and mode, the scan shift simulation through
