@@ -133,3 +133,13 @@ min    = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 11
+
+# ------------------------------------------------------------------------------
+# Frozen outline
+# ------------------------------------------------------------------------------
+
+# Die of 248.238 x 166.320 um, fixed at RTL freeze from 46% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min    = 41286
+max    = 41287
