@@ -157,28 +157,85 @@ close $report
 # Cells by unit
 # ------------------------------------------------------------------------------
 
-# Only a run that keeps the hierarchy names each cell after its unit.
+# Only a run that keeps the hierarchy names each cell after its unit. The clock
+# gates and synchronizers inside the units are counted apart, together with
+# the reset synchronizers and the ring clock mux of the top.
 if {[dict get $settings hierarchy] eq "keep"} {
-    set unit_cells [dict create]
-    set unit_flops [dict create]
-    foreach cell [get_cells *] {
-        if {[get_property $cell is_macro]} {
-            continue
+    proc tally {table key cells flops area} {
+        upvar 1 $table figures
+        foreach field {cells flops area} {
+            set sum [set $field]
+            if {[dict exists $figures $key $field]} {
+                set sum [expr {[dict get $figures $key $field] + $sum}]
+            }
+            dict set figures $key $field $sum
         }
-        set name [get_full_name $cell]
-        set unit "top level"
-        if {[string first / $name] >= 0} {
-            set unit [lindex [split $name /] 0]
-            regsub -all {\[[0-9]+\]} $unit {} unit
-        }
-        dict incr unit_cells $unit
-        dict incr unit_flops $unit [string match DFF* [get_property $cell ref_name]]
     }
 
-    set report [open $out/units.txt w]
-    puts $report [format "%-24s %8s %8s" "Unit" "Cells" "Flops"]
-    foreach unit [lsort [dict keys $unit_cells]] {
-        puts $report [format "%-24s %8d %8d" $unit [dict get $unit_cells $unit] [dict get $unit_flops $unit]]
+    set shared_tops {u_core_reset u_ring_reset u_ring_clock_mux}
+    set units [dict create]
+    set shared [dict create]
+    set shared_instances [dict create]
+    set other [dict create]
+    foreach key {top macros shared total} {
+        tally other $key 0 0 0.0
+    }
+
+    foreach cell [get_cells *] {
+        set area [get_property $cell area]
+        if {[get_property $cell is_macro]} {
+            tally other macros 1 0 $area
+            continue
+        }
+        set flop [string match DFF* [get_property $cell ref_name]]
+        tally other total 1 $flop $area
+        set path [lrange [split [get_full_name $cell] /] 0 end-1]
+        if {![llength $path]} {
+            tally other top 1 $flop $area
+        } elseif {[llength $path] > 1 || [lindex $path 0] in $shared_tops} {
+            set instance [join $path /]
+            regsub -all {\[[0-9]+\]} $instance {[*]} pattern
+            tally shared $pattern 1 $flop $area
+            tally other shared 1 $flop $area
+            dict set shared_instances $pattern $instance 1
+        } else {
+            tally units [lindex $path 0] 1 $flop $area
+        }
+    }
+
+    # Sums of repeated units
+    set groups [dict create]
+    set group_sizes [dict create]
+    dict for {unit figures} $units {
+        if {[regsub -all {\[[0-9]+\]} $unit {[*]} group]} {
+            tally groups $group {*}[dict values $figures]
+            dict incr group_sizes $group
+        }
+    }
+
+    set title "%-40s %9s %9s %12s"
+    set row   "%-40s %9d %9d %12.1f"
+    set report [open $out/cells_by_unit.rpt w]
+    puts $report [format $title "Unit" "Cells" "Flops" "Area (um2)"]
+    foreach unit [lsort -dictionary [dict keys $units]] {
+        puts $report [format $row $unit {*}[dict values [dict get $units $unit]]]
+    }
+    dict for {group figures} $groups {
+        set label "$group, [dict get $group_sizes $group] in all"
+        puts $report [format $row $label {*}[dict values $figures]]
+    }
+    foreach {key label} {shared "Synchronizers and clock gates" top "Top level"
+                         total "Standard cells" macros "Macros"} {
+        puts $report [format $row $label {*}[dict values [dict get $other $key]]]
+    }
+
+    set title "%-40s %9s %9s %9s %12s"
+    set row   "%-40s %9d %9d %9d %12.1f"
+    puts $report ""
+    puts $report [format $title "Synchronizer or clock gate" "Instances" "Cells" "Flops" "Area (um2)"]
+    foreach pattern [lsort -dictionary [dict keys $shared]] {
+        set count [dict size [dict get $shared_instances $pattern]]
+        puts $report [format $row $pattern $count {*}[dict values [dict get $shared $pattern]]]
     }
     close $report
 }

@@ -34,6 +34,21 @@ $(SYNTH_SDC): constraints/sueca_dsr_func.sdc
 	@mkdir -p $(@D)
 	cp $< $@
 
+# A second run keeps every module to count the cells of each unit. Its
+# netlist is not used.
+SYNTH_UNITS_DIR    ?= build/synth_units
+SYNTH_UNITS_REPORT := $(SYNTH_UNITS_DIR)/cells_by_unit.rpt
+
+.PHONY: synth-units
+synth-units: $(SYNTH_UNITS_REPORT)
+
+$(SYNTH_UNITS_REPORT): tools/syn.tcl constraints/sueca_dsr_func.sdc $(SYNTH_SOURCES)
+	@mkdir -p $(@D)
+	$(SYNTH) tools/syn.tcl out=$(SYNTH_UNITS_DIR) rtl=$(SYNTH_RTL) hierarchy=keep > $(SYNTH_UNITS_DIR)/synth.log 2>&1 || \
+	    { tail -n 30 $(SYNTH_UNITS_DIR)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH_UNITS_DIR)/synth.log
+	@cat $@
+
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
