@@ -10,8 +10,8 @@ the current bin's compressed depth (FP32) and stencil (8-bit) tiles, written by
 the depth/stencil test unit, and returns the depth and stencil of one sample per
 lane for waves of 16 lanes. The block is one flat level with the top module
 ``sueca_dsr``, built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V,
-100 C). It contains about 52,000 standard cells (estimate) and eight SRAM
-macros.
+100 C). It contains eight SRAM macros and, as synthesized, 42,083 standard
+cells (section 14.1).
 
 Requests enter on the north edge. The intake registers each wave, looks up the
 tile's mode in a 256 x 3-bit mode table held in flip-flops, and splits the wave
@@ -46,9 +46,12 @@ the project's own models of both macros.
 
 The number of plane evaluators E is the parameter ``NUM_EVAL`` in the package
 ``dsr_pkg``. It may be 2, 4 or 8, because E must divide 16 so that a plane
-wave takes exactly 16/E beats. The first synthesis gave 34,000 cells at E = 2,
-35,800 at E = 4 and 41,600 at E = 8, so E is 8, the value nearest the planned
-52,000 cells, and a plane wave takes two beats.
+wave takes exactly 16/E beats. E is 8, and a plane wave takes two beats. The
+first synthesis gave 34,000 cells at E = 2, 35,800 at E = 4 and 41,600 at
+E = 8, and 8 was chosen as the value nearest the 52,000 cells then planned at
+E = 4. The unit plan of section 14.1, taken to E = 8, gives 55,000 cells
+before buffering. The block synthesizes to 42,083, mainly because each
+evaluator takes about half of its planned cells.
 
 2 Clocks, resets and modes
 ==========================
@@ -528,62 +531,97 @@ resets are held inactive. No chain ends on the first stage of a synchronizer.
 14.1 Cells and area
 -------------------
 
-The planned cell count is below, with E = 4.
+The planned and synthesized cell counts are compared below at E = 8. The plan
+was made by unit, and only the evaluator row depends on E, at 2,800 cells per
+evaluator. The synthesized counts come from ``make synth-units`` on the RTL of
+commit cc846cb (``build/synth_units/cells_by_unit.rpt``), a second synthesis
+run that keeps every module so that each cell is named after its unit.
 
-=====================================================  =================================  =======
-Unit                                                   Module                             Cells
-=====================================================  =================================  =======
-Intake, skid buffer, mode table                        dsr_intake, dsr_mode_table         2,300
-Lane decode and beat sequencer                         dsr_lane_decode                    2,500
-Header and payload address                             dsr_header_path                    1,500
-Tile write port                                        dsr_write_port                     400
-Pipeline fields                                        dsr_beat_pipe                      1,800
-Crossbar, two stages                                   dsr_crossbar                       12,000
-Delta add and merge                                    dsr_merge                          3,500
-Plane evaluators (E = 4)                               dsr_plane_eval                     11,200
-Beat collector                                         dsr_collector                      1,800
-Return buffer control, bypass, output register         dsr_return                         3,100
-Ring node, registers, counters, crossings              dsr_ring                           2,500
-Synchronizers, clock gates                             several                            1,200
-Total                                                                                     43,800
-=====================================================  =================================  =======
+=====================================================  =================================  ========  ===========
+Unit                                                   Module                             Planned   Synthesized
+=====================================================  =================================  ========  ===========
+Intake, skid buffer, mode table                        dsr_intake, dsr_mode_table         2,300     3,670
+Lane decode and beat sequencer                         dsr_lane_decode                    2,500     3,324
+Header and payload address                             dsr_header_path                    1,500     321
+Tile write port                                        dsr_write_port                     400       540
+Pipeline fields                                        dsr_beat_pipe                      1,800     2,444
+Crossbar, two stages                                   dsr_crossbar                       12,000    12,173
+Delta add and merge                                    dsr_merge                          3,500     727
+Plane evaluators (E = 8)                               dsr_plane_eval                     22,400    10,913
+Beat collector                                         dsr_collector                      1,800     2,589
+Return buffer control, bypass, output register         dsr_return                         3,100     3,471
+Ring node, registers, counters, crossings              dsr_ring                           2,500     1,574
+Synchronizers, clock gates                             several                            1,200     136
+Top-level logic                                        sueca_dsr                                    87
+Total                                                                                     55,000    41,969
+=====================================================  =================================  ========  ===========
 
-Synthesis buffering adds about 20%, which gives about 52,500 cells. Only
-control state is reset, because a synchronous reset on every flip-flop would
-add about 11,500 cells. At most 35% of the cells may be SLVT, and LVT and RVT
-are free.
+The plan adds about 20% for buffering, which gives about 66,000 cells at
+E = 8. The synthesized counts include the buffers that synthesis inserts but
+not those that the layout adds. The flat netlist of ``make synth``, which the
+layout reads, has 42,083 standard cells and 6,233.9 um2 against 41,969 cells
+and 6,120.5 um2 in the unit run. The 114 cells (0.3%) between them come from
+the optimization across module borders that only the flat run performs. Both
+runs have 9,009 flip-flops.
 
-The flip-flops are estimated by register group in the next table.
+Each plane evaluator takes 1,340 to 1,392 cells, about half of its plan. The
+delta add sits in the second crossbar stage, and the merge
+only selects among finished values. The mode table and the intake take more
+than planned, because the 768 mode flip-flops need a 256-way write decode and a
+256-to-1 read. The clock gates (110 ICGx1), the four synchronizers and the ring
+clock mux are counted in their own row rather than in the units that hold them,
+and the plan had no row for the logic of the top level.
 
-================================================================  ============
-Register group                                                    Flip-flops
-================================================================  ============
-Mode table (256 x 3)                                              768
-Intake, skid buffer and write buffer                              460
-Lane decode, beat sequencer and pipeline fields                   900
-Header word and payload data                                      640
-Crossbar stage registers (two stages, 16 lanes)                   2,500
-Merge register                                                    650
-Plane evaluators (E = 4)                                          900
-Beat collector (two assembly registers)                           1,300
-Output register, return buffer read register and control          1,450
-Ring node, registers and counters                                 600
-Total                                                             about 10,000
-================================================================  ============
+Only control state is reset, because a synchronous reset on every flip-flop
+would add about 11,500 cells at the 10,000 flip-flops planned at E = 4. At most
+35% of the cells may be SLVT, and LVT and RVT are free. The flat netlist has
+2.5% SLVT.
 
-As SDFHx1 (1.35 x 0.27 um, 0.3645 um2) the flip-flops take about 3,650 um2,
-and the standard cells about 7,600 um2 in all. The macro area follows from
-the LEF sizes:
+The flip-flops are planned by register group in the next table. The
+synthesized counts are those of the modules that hold each group, from the
+same unit run.
 
-* 5 x 16.72 x 84.0 = 7,022 um2 for the five 256 x 128 macros.
-* 3 x 33.25 x 46.8 = 4,668 um2 for the three 64 x 256 macros.
-* 11,690 um2 in all.
+================================================================  ========  ===========
+Register group                                                    Planned   Synthesized
+================================================================  ========  ===========
+Mode table (256 x 3)                                              768       768
+Intake, skid buffer and write buffer                              460       437
+Lane decode, beat sequencer and pipeline fields                   900       1,466
+Header word and payload data                                      640       612
+Crossbar stage registers (two stages, 16 lanes)                   2,500     1,330
+Merge register                                                    650       0
+Plane evaluators (E = 8)                                          1,800     1,304
+Beat collector (two assembly registers)                           1,300     1,294
+Output register, return buffer read register and control          1,450     1,332
+Ring node, registers and counters                                 600       456
+Synchronizers                                                               10
+Total                                                             11,068    9,009
+================================================================  ========  ===========
+
+The payload data registers (512 flip-flops) lie in ``dsr_crossbar`` beside
+their banks and are counted here with the header word. The merge has no
+register, because its results go straight into the assembly registers of the
+collector. Each evaluator has 163 flip-flops against 225 planned.
+
+The area is taken from the flat netlist, from which the outline was fixed
+(section 14.3). Its standard cells take 6,233.9 um2 as mapped, 2,627.9 um2 of
+them in flip-flops. The layout swaps every flip-flop to SDFHx1 (1.35 x 0.27 um,
+0.3645 um2), so the 9,009 flip-flops take 3,283.8 um2 when placed and the
+standard cells 6,889.8 um2. The macro area follows from the LEF sizes:
+
+* 5 x 16.72 x 84.0 = 7,022.4 um2 for the five 256 x 128 macros.
+* 3 x 33.25 x 46.8 = 4,668.3 um2 for the three 64 x 256 macros.
+* 11,690.7 um2 in all.
 
 Utilization is the area of the standard cells and macros over the core area,
-as the floorplan computes it. At 46% the core needs
-(7,600 + 11,690) / 0.46 = 41,940 um2, which at 1.5:1 gives 250 x 167 um
-(41,750 um2, 46.2%). The macros take 28% of the core and the standard cells
-18%. The south edge holds 648 pins on 250 um, one every 0.39 um on average.
+as the floorplan computes it. The frozen core of 246.078 x 164.160 um has
+40,396.2 um2, and the synthesized netlist fills it to
+(6,889.8 + 11,690.7) / 40,396.2 = 46.0%. The macros take 28.9% of the core and
+the standard cells 17.1%. With the flip-flops at their mapped size the
+utilization would be 44.4%. The plan at E = 4 put the standard cells at about
+7,600 um2, which at 46% and 1.5:1 gave the planned core of about 250 x 167 um
+(section 10). The south edge holds 648 pins on 246 um, one every 0.38 um on
+average.
 
 14.2 Timing budgets
 -------------------
