@@ -9,6 +9,7 @@ include tools/tools.mk
 include flow/layout.mk
 include flow/backend.mk
 include flow/handoff.mk
+include flow/units.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
 include scripts/signoff.mk
