@@ -13,6 +13,7 @@ include flow/units.mk
 include scripts/checks.mk
 include scripts/sim_checks.mk
 include scripts/signoff.mk
+include scripts/clock_reports.mk
 
 .DEFAULT_GOAL := synth
 

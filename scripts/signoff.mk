@@ -207,4 +207,6 @@ signoff:
 	$(MAKE) --no-print-directory backend
 	@rm -f $(SIGNOFF_STATUS)
 	@{ $(SIGNOFF_RUN); echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory $(NO_REMAKE) report-clock-groups
+	@cat $(LAYOUT_DIR)/reports/clock_groups.rpt
 	@$(MAKE) --no-print-directory signoff-checks VERDICT_ROW=yes
