@@ -9,7 +9,7 @@ KLAYOUT          ?= klayout
 BACKEND_THREADS  := 8
 BACKEND_RUN       = $(PNR) -threads $(BACKEND_THREADS) -exit
 
-BACKEND_SCRIPTS  := clock_tree scan_order tree_repair global_route detail_route eco report_final \
+BACKEND_SCRIPTS  := clock_tree clock_plan scan_order tree_repair global_route detail_route eco report_final \
                     picture_routed
 CLOCK_SLEW_RUNS  := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
 
@@ -46,7 +46,7 @@ define backend_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/times.txt
 endef
 
-$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/7_place_detail.odb $(call layout_stamps,clock_tree sdc)
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/7_place_detail.odb $(call layout_stamps,clock_tree clock_plan sdc)
 	$(call backend_stage,clock_tree)
 
 $(LAYOUT_DIR)/9_scan_order.odb: $(LAYOUT_DIR)/8_clock_tree.odb $(call layout_stamps,scan_order)

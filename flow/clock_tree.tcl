@@ -14,6 +14,33 @@ set_max_transition $clock_slew_target -clock_path [all_clocks]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+proc output_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+proc input_term {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            return $term
+        }
+    }
+    return NULL
+}
+
+proc driver_inst {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [$term getInst]
+        }
+    }
+    return NULL
+}
+
 # ------------------------------------------------------------------------------
 # Port buffers
 # ------------------------------------------------------------------------------
@@ -50,30 +77,37 @@ puts "SRAM clock pins taken off the tree: [llength $srams]"
 # Trees
 # ------------------------------------------------------------------------------
 
+# Registers that capture from, or launch to, the given ports. Names are
+# compared without the escapes that the database keeps.
+proc port_registers {pattern} {
+    set names {}
+    set inputs [get_ports -quiet -filter "direction == input" $pattern]
+    set outputs [get_ports -quiet -filter "direction == output" $pattern]
+    if {[llength $inputs] > 0} {
+        foreach pin [get_fanout -from $inputs -endpoints_only] {
+            lappend names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+        }
+    }
+    if {[llength $outputs] > 0} {
+        foreach pin [get_fanin -to $outputs -startpoints_only] {
+            if {![get_property $pin is_port]} {
+                lappend names [string map {\\ ""} [get_full_name [get_cells -of_objects $pin]]]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+
+if {$clock_tree_plan eq "planned"} {
+    source flow/clock_plan.tcl
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_slew $clock_sink_slew -max_skew $clock_max_skew
 
 # ------------------------------------------------------------------------------
 # SRAM clock taps
 # ------------------------------------------------------------------------------
-
-proc output_term {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
-        }
-    }
-    return NULL
-}
-
-proc input_term {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isInputSignal]} {
-            return $term
-        }
-    }
-    return NULL
-}
 
 # A leaf of the ungated core_clk tree drives only flops, and only buffers lie
 # between it and the port.
@@ -107,48 +141,57 @@ proc ungated_leaf {inst} {
     }
 }
 
-proc driver_inst {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [$term getInst]
+# Nets some buffer stages above the registers on the ungated tree, by level
+proc tree_nets {levels} {
+    set nets [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![ungated_leaf $inst]} {
+            continue
+        }
+        set net [[input_term $inst] getNet]
+        for {set level 1} {$level < $levels} {incr level} {
+            set driver [driver_inst $net]
+            if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            set net [[input_term $driver] getNet]
+        }
+        dict set nets [$net getName] 1
+    }
+    return [dict keys $nets]
+}
+
+# The terminal of the given nets nearest to a point, as {distance net x y}
+proc nearest_tap {nets x y} {
+    set best [list 1e30 "" 0 0]
+    foreach net_name $nets {
+        foreach term [[[ord::get_db_block] findNet $net_name] getITerms] {
+            lassign [[$term getInst] getLocation] term_x term_y
+            set distance [expr {abs($term_x - $x) + abs($term_y - $y)}]
+            if {$distance < [lindex $best 0]} {
+                set best [list $distance $net_name $term_x $term_y]
+            }
         }
     }
-    return NULL
+    return $best
 }
 
-# Candidate nets lie sram_tap_level buffer stages above the registers on the
-# ungated tree.
-set parents [dict create]
-foreach inst [$block getInsts] {
-    if {![ungated_leaf $inst]} {
-        continue
-    }
-    set net [[input_term $inst] getNet]
-    for {set level 1} {$level < $sram_tap_level} {incr level} {
-        set net [[input_term [driver_inst $net]] getNet]
-    }
-    dict set parents [$net getName] 1
-}
-
-# Each SRAM gets a buffer on the candidate net that passes nearest to its pin.
-# Tapped one stage above the leaves, the SRAM is clocked a buffer delay ahead
-# of its registers, which pays part of the 50 ps of hold at its inputs. The
-# buffer stands halfway along the way, so neither wire slows the edge much.
+# Each SRAM gets a buffer on the tree net that passes nearest to its pin. An
+# SRAM clocked a stage or two ahead of its registers pays part of the 50 ps of
+# hold at its inputs and loses nothing on its read, which the next edge
+# captures. An upper net is taken only within reach and by one SRAM, because
+# the wire to the tap slows the edge at every load of that net. The buffer
+# stands near the net and drives the longer wire itself.
+set upper_nets [tree_nets $sram_tap_level]
+set lower_nets [tree_nets [expr {$sram_tap_level - 1}]]
 foreach sram $srams {
     set term [$sram findITerm $sram_clock_pin]
     lassign [$term getAvgXY] found pin_x pin_y
-    set best_distance 1e30
-    foreach net_name [dict keys $parents] {
-        foreach net_term [[$block findNet $net_name] getITerms] {
-            lassign [[$net_term getInst] getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set tap_net_name $net_name
-                set tap_x [expr {($x + $pin_x) / 2}]
-                set tap_y [expr {($y + $pin_y) / 2}]
-            }
-        }
+    lassign [nearest_tap $upper_nets $pin_x $pin_y] distance tap_net_name x y
+    if {$distance <= $sram_tap_reach * $dbu} {
+        set upper_nets [lsearch -all -inline -not -exact $upper_nets $tap_net_name]
+    } else {
+        lassign [nearest_tap $lower_nets $pin_x $pin_y] distance tap_net_name x y
     }
 
     set name [string map {. _} [$sram getName]]
@@ -158,11 +201,98 @@ foreach sram $srams {
     [input_term $tap] connect [$block findNet $tap_net_name]
     [output_term $tap] connect $tap_net
     $term connect $tap_net
-    $tap setLocation $tap_x $tap_y
+    $tap setLocation [expr {round($x + 0.2 * ($pin_x - $x))}] [expr {round($y + 0.2 * ($pin_y - $y))}]
     $tap setPlacementStatus PLACED
     puts [format "SRAM %-28s tapped from %-28s %.1f um away" [$sram getName] \
-        $tap_net_name [expr {double($best_distance) / $dbu}]]
+        $tap_net_name [expr {double($distance) / $dbu}]]
 }
+
+# ------------------------------------------------------------------------------
+# Port register banks
+# ------------------------------------------------------------------------------
+
+# The port register banks, with the clock gates that clock them alone, can be
+# moved some buffer stages up the tree, which clocks every port register
+# earlier by about the same time and keeps their skew. That pays the hold of
+# the port inputs against the mean clock arrival, but the banks then launch
+# early into every register that they feed, so the setting moves none.
+
+# Registers below a clock net, through the buffers of the tree
+proc registers_below {net} {
+    set found {}
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+            continue
+        }
+        set inst [$term getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            lappend found {*}[registers_below [[output_term $inst] getNet]]
+        } else {
+            lappend found [string map {\\ ""} [$inst getName]]
+        }
+    }
+    return $found
+}
+
+# The clock gate above a register, through buffers, or NULL
+proc gate_above {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {[set driver [driver_inst $net]] ne "NULL"} {
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            return $driver
+        }
+        if {![string match BUF* $master]} {
+            break
+        }
+        set net [[input_term $driver] getNet]
+    }
+    return NULL
+}
+
+set port_names [dict create]
+foreach {edge pattern} $clock_port_banks {
+    foreach name [port_registers $pattern] {
+        dict set port_names $name 1
+    }
+}
+
+# A clock gate that clocks port registers alone moves with them.
+set port_sinks [dict create]
+dict for {name found} $port_names {
+    set inst [$block findInst $name]
+    set gate [gate_above $inst]
+    if {$gate ne "NULL"} {
+        set alone 1
+        foreach load [registers_below [[$gate findITerm GCLK] getNet]] {
+            if {![dict exists $port_names $load]} {
+                set alone 0
+            }
+        }
+        if {$alone} {
+            set inst $gate
+        }
+    }
+    dict set port_sinks [$inst getName] [$inst findITerm CLK]
+}
+
+set moved 0
+dict for {inst term} $port_sinks {
+    set net [$term getNet]
+    for {set level 0} {$level < $clock_port_advance} {incr level} {
+        set driver [driver_inst $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[input_term $driver] getNet]
+    }
+    if {$net ne [$term getNet]} {
+        $term disconnect
+        $term connect $net
+        incr moved
+    }
+}
+puts "Port register banks: [dict size $port_names] registers, [dict size $port_sinks] clock sinks, $moved moved $clock_port_advance stages up"
 
 detailed_placement -max_displacement $detail_displacement
 check_placement -verbose

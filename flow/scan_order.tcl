@@ -4,6 +4,9 @@
 
 source flow/common.tcl
 open_stage 8_clock_tree.odb
+set ::clock_tree_built 1
+load_timing
+estimate_parasitics -placement
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -68,10 +71,24 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
 # ------------------------------------------------------------------------------
 
 # Flops on one leaf of the tree share its latency, so a shift between them
-# needs no hold repair, while most of the shifts between leaves did. In each
-# window of neighbours along the chain, the flops are gathered by leaf, in
-# the order in which the leaves first appear. The windows keep the path of
-# the chain through its band, and both ends stay where they are.
+# needs no hold repair, while many shifts between leaves did. In each window
+# of neighbours along the chain, the flops are gathered by leaf, and the
+# leaves follow each other from the latest clock to the earliest, so that a
+# shift between leaves is launched no earlier than it is captured. The
+# windows keep the path of the chain through its band, and both ends stay
+# where they are.
+proc clock_arrival {flop} {
+    set vertex [lindex [[get_pins [$flop getName]/CLK] vertices] 0]
+    set latest 0.0
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set latest [expr {max($latest, [[$paths next] arrival])}]
+    }
+    $paths finish
+    return $latest
+}
+
+set leaf_latency [dict create]
 set ordered_chains {}
 foreach members $chains {
     set first [lindex $members 0]
@@ -81,10 +98,18 @@ foreach members $chains {
     for {set start 0} {$start < [llength $middle]} {incr start $scan_order_window} {
         set groups [dict create]
         foreach flop [lrange $middle $start [expr {$start + $scan_order_window - 1}]] {
-            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+            set leaf [[[$flop findITerm CLK] getNet] getName]
+            if {![dict exists $leaf_latency $leaf]} {
+                dict set leaf_latency $leaf [clock_arrival $flop]
+            }
+            dict lappend groups $leaf $flop
         }
-        dict for {leaf flops} $groups {
-            lappend order {*}$flops
+        set leaves [lsort -command {apply {{a b} {
+            upvar #0 leaf_latency latency
+            expr {[dict get $latency $b] < [dict get $latency $a] ? -1 : [dict get $latency $b] > [dict get $latency $a]}
+        }}} [dict keys $groups]]
+        foreach leaf $leaves {
+            lappend order {*}[dict get $groups $leaf]
         }
     }
     lappend order $last

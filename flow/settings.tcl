@@ -191,8 +191,20 @@ set clock_wire_layer     M5
 set clock_sink_slew      45
 set clock_max_skew       30
 set sram_clock_pin       clk
-set sram_tap_level       2
+set sram_tap_level       3
+set sram_tap_reach       40.0
 set sram_tap_buffer      BUFx12_ASAP7_75t_L
+
+# Port register banks by edge, clocked this many buffer stages up the tree
+set clock_port_banks     {north req_* east wr_* south res_*}
+set clock_port_advance   0
+
+# The tree builder's own tree, or the planned one with a branch buffer for
+# each port register bank and, with the quadrants, for each quadrant
+set clock_tree_plan      builder
+set clock_quadrants      1
+set clock_branch_buffer  BUFx12_ASAP7_75t_L
+set clock_mux_pattern    u_ring_clock_mux*
 
 # The kit's limit on clock pins is 60 ps at the typical corner, and the check
 # holds it at every corner. The tree and the repairs aim at 50 ps on every
