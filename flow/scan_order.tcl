@@ -51,6 +51,27 @@ proc next_in_chain {net} {
     return NULL
 }
 
+# Whether the net reaches the port, through buffers only
+proc reaches_port {net port} {
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
+                lappend pending [output_net $inst]
+            }
+        }
+    }
+    return 0
+}
+
 # ------------------------------------------------------------------------------
 # Chains as stitched
 # ------------------------------------------------------------------------------
@@ -62,6 +83,13 @@ for {set i 0} {$i < $scan_chain_count} {incr i} {
     while {[set flop [next_in_chain $net]] ne "NULL"} {
         lappend members $flop
         set net [[$flop findITerm QN] getNet]
+    }
+
+    # A chain that the walk loses behind some other cell would be reordered
+    # in part only, so the walk must end at the chain's own output.
+    set output "${scan_out_port}\[$i\]"
+    if {![reaches_port $net $output]} {
+        error "scan order: chain $i ends after [llength $members] flops, short of $output"
     }
     lappend chains $members
 }
