@@ -298,6 +298,23 @@ farthest, [lindex $farthest 0], the mean farthest from that of all core_clk flop
 }
 
 # ------------------------------------------------------------------------------
+# Clock network power
+# ------------------------------------------------------------------------------
+
+# The timer's power report toggles every clock net at its clock's rate, which
+# is how a clock tree switches, and leaves data nets at its default activity,
+# so only its clock row is kept.
+set power_rows {}
+foreach scene {slow_func fast_func} {
+    with_output_to_variable text { report_power -scene $scene -digits 4 }
+    if {![regexp -line {^Clock\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $text -> internal switching leakage total]} {
+        error "clock groups: the power report of $scene has no clock row"
+    }
+    lappend power_rows [list $scene {*}[lmap watts [list $internal $switching $leakage $total] {
+        expr {$watts * 1e3}}]]
+}
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
@@ -308,6 +325,13 @@ foreach row $tree_rows {
     lappend lines [format "%-10s %8d %10d %8d %12.2f" {*}$row]
     lappend summary [format "clock groups %s tree: %d buffers, %d inverters, %.2f um2" \
         {*}[lrange $row 0 2] [lindex $row 4]]
+}
+lappend lines "" [string repeat - 78] "Clock network power" [string repeat - 78] \
+    "Clock tree cells and register clock pins, in mW, with every clock net toggling at its rate." \
+    [format "%-12s %10s %10s %10s %10s" scene internal switching leakage total]
+foreach row $power_rows {
+    lappend lines [format "%-12s %10.3f %10.3f %10.4f %10.3f" {*}$row]
+    lappend summary [format "clock groups %s clock power: %.2f mW" [lindex $row 0] [lindex $row 4]]
 }
 
 file mkdir [file dirname $report_file]
