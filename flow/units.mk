@@ -51,6 +51,9 @@ doc/layout_units.png: $(LAYOUT_DIR)/layout_units.png
 units: $(UNITS_REPORTS)/units_final.rpt $(UNITS_REPORTS)/units_placed.rpt \
        $(LAYOUT_DIR)/layout_units.png $(LAYOUT_DIR)/layout_units_placed.png
 
+# The README shows the final layout by unit beside the routed picture.
+backend: doc/layout_units.png
+
 # A missing netlist, a DEF cut short, a component line without its dash and
 # a netlist without one placed cell must each stop the map with that finding.
 define units_refused
