@@ -436,14 +436,44 @@ into the following bands:
   table and the lane decode, next to the request pins.
 * The bank row holds the payload data registers in the two channels and the
   header word register and payload address logic in the header channel.
-* The south band holds the crossbar at the centre, the merge and the beat
-  collector below it, and the output register along the south edge. The plane
-  evaluators lie south of the header, away from the crossbar, because both need
-  the lower layers.
+* The south band holds the crossbar in its west half, under B0 and B1, with
+  the beat collector, the merge and the output register between it and the
+  south edge. The plane evaluators lie in its east half, under B2 and B3, from
+  the south edge up into the channel between them.
+* The quarter south of B3 and the header holds the east end of the evaluators
+  and the ring node, and is otherwise left empty.
 * The strip between the return buffer column and B0 holds the return buffer
   control, the read data register beside the column and the bypass.
 * The east strip holds the write port, the ring node and its registers, and the
   scan ports.
+
+The units were placed as the table below gives it, with the box that holds
+90% of each unit's cells in core coordinates (``make units`` on the final
+layout). The logic of the merge, which has no register, is counted with the
+units that it feeds.
+
+=============  ======  ==================  ==================
+Unit           Cells   x (um)              y (um)
+=============  ======  ==================  ==================
+Intake         3,783   95 to 205           118 to 163
+Lane decode    3,826   93 to 176           126 to 162
+Beat pipe      3,361   64 to 171           43 to 154
+Crossbar       13,121  46 to 128           34 to 102
+Evaluators     11,255  131 to 199          5 to 94
+Collector      3,531   40 to 129           15 to 121
+Return         7,072   38 to 159           2 to 126
+Ring           2,182   207 to 245          59 to 86
+Write port     821     209 to 242          114 to 157
+=============  ======  ==================  ==================
+
+The plan had put the evaluators into the quarter south of B3 and the header.
+A region that held them there (run record "Placement against the floorplan")
+stretched the plane
+step operands, which every evaluator reads, over the whole corner, left
+-112 ps after placement against +45 ps, and cost 5% more wire and 1,540 more
+cells, with no overflow in either layout. The crossbar and the evaluators
+share the lower layers without overflow where the placer puts them, with M4,
+the fullest layer, at 25% of its tracks.
 
 The pins are placed by edge as listed below.
 
@@ -470,21 +500,46 @@ and M9 are left to the GPU grid and carry nothing of the block.
 11 Clocking
 ===========
 
-core_clk enters at the north centre. A balanced trunk feeds the four quadrants,
-and the SRAM clock pins are on the same register tree as the flip-flops that
-launch into and capture from the macros. The input register banks (the request
-registers along the north edge, the write and test registers along the east
-edge) and the output register bank along the south edge get their own balanced
-branches, because their skew is judged at the port registers. ring_clk has its
-own tree from the east pin, which reaches only the ring node and its side of the
-handshake. In the scan modes ``dsr_clock_mux`` feeds that tree from core_clk.
+core_clk enters at the north centre and drives one tree, built by the tree
+builder with a skew bound of 30 ps and a slew aim of 50 ps at the slow corner.
+Its first buffer stands near the core centre, and it reaches 8,863 flip-flops,
+107 clock gates and the eight SRAM clock pins through 864 buffers (LVT, x4 to
+x12). The port register banks are ordinary leaves of that tree, and their skew
+is judged at the port registers. ring_clk has its own tree from the east pin,
+which reaches only the ring node and its side of the handshake through 19
+buffers behind ``dsr_clock_mux``. The mux stands beside the ring_clk pin, and in
+the scan modes it feeds that tree from core_clk.
 
-The tree as built differs from this plan. It is the tree builder's from the
-north pin, with a skew bound of 30 ps and a slew aim of 50 ps, and the SRAM
-clock pins are hung on it one buffer stage above the registers' depth. No
-explicit trunk or separate branches for the port register banks were built,
-and the ring registers sit on a subtree behind ``dsr_clock_mux``. The routed
-tree meets the port skew and slew limits (runs/route_first.rst).
+Each SRAM clock pin is tapped from the register tree by a buffer of its own,
+so that the macro is clocked ahead of the registers that launch into it and
+the 50 ps of hold at its inputs is partly paid by the tree. A macro is tapped
+two buffer stages above its registers where such a net passes within 40 um,
+one macro to a net, and one stage above otherwise. The read data is captured
+at the next edge, so an early macro clock costs the read paths nothing.
+
+The measured latencies of the routed layout are given below, midway between
+early and late arrival (``make report-clock-groups``). Port skew is the
+largest distance of a port register from the mean of the core_clk flops, as
+sign-off judges it.
+
+========================================  ==================  ==================
+Group                                     SS (ps)             FF (ps)
+========================================  ==================  ==================
+core_clk flops, mean (min to max)         271 (249 to 293)    158 (145 to 172)
+North port registers, mean                278                 163
+East port registers, mean                 266                 156
+South port registers, mean                276                 162
+Port skew                                 21.7                13.4
+SRAM clock pins                           189 to 280          114 to 165
+Ring domain, mean, mode func              128                 76
+========================================  ==================  ==================
+
+The plan had a balanced trunk to the four quadrants and a branch of its own
+for each port register bank. That tree was built and compared with the tree
+builder's on the same placement (run record "Clock tree against its plan").
+It brought the port skew from 21.7 to 17.3 ps, but it balanced every branch
+to the slowest, which added 56 ps of insertion delay at SS, 1,070 hold cells
+and 42 ps of setup slack, so the tree builder's tree ships.
 
 12 Power grid
 =============
@@ -653,7 +708,8 @@ every path is timed flat.
 The figures in this section are the planned values. The first synthesis, at
 E = 4, gave 35,848 cells and 8,333 flip-flops with 5,374 um2 of standard
 cells, and E = 8 gave 41,612 cells, so E was set to 8. Those runs and the
-first placement are recorded in runs/.
+first placement are given in the run records "First synthesis run" and
+"First placement run".
 
 14.3 Frozen outline
 -------------------
@@ -673,6 +729,6 @@ placed area is 18,580.5 um2.
 
 The core is 40,396 um2 at an aspect of 1.499:1, about 4 um narrower and 3 um
 lower than the plan's 250 x 167 um, because the design has 42,000 cells
-rather than the planned 52,000. The macro positions of section 8 are
+rather than the planned 52,000. The macro positions of section 10 are
 unchanged, and the header bank ends 9.4 um from the east edge of the core.
-The routed layout fills it to 48.1% (runs/route_first.rst).
+The routed layout fills it to 48.0% (``make signoff-checks``).
