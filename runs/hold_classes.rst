@@ -1,0 +1,141 @@
+=====================
+Hold repair by class
+=====================
+
+1 Runs
+======
+
+The signed-off layout of commit bddab94 held 2,300 hold cells on 9,009
+flip-flops, 4.5% of its placed cells. Every endpoint's worst hold path was
+sorted into a class with ``make report-hold-classes``, once on the database
+after the clock tree and before any repair (``9_scan_order.odb``, placement
+estimates) and once on the routed layout (router's extraction), where each
+hold cell is counted under the class of the endpoints that it serves. The
+layout was then rebuilt with the changes of section 3 (commit c35e540) and
+measured the same way.
+
+2 Classes and causes
+====================
+
+The table gives the failing endpoints and the worst hold slack before repair
+at SS and FF in mode func (shift where stated), for the old layout and for
+the new one.
+
+===========================  ==========  ===============  ==========  ===============  ==============================================
+Class                        Old fails   Old WNS (ps)     New fails   New WNS (ps)     Cause
+===========================  ==========  ===============  ==========  ===============  ==============================================
+Port inputs, req             158 / 158   -53.6 / -40.0    158 / 158   -53.9 / -43.0    0 ps outside delay against the mean arrival
+Port inputs, wr              139 / 139   -43.8 / -31.5    139 / 139   -41.4 / -32.0    as req
+Port inputs, scan_in         7 / 7       -52.1 / -35.7    7 / 7       -46.7 / -34.8    as req
+Port inputs, ring            48 / 48     -7.3 / -11.9     48 / 48     -7.3 / -11.9     as req, and in shift the ring tree's delay
+Resets, shift only           2 / 2       -45.2 / -30.4    2 / 2       -43.2 / -29.1    as req
+SRAM inputs, B0 and B1       0 / 9       +61.5 / -10.3    0 / 0       +125.2 / +25.1   SRAM tap one stage above its registers
+SRAM inputs, header          0 / 0       +62.6 / +1.1     0 / 3       +61.4 / -0.8     as B0
+SRAM inputs, RB0 to RB2      0 / 164     +34.0 / -16.7    0 / 105     +44.8 / -13.6    as B0, with taps far from the tree
+Register to register, D      0 / 0       +24.6 / +5.4     0 / 0       +24.6 / +5.4     leaf skew and derate
+Register to register, SI     7 / 29      -6.1 / -10.4     3 / 20      -3.8 / -10.9     shifts from early leaves to late ones
+Across the clock mux, shift  0 / 0       +52.4 / +16.0    0 / 0       +52.4 / +16.0    none fail
+Output ports                 0 / 0       +90.7 / +38.2    0 / 0       +85.8 / +38.0    none fail
+===========================  ==========  ===============  ==========  ===============  ==============================================
+
+* Port inputs. The constraints allow 0 ps of outside hold delay against the
+  mean clock arrival of core_clk, taken at the register nearest that mean. The
+  port arrives at that register's early arrival and is captured at the late
+  arrival of its port register, and the two clock paths share only the root,
+  so the 5% derates open 41 ps at SS and 23 ps at FF on a latency of about
+  270 ps. The port registers themselves lie within 11 ps of each other and
+  about 4 ps later than the mean, so their placement is not the cause. In
+  shift, the ring registers are clocked from core_clk through the mux and the
+  ring tree, 15 ps later than the core mean.
+* SRAM inputs. The macros need 50 ps of hold. Tapped one stage above the
+  depth of their registers, the macros whose tap was far from the tree were
+  clocked up to 10 ps after the mean at FF (B0 at 46 um, RB2 at 46 um).
+* Register to register. No data path fails before repair. The scan shifts
+  between two leaves fail where the launching leaf is the earlier one, by the
+  leaf skew (25 ps at FF) and the derates on the branches that they do not
+  share. Most of their hold cells were added at the global route, whose 5 ps
+  margin takes in the many endpoints within 10 ps.
+
+3 Fixes
+=======
+
+Two fixes at causes inside the block were kept (commit c35e540).
+
+* Each SRAM is tapped two buffer stages above its registers where such a net
+  passes within 40 um, one macro to a net, and one stage above as before
+  otherwise. The tap buffer stands near the net and drives the long wire to
+  the macro itself. B0 to B3 and RB0 are now clocked 37 to 82 ps ahead of the
+  core mean at SS. No free upper net passes within 40 um of RB1, RB2 and the
+  header, so they keep their one-stage taps.
+* In each window of a scan chain the leaf groups follow each other from the
+  latest clock to the earliest, so a shift between leaves is launched no
+  earlier than it is captured, but at the boundary of a window.
+
+Two more were tried and rejected.
+
+* Moving the port register banks with their clock gates two stages up the
+  tree (``clock_port_advance = 2``) removed the port hold cells (req 301 to 1,
+  wr 193 to 20), but the banks then launched early into every register and
+  macro that they feed: register-to-register cells rose from 227 to 1,258, the
+  outputs took 300, and the total rose to 2,738. The cause of the port class
+  is the 0 ps outside delay, which stays, so its cells stay too.
+* Tapping every SRAM two stages up regardless of distance put three taps on
+  one net and a 63 um wire on RB2's tap, which broke the 60 ps clock slew
+  limit (70.7 ps).
+
+4 Results
+=========
+
+Hold cells by the class they serve on the routed layout are given below.
+
+=================================  =====  =====
+Class                              Old    New
+=================================  =====  =====
+Port inputs, req                   301    336
+Port inputs, wr                    193    168
+Port inputs, ring                  97     97
+Port inputs, scan and resets       16     19
+SRAM inputs, B0 to B3              116    3
+SRAM inputs, header                96     96
+SRAM inputs, RB0                   326    107
+SRAM inputs, RB1                   135    149
+SRAM inputs, RB2                   115    164
+Register to register, D            227    270
+Register to register, SI           677    470
+Across the clock mux               1      1
+Total                              2,300  1,880
+=================================  =====  =====
+
+The whole layout is compared in the next table. The router's figures come
+from its final timing report, the sign-off figures from the whole sign-off
+of each layout.
+
+=========================================  ================  ================
+Figure                                     Old (bddab94)     New (c35e540)
+=========================================  ================  ================
+Hold cells                                 2,300             1,880
+Hold cell area (um2)                       152.0             125.9
+Hold cell leakage at SS (nW)               837               762
+Standard cells, placed and routed          51,492            51,115
+Setup WNS at SS, router / sign-off (ps)    +30.2 / +37.6     +41.9 / +45.9
+Hold WNS at SS, router (ps)                +24.0             +25.9
+Hold WNS at FF, router / sign-off (ps)     +9.4 / +9.3       +9.5 / +9.3
+Leakage, sign-off at TT (mW)               1.077             1.074
+Clock power, sign-off at TT (mW)           3.857             3.879
+Workload power, sign-off at TT (mW)        65.12             65.17
+=========================================  ================  ================
+
+The hold cells draw little of the logic power: the 420 cells removed save
+3 uW of leakage, and the workload power rises by 0.05 mW (0.1%) with the new
+routing and tap buffers, within the spread of a rerouted layout.
+
+5 Open
+======
+
+The port input class keeps 620 cells, because its cause is the 0 ps of
+outside hold delay in the constraints, which stays. RB1, RB2 and the header
+keep 409, and RB0 107, because no free upper tree net passes within 40 um of
+the first three. The scan and data paths between registers keep 740, whose cause
+is the leaf skew of the tree. The leakage of the hold cells comes from the
+timer's power report at SS, and the hold cells of the trial runs were not
+taken through the sign-off.
