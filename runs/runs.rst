@@ -26,6 +26,11 @@ route_first.rst          cc846cb     GDS               +30.2      0       +9.4  
 signoff_first.rst        cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
 signoff.csv              cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
 signoff_clean.rst        509208c     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
+hold_classes.rst         c35e540     GDS               +41.9      0       +9.5         0           0      2,300 to 1,880 hold cells
+clock_tree_plan.rst      c35e540     GDS, 3 trees      +41.9 (4)  0       +9.5 (4)     0           0      864 clock buffers (4)
+placement_units.rst      c35e540     GDS, region       +26.7 (5)  0       +7.4 (5)     0           0      52,653 cells (5)
+signoff_closure.rst      c35e540     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
+signoff.csv              c35e540     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -35,11 +40,16 @@ The marks in the table are explained below.
 * (2) Placed design with ideal clocks and wires estimated from placement,
   after the placement repair.
 * (3) Global route estimate.
+* (4) The builder's tree, which ships. The planned tree gave +0.3 ps and
+  +5.3 ps, the banks alone +13.6 ps and +7.6 ps.
+* (5) The region trial. The shipped placement, in the same flow, gave
+  +41.9 ps and +9.5 ps with 51,115 cells, against 52,653 in the trial.
 
-The commit is that of the RTL and flow that the run used. The row of
+The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
-command compares every later run against, and the last row is ``make signoff``
-from a clean checkout, which matched it.
+command compares every later run against. The file now holds the record of
+commit c35e540, and the row of commit 509208c is ``make signoff`` from a clean
+checkout that matched the earlier record.
 
 2 RTL freeze
 ============

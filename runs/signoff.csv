@@ -5,17 +5,17 @@ sueca_dsr,bench_latency_cycles,10
 sueca_dsr,bench_plane_evaluators,8
 sueca_dsr,bench_plane_waves_per_cycle,0.5025
 sueca_dsr,bench_raw_waves_per_cycle,1
-sueca_dsr,cell_area_um2,7721.67
+sueca_dsr,cell_area_um2,7700.4
 sueca_dsr,core_area_um2,40396.2
 sueca_dsr,die_area_um2,41286.9
-sueca_dsr,excepted_endpoints,158
+sueca_dsr,excepted_endpoints,162
 sueca_dsr,exceptions,11
-sueca_dsr,hold_slack_ns,0.009271
+sueca_dsr,hold_slack_ns,0.00933
 sueca_dsr,max_delays_ns,1
 sueca_dsr,period_ns,1
 sueca_dsr,plane_rate_vs_evaluators,1.005
-sueca_dsr,power_mw,65.124
-sueca_dsr,setup_slack_ns,0.037567
+sueca_dsr,power_mw,65.1731
+sueca_dsr,setup_slack_ns,0.045935
 sueca_dsr,synth_cells,42083
 sueca_dsr,timed_endpoints,49427
-sueca_dsr,wire_length_um,604982
+sueca_dsr,wire_length_um,614978

@@ -5,40 +5,49 @@ mobile GPU. It holds the current bin's compressed depth (FP32) and stencil
 (8-bit) tiles, written by the depth/stencil test unit, and returns per-sample
 values to fragment shaders: a 16-lane wave per cycle from delta and raw tiles,
 one per two cycles from plane tiles with eight plane evaluators. It is one flat
-block in ASAP7 at 1.0 GHz with about 42,000 synthesized cells (51,500 once
-placed with its buffers and hold cells) and eight SRAM macros: five 256x128
-for the header and payload banks and three 64x256 for the return buffer.
+block in ASAP7 at 1.0 GHz with 42,083 synthesized cells (51,115 once placed
+with its buffers and hold cells) and eight SRAM macros: five 256x128 for the
+header and payload banks and three 64x256 for the return buffer.
 
-![Routed layout](doc/layout.png)
+![Final layout by unit, with the macros named and the pin edges marked](doc/layout_units.png)
+
+The picture shows the final layout without its wires, each standard cell
+coloured by its unit (`make units`). The routed layout is in
+[doc/layout.png](doc/layout.png). Both are written by `make backend` from the
+final layout.
 
 ## Targets and results
 
-The figures below come from the whole sign-off of the routed layout, recorded
-in `runs/signoff.csv` at commit bddab94, and from the project's own checks on
-that layout (`make signoff-checks`). The RTL is that of commit cc846cb, and
-the layout that commit bddab94 rebuilds is byte for byte the one judged. SRAM
-timing and power rest on the SRAMs' typical-only Liberty and are estimates.
+The figures below come from the whole sign-off of the routed layout of
+commit c35e540, recorded in `runs/signoff.csv`, and from the project's own
+checks on that layout (`make signoff-checks`). The RTL is that of commit
+cc846cb. SRAM timing and power rest on the SRAMs' typical-only Liberty and are
+estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +37.6 ps (func), +3,836 ps (shift) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.3 ps (FF), +24.0 ps (SS) |
+| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.9 ps (func), +3,837 ps (shift) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.3 ps (FF), +25.9 ps (SS) |
 | ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes |
-| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 23.3 ps (limit 5% of the period or 30 ps) |
-| Clock slew at the register pins | 60 ps at TT | 32.0 ps at TT, 50.7 ps worst tree pin at SS |
+| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 23.3 ps at SS (limit 5% of the period or 30 ps) |
+| Clock slew at the register pins | 60 ps at TT | 31.3 ps at TT, 52.2 ps worst tree pin at SS |
 | Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) |
 | Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 |
 | Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) |
-| SLVT share of cells | at most 35% | 6.1% |
-| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 48.5% routed |
-| Outline | 1.5:1, long edges north and south | core 246.078 x 164.160 um, die 248.238 x 166.320 um |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.56% VDD, 0.67% VSS |
+| SLVT share of cells | at most 35% | 5.8% |
+| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 48.0% routed |
+| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.63% VSS |
 | Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um |
 | Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes |
-| Cells | about 52,000 planned (ceiling 104,000) | 41,999 synthesized, 51,492 placed with buffers and hold cells |
+| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 51,115 placed |
 | DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations |
 | Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants |
-| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs |
+| Power on the workload | reported | 65.2 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network |
+
+The hold cells number 1,880, down from 2,300 on the first signed-off layout,
+and the clock latency of every register group is printed by
+`make report-clock-groups` (and by `make signoff`).
 
 ## Status
 
@@ -47,15 +56,29 @@ synthesized area (specification, section 14.3).
 
 Closed:
 
-- The whole sign-off gives SIGNOFF PASS on the routed layout in modes func
-  and shift at SS, TT and FF, with its figures recorded in
-  `runs/signoff.csv`. `make signoff` from a clean checkout of commit 509208c
-  rebuilt the same layout and gave SIGNOFF PASS with the record matched
-  (`runs/signoff_clean.rst`). The list of open items, `signoff/pending`, is empty.
+- The whole sign-off gives SIGNOFF PASS on the routed layout of commit c35e540
+  in modes func and shift at SS, TT and FF, against the complete lock with
+  the frozen outline as a goal, and its figures are recorded in
+  `runs/signoff.csv` (`runs/signoff_closure.rst`). The list of open items,
+  `signoff/pending`, is empty.
 - The own checks of `make signoff-checks` pass on the same layout: SLVT share,
   utilization, scan chains, M7 supply straps and drop sources, clock slew at
   every tree pin at each corner and mode, the scan shift simulation through
   every chain and the four-state reset simulation of the routed netlist.
+- Hold cells are counted by class and cause (`runs/hold_classes.rst`). The
+  SRAMs are tapped a stage higher and the scan chains are ordered from late
+  clock leaves to early ones, which removed 420 hold cells.
+- The planned clock tree (a trunk to the quadrants and a branch for each port
+  register bank) was built and compared with the tree builder's
+  (`runs/clock_tree_plan.rst`). It cost 56 ps of insertion delay and 1,070
+  hold cells for 4 ps of port skew, so the tree builder's tree ships and the
+  clocking section of the specification describes it.
+- Each unit's placement is reported and drawn (`make units`). Guiding the
+  plane evaluators into the quarter south of B3 and the header was tried and
+  lost 15 ps of setup and 5% of wire (`runs/placement_units.rst`), so the
+  floorplan section of the specification describes the placement that ships.
+- The planned size of the specification is given at E = 8 beside the
+  synthesized count of each unit (`make synth-units`).
 - Every finding of the design review has its test or run in place and
   passing (`doc/design_review.rst`).
 
@@ -67,15 +90,32 @@ Open:
   paths through them are modelled pessimistically, and they cover mode func
   only. The shipped constraints source the sign-off command's helper for the
   mean clock arrival.
-- Port skew and clock insertion at the port registers are judged by the
-  sign-off command's `clocks` check, so no own script repeats them.
-- 2,300 hold cells remain, most at port inputs, whose outside delay may be
-  0 ps, and at SRAM inputs, which need 50 ps of hold.
-- The clock tree is the tree builder's from the north pin, with the SRAM
-  clock pins hung on it one stage above the registers. No explicit trunk to
-  the four quadrants and no separate branches for the port register banks
-  were built, and ring_clk's registers sit on a subtree behind the clock mux.
-  Skew, port skew and slew pass sign-off (42.7 ps, 23.3 ps, 32.0 ps).
+- 1,880 hold cells remain. 620 serve port inputs, whose 0 ps of outside hold
+  delay against the mean clock arrival stays; 516 serve the header and the
+  return buffer macros, of which RB1, RB2 and the header keep one-stage taps
+  because no free tree net two stages up lies within 40 um; 740 serve scan
+  shifts and data paths between clock leaves.
+- The planned clock structure of the plan (explicit quadrant trunk and port
+  bank branches) is not what ships; the comparison that decided it was not
+  taken through the whole sign-off.
+- One control mutant survives: `older_slot <= ~new_slot` with `~new_slot`
+  stuck at 0 in `dsr_lane_decode`, which the sign-off's proof does not settle.
+  It changes the issue order only on a tie in which the older wave sits in
+  the second slot. A request is taken only when at most one beat is left in
+  the slots, or right after an acceptance that leaves a single wave, and a
+  last beat issues at the edge of the acceptance, so a newcomer never enters
+  the first slot while a wave in the second slot has two beats left. The
+  state is argued unreachable and the mutant equivalent, which is not proved.
+  A trial copy of the bench that counted such ties, with a directed plane,
+  20-beat, 20-beat sequence added to +test=conflict, met 20 ties and none
+  with the older wave in the second slot; that copy is not kept.
+- The exceptions now cover 162 endpoints against 158 before, because the
+  scan order mixes more ring-domain flops among core flops; the endpoints
+  were not traced one by one.
+- Duplicated text remains between the three testbench tops (the design
+  instance's port map), between `scripts/check_floorplan.py` and
+  `scripts/layout_reader.py`, and between the LEF readers of
+  `scripts/unit_map.py` and `scripts/check_floorplan.py`.
 
 ## Building
 
@@ -91,6 +131,9 @@ placed netlist with the RTL and the early sign-off of the placed design.
 | `make backend` | clock tree, routing, ECO, `build/layout/final.def` and `final.gds` |
 | `make equivalence` | proof of the netlist against the RTL |
 | `make check-reset-x`, `make check-scan-shift` | reset and scan shift simulations |
+| `make units` | cells, boxes and pictures by unit, placed and final |
+| `make report-hold-classes`, `make report-clock-groups` | hold by class, clock latency by register group |
+| `make synth-units` | synthesized cells of each unit, hierarchy kept |
 | `make signoff` | the whole sign-off and the own checks |
 | `make ci` | the checks of every landing |
 
