@@ -457,6 +457,7 @@ Unit           Cells   x (um)              y (um)
 =============  ======  ==================  ==================
 Intake         3,783   95 to 205           118 to 163
 Lane decode    3,826   93 to 176           126 to 162
+Header path    205     120 to 207          43 to 157
 Beat pipe      3,361   64 to 171           43 to 154
 Crossbar       13,121  46 to 128           34 to 102
 Evaluators     11,255  131 to 199          5 to 94

@@ -52,7 +52,10 @@ South port registers, mean SS (ps)         275.7          327.0          301.9
 Port skew SS / FF (ps)                     21.7 / 13.4    17.3 / 10.5    12.7 / 8.2
 Port register spread SS (ps)               33.1           28.0           23.1
 SRAM clock pins, latency range SS (ps)     189 to 280     274 to 331     249 to 289
-Ring domain, mean SS (ps)                  127.7          130.3          133.2
+Gated flops, mean / skew SS (ps)           271.7 / 37.2   327.0 / 29.6   300.6 / 30.0
+Ungated flops, mean / skew SS (ps)         268.9 / 33.6   326.4 / 31.6   295.4 / 22.4
+Ring domain, func, mean / skew SS (ps)     127.7 / 3.4    130.3 / 6.7    133.2 / 7.5
+Ring domain, shift, mean SS (ps)           278.6          316.9          290.7
 core_clk tree buffers                      864            882            846
 Clock network power SS / FF (mW)           3.66 / 5.91    3.85 / 6.23    3.88 / 6.26
 Hold cells                                 1,880          2,950          2,178

@@ -25,6 +25,7 @@ the new one.
 Class                        Old fails   Old WNS (ps)     New fails   New WNS (ps)     Cause
 ===========================  ==========  ===============  ==========  ===============  ==============================================
 Port inputs, req             158 / 158   -53.6 / -40.0    158 / 158   -53.9 / -43.0    0 ps outside delay against the mean arrival
+Port inputs, res_credit      0 / 0       +90.2 / +49.8    0 / 0       +95.6 / +50.6    none fail
 Port inputs, wr              139 / 139   -43.8 / -31.5    139 / 139   -41.4 / -32.0    as req
 Port inputs, scan_in         7 / 7       -52.1 / -35.7    7 / 7       -46.7 / -34.8    as req
 Port inputs, ring            48 / 48     -7.3 / -11.9     48 / 48     -7.3 / -11.9     as req, and in shift the ring tree's delay
@@ -37,6 +38,53 @@ Register to register, SI     7 / 29      -6.1 / -10.4     3 / 20      -3.8 / -10
 Across the clock mux, shift  0 / 0       +52.4 / +16.0    0 / 0       +52.4 / +16.0    none fail
 Output ports                 0 / 0       +90.7 / +38.2    0 / 0       +85.8 / +38.0    none fail
 ===========================  ==========  ===============  ==========  ===============  ==============================================
+
+The classes are given in full at FF, where every SRAM and register class
+is worst, in the next table (endpoints failing before repair and the worst
+slack), SRAM inputs by macro and pin group and register-to-register paths by
+the gated or ungated branch of the launching and the capturing flop.
+
+=========================  =========  ============  =========  ============
+Class at FF, mode func     Old fails  Old WNS (ps)  New fails  New WNS (ps)
+=========================  =========  ============  =========  ============
+port req                   158        -40.0         158        -43.0
+port res                   0          +49.8         0          +50.6
+port wr                    139        -31.5         139        -32.0
+port ring                  48         -11.9         48         -11.9
+port scan                  7          -35.7         7          -34.8
+sram B0 address            5          -9.6          0          +25.1
+sram B0 enable             0          +5.3          0          +39.0
+sram B0 write_data         0          +44.1         0          +79.9
+sram B1 address            3          -10.3         0          +41.4
+sram B1 enable             1          -4.0          0          +48.1
+sram B1 write_data         0          +47.7         0          +100.6
+sram B2 address            0          +15.0         0          +28.0
+sram B2 enable             0          +11.0         0          +21.8
+sram B2 write_data         0          +41.9         0          +57.1
+sram B3 address            0          +11.8         0          +22.0
+sram B3 enable             0          +8.7          0          +16.7
+sram B3 write_data         0          +31.3         0          +37.4
+sram header address        0          +25.8         0          +25.9
+sram header enable         0          +78.6         0          +86.2
+sram header write_data     0          +1.1          3          -0.8
+sram rb0 address           0          +32.0         0          +51.7
+sram rb0 enable            0          +93.3         0          +118.0
+sram rb0 write_data        111        -16.7         0          +7.9
+sram rb1 address           0          +25.2         0          +24.5
+sram rb1 enable            0          +135.9        0          +135.5
+sram rb1 write_data        27         -9.4          27         -8.7
+sram rb2 address           0          +22.5         0          +14.3
+sram rb2 enable            0          +137.6        0          +129.7
+sram rb2 write_data        26         -5.5          78         -13.6
+core ungated->ungated, D   0          +20.3         0          +20.3
+core ungated->ungated, SI  0          +4.9          1          -1.9
+core ungated->gated, D     0          +40.2         0          +46.3
+core ungated->gated, SI    3          -6.2          4          -5.1
+core gated->ungated, D     0          +28.2         0          +32.1
+core gated->ungated, SI    3          -7.3          2          -6.4
+core gated->gated, D       0          +5.4          0          +5.4
+core gated->gated, SI      23         -10.4         13         -10.9
+=========================  =========  ============  =========  ============
 
 * Port inputs. The constraints allow 0 ps of outside hold delay against the
   mean clock arrival of core_clk, taken at the register nearest that mean. The
@@ -53,7 +101,10 @@ Output ports                 0 / 0       +90.7 / +38.2    0 / 0       +85.8 / +3
 * Register to register. No data path fails before repair. The scan shifts
   between two leaves fail where the launching leaf is the earlier one, by the
   leaf skew (25 ps at FF) and the derates on the branches that they do not
-  share. Most of their hold cells were added at the global route, whose 5 ps
+  share. Gated and ungated flops differ by 2 ps in their mean latency at FF
+  (155.8 and 153.6 ps on the old layout), and shifts across the two fail no
+  more than those between gated flops, so the balance of the branches is not
+  the cause. Most of their hold cells were added at the global route, whose 5 ps
   margin takes in the many endpoints within 10 ps.
 
 3 Fixes
