@@ -31,6 +31,7 @@ clock_tree_plan.rst      c35e540     GDS, 3 trees      +41.9 (4)  0       +9.5 (
 placement_units.rst      c35e540     GDS, region       +26.7 (5)  0       +7.4 (5)     0           0      52,653 cells (5)
 signoff_closure.rst      c35e540     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
 signoff.csv              c35e540     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
+signoff_clean.rst        d935c98     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -48,8 +49,9 @@ The marks in the table are explained below.
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
 command compares every later run against. The file now holds the record of
-commit c35e540, and the row of commit 509208c is ``make signoff`` from a clean
-checkout that matched the earlier record.
+commit c35e540. The rows of signoff_clean.rst are ``make signoff`` from a
+clean checkout: that of commit 509208c matched the earlier record, and that
+of commit d935c98 the present one.
 
 2 RTL freeze
 ============

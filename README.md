@@ -59,8 +59,10 @@ Closed:
 - The whole sign-off gives SIGNOFF PASS on the routed layout of commit c35e540
   in modes func and shift at SS, TT and FF, against the complete lock with
   the frozen outline as a goal, and its figures are recorded in
-  `runs/signoff.csv` (`runs/signoff_closure.rst`). The list of open items,
-  `signoff/pending`, is empty.
+  `runs/signoff.csv` (`runs/signoff_closure.rst`). `make signoff` from a
+  clean checkout of commit d935c98 rebuilt the same layout byte for byte and
+  gave SIGNOFF PASS with the record matched (`runs/signoff_clean.rst`). The
+  list of open items, `signoff/pending`, is empty.
 - The own checks of `make signoff-checks` pass on the same layout: SLVT share,
   utilization, scan chains, M7 supply straps and drop sources, clock slew at
   every tree pin at each corner and mode, the scan shift simulation through
