@@ -179,17 +179,22 @@ proc nearest_tap {nets x y} {
 # Each SRAM gets a buffer on the tree net that passes nearest to its pin. An
 # SRAM clocked a stage or two ahead of its registers pays part of the 50 ps of
 # hold at its inputs and loses nothing on its read, which the next edge
-# captures. An upper net is taken only within reach and by one SRAM, because
-# the wire to the tap slows the edge at every load of that net. The buffer
-# stands near the net and drives the longer wire itself.
+# captures. An upper net is taken only within reach and by two SRAMs at most,
+# because more load slows the edge at every sink of that net. The buffer
+# stands at the net's nearest sink, so that the net takes only its input, and
+# drives the wire to the macro itself.
 set upper_nets [tree_nets $sram_tap_level]
+set upper_taps [dict create]
 set lower_nets [tree_nets [expr {$sram_tap_level - 1}]]
 foreach sram $srams {
     set term [$sram findITerm $sram_clock_pin]
     lassign [$term getAvgXY] found pin_x pin_y
     lassign [nearest_tap $upper_nets $pin_x $pin_y] distance tap_net_name x y
     if {$distance <= $sram_tap_reach * $dbu} {
-        set upper_nets [lsearch -all -inline -not -exact $upper_nets $tap_net_name]
+        dict incr upper_taps $tap_net_name
+        if {[dict get $upper_taps $tap_net_name] >= $sram_tap_share} {
+            set upper_nets [lsearch -all -inline -not -exact $upper_nets $tap_net_name]
+        }
     } else {
         lassign [nearest_tap $lower_nets $pin_x $pin_y] distance tap_net_name x y
     }
@@ -201,7 +206,7 @@ foreach sram $srams {
     [input_term $tap] connect [$block findNet $tap_net_name]
     [output_term $tap] connect $tap_net
     $term connect $tap_net
-    $tap setLocation [expr {round($x + 0.2 * ($pin_x - $x))}] [expr {round($y + 0.2 * ($pin_y - $y))}]
+    $tap setLocation $x $y
     $tap setPlacementStatus PLACED
     puts [format "SRAM %-28s tapped from %-28s %.1f um away" [$sram getName] \
         $tap_net_name [expr {double($distance) / $dbu}]]

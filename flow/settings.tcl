@@ -193,6 +193,7 @@ set clock_max_skew       30
 set sram_clock_pin       clk
 set sram_tap_level       3
 set sram_tap_reach       40.0
+set sram_tap_share       2
 set sram_tap_buffer      BUFx12_ASAP7_75t_L
 
 # Port register banks by edge, clocked this many buffer stages up the tree
