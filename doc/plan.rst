@@ -455,16 +455,16 @@ units that it feeds.
 =============  ======  ==================  ==================
 Unit           Cells   x (um)              y (um)
 =============  ======  ==================  ==================
-Intake         3,783   95 to 205           118 to 163
+Intake         3,770   95 to 205           118 to 163
 Lane decode    3,826   93 to 176           126 to 162
-Header path    205     120 to 207          43 to 157
-Beat pipe      3,361   64 to 171           43 to 154
-Crossbar       13,121  46 to 128           34 to 102
-Evaluators     11,255  131 to 199          5 to 94
-Collector      3,531   40 to 129           15 to 121
-Return         7,072   38 to 159           2 to 126
-Ring           2,182   207 to 245          59 to 86
-Write port     821     209 to 242          114 to 157
+Header path    200     120 to 207          44 to 157
+Beat pipe      3,378   64 to 171           42 to 153
+Crossbar       13,120  46 to 128           34 to 102
+Evaluators     11,300  131 to 198          5 to 94
+Collector      3,523   40 to 129           15 to 121
+Return         6,769   38 to 149           2 to 130
+Ring           2,183   207 to 245          58 to 86
+Write port     746     208 to 242          114 to 158
 =============  ======  ==================  ==================
 
 The plan had put the evaluators into the quarter south of B3 and the header.
@@ -515,8 +515,10 @@ Each SRAM clock pin is tapped from the register tree by a buffer of its own,
 so that the macro is clocked ahead of the registers that launch into it and
 the 50 ps of hold at its inputs is partly paid by the tree. A macro is tapped
 two buffer stages above its registers where such a net passes within 40 um,
-one macro to a net, and one stage above otherwise. The read data is captured
-at the next edge, so an early macro clock costs the read paths nothing.
+two macros at most to a net, and one stage above otherwise. The tap buffer
+stands at the net's nearest sink and drives the wire to the macro. The read
+data is captured at the next edge, so an early macro clock costs the read
+paths nothing.
 
 The measured latencies of the routed layout are given below, midway between
 early and late arrival (``make report-clock-groups``). Port skew is the
@@ -526,13 +528,14 @@ sign-off judges it.
 ========================================  ==================  ==================
 Group                                     SS (ps)             FF (ps)
 ========================================  ==================  ==================
-core_clk flops, mean (min to max)         271 (249 to 293)    158 (145 to 172)
-North port registers, mean                278                 163
-East port registers, mean                 266                 156
+core_clk flops, mean (min to max)         271 (249 to 291)    158 (145 to 171)
+North port registers, mean                276                 163
+East port registers, mean                 266                 157
 South port registers, mean                276                 162
-Port skew                                 21.7                13.4
-SRAM clock pins                           189 to 280          114 to 165
-Ring domain, mean, mode func              128                 76
+Port skew                                 20.2                12.6
+SRAM clock pins                           191 to 281          115 to 168
+Ring domain, mean, mode func              127                 76
+Ring domain, mean, mode shift             278                 165
 ========================================  ==================  ==================
 
 The plan had a balanced trunk to the four quadrants and a branch of its own
@@ -540,7 +543,9 @@ for each port register bank. That tree was built and compared with the tree
 builder's on the same placement (run record "Clock tree against its plan").
 It brought the port skew from 21.7 to 17.3 ps, but it balanced every branch
 to the slowest, which added 56 ps of insertion delay at SS, 1,070 hold cells
-and 42 ps of setup slack, so the tree builder's tree ships.
+and 42 ps of setup slack, so the tree builder's tree ships. The figures of
+that comparison come from the SRAM taps of commit c35e540; the table above is
+from the layout that ships.
 
 12 Power grid
 =============
