@@ -27,11 +27,13 @@ signoff_first.rst        cc846cb     sign-off          +37.6      0       +9.3  
 signoff.csv              cc846cb     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
 signoff_clean.rst        509208c     sign-off          +37.6      0       +9.3         0           0      7,722 um2, 48.5%
 hold_classes.rst         c35e540     GDS               +41.9      0       +9.5         0           0      2,300 to 1,880 hold cells
+hold_classes.rst         d9d72cb     GDS               +39.1      0       +11.1        0           0      1,683 hold cells
 clock_tree_plan.rst      c35e540     GDS, 3 trees      +41.9 (4)  0       +9.5 (4)     0           0      864 clock buffers (4)
 placement_units.rst      c35e540     GDS, region       +26.7 (5)  0       +7.4 (5)     0           0      52,653 cells (5)
 signoff_closure.rst      c35e540     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
-signoff.csv              c35e540     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
 signoff_clean.rst        d935c98     sign-off          +45.9      0       +9.3         0           0      7,700 um2, 48.4%
+signoff_closure.rst      d9d72cb     sign-off          +45.2      0       +11.0        0           0      7,678 um2, 48.4%
+signoff.csv              d9d72cb     sign-off          +45.2      0       +11.0        0           0      7,678 um2, 48.4%
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -49,9 +51,9 @@ The marks in the table are explained below.
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
 command compares every later run against. The file now holds the record of
-commit c35e540. The rows of signoff_clean.rst are ``make signoff`` from a
-clean checkout: that of commit 509208c matched the earlier record, and that
-of commit d935c98 the present one.
+commit d9d72cb. The rows of signoff_clean.rst are ``make signoff`` from a
+clean checkout, each of which matched the record of its time: commit 509208c
+that of cc846cb, and commit d935c98 that of c35e540.
 
 2 RTL freeze
 ============

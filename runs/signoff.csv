@@ -5,17 +5,17 @@ sueca_dsr,bench_latency_cycles,10
 sueca_dsr,bench_plane_evaluators,8
 sueca_dsr,bench_plane_waves_per_cycle,0.5025
 sueca_dsr,bench_raw_waves_per_cycle,1
-sueca_dsr,cell_area_um2,7700.4
+sueca_dsr,cell_area_um2,7678.22
 sueca_dsr,core_area_um2,40396.2
 sueca_dsr,die_area_um2,41286.9
 sueca_dsr,excepted_endpoints,162
 sueca_dsr,exceptions,11
-sueca_dsr,hold_slack_ns,0.00933
+sueca_dsr,hold_slack_ns,0.010965
 sueca_dsr,max_delays_ns,1
 sueca_dsr,period_ns,1
 sueca_dsr,plane_rate_vs_evaluators,1.005
-sueca_dsr,power_mw,65.1731
-sueca_dsr,setup_slack_ns,0.045935
+sueca_dsr,power_mw,65.0805
+sueca_dsr,setup_slack_ns,0.045238
 sueca_dsr,synth_cells,42083
 sueca_dsr,timed_endpoints,49427
-sueca_dsr,wire_length_um,614978
+sueca_dsr,wire_length_um,612874

@@ -5,7 +5,7 @@ mobile GPU. It holds the current bin's compressed depth (FP32) and stencil
 (8-bit) tiles, written by the depth/stencil test unit, and returns per-sample
 values to fragment shaders: a 16-lane wave per cycle from delta and raw tiles,
 one per two cycles from plane tiles with eight plane evaluators. It is one flat
-block in ASAP7 at 1.0 GHz with 42,083 synthesized cells (51,115 once placed
+block in ASAP7 at 1.0 GHz with 42,083 synthesized cells (50,771 once placed
 with its buffers and hold cells) and eight SRAM macros: five 256x128 for the
 header and payload banks and three 64x256 for the return buffer.
 
@@ -19,33 +19,33 @@ final layout.
 ## Targets and results
 
 The figures below come from the whole sign-off of the routed layout of
-commit c35e540, recorded in `runs/signoff.csv`, and from the project's own
+commit d9d72cb, recorded in `runs/signoff.csv`, and from the project's own
 checks on that layout (`make signoff-checks`). The RTL is that of commit
 cc846cb. SRAM timing and power rest on the SRAMs' typical-only Liberty and are
 estimates.
 
 | Target | Limit | Measured |
 |---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.9 ps (func), +3,837 ps (shift) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +9.3 ps (FF), +25.9 ps (SS) |
+| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) |
 | ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes |
-| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 23.3 ps at SS (limit 5% of the period or 30 ps) |
-| Clock slew at the register pins | 60 ps at TT | 31.3 ps at TT, 52.2 ps worst tree pin at SS |
+| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) |
+| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS |
 | Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) |
 | Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 |
 | Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) |
-| SLVT share of cells | at most 35% | 5.8% |
-| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 48.0% routed |
+| SLVT share of cells | at most 35% | 5.3% |
+| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed |
 | Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.63% VSS |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS |
 | Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um |
 | Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes |
-| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 51,115 placed |
+| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed |
 | DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations |
 | Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants |
-| Power on the workload | reported | 65.2 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network |
+| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network |
 
-The hold cells number 1,880, down from 2,300 on the first signed-off layout,
+The hold cells number 1,683, down from 2,300 on the first signed-off layout,
 and the clock latency of every register group is printed by
 `make report-clock-groups` (and by `make signoff`).
 
@@ -56,12 +56,13 @@ synthesized area (specification, section 14.3).
 
 Closed:
 
-- The whole sign-off gives SIGNOFF PASS on the routed layout of commit c35e540
+- The whole sign-off gives SIGNOFF PASS on the routed layout of commit d9d72cb
   in modes func and shift at SS, TT and FF, against the complete lock with
   the frozen outline as a goal, and its figures are recorded in
   `runs/signoff.csv` (`runs/signoff_closure.rst`). `make signoff` from a
-  clean checkout of commit d935c98 rebuilt the same layout byte for byte and
-  gave SIGNOFF PASS with the record matched (`runs/signoff_clean.rst`). The
+  clean checkout of commit d935c98 rebuilt the layout of the record of that
+  time (commit c35e540) byte for byte and gave SIGNOFF PASS with the record
+  matched (`runs/signoff_clean.rst`). The
   list of open items, `signoff/pending`, is empty.
 - The own checks of `make signoff-checks` pass on the same layout: SLVT share,
   utilization, scan chains, M7 supply straps and drop sources, clock slew at
@@ -69,7 +70,7 @@ Closed:
   every chain and the four-state reset simulation of the routed netlist.
 - Hold cells are counted by class and cause (`runs/hold_classes.rst`). The
   SRAMs are tapped a stage higher and the scan chains are ordered from late
-  clock leaves to early ones, which removed 420 hold cells.
+  clock leaves to early ones, which removed 617 hold cells.
 - The planned clock tree (a trunk to the quadrants and a branch for each port
   register bank) was built and compared with the tree builder's
   (`runs/clock_tree_plan.rst`). It cost 56 ps of insertion delay and 1,070
@@ -92,11 +93,10 @@ Open:
   paths through them are modelled pessimistically, and they cover mode func
   only. The shipped constraints source the sign-off command's helper for the
   mean clock arrival.
-- 1,880 hold cells remain. 620 serve port inputs, whose 0 ps of outside hold
-  delay against the mean clock arrival stays; 516 serve the header and the
-  return buffer macros, of which RB1, RB2 and the header keep one-stage taps
-  because no free tree net two stages up lies within 40 um; 740 serve scan
-  shifts and data paths between clock leaves.
+- 1,683 hold cells remain. 614 serve port inputs, whose 0 ps of outside hold
+  delay against the mean clock arrival stays; 344 serve the return buffer
+  macros, of which RB2 has no tree net two stages up within 40 um and RB0 and
+  RB1 share one; 720 serve scan shifts and data paths between clock leaves.
 - The planned clock structure of the plan (explicit quadrant trunk and port
   bank branches) is not what ships; the comparison that decided it was not
   taken through the whole sign-off.
