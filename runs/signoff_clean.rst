@@ -76,3 +76,34 @@ The mutant check names its one survivor, the control mutant 98 in the logic
 of ``u_lane_decode.older_slot``, which the README lists as open. Hand-off
 views were not part of this run.
 
+5 Run on the shipped layout
+===========================
+
+A fresh clone of commit 9e819fa, with an empty home folder, was taken
+through ``.ci/run`` (5 passed, 0 failed, 4 min 41 s) and then ``make
+signoff`` (15 min 36 s), as in section 4. The final DEF and GDS came out byte
+for byte as those of the run recorded in ``runs/signoff.csv`` (commit
+d9d72cb). The lines below are from its log.
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS sueca_dsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   clock groups slow_func: port registers 260.0 to 291.2 ps, spread 31.2 ps (north 9.7, east 11.6, south 31.2), 20.2 ps at most from the core_clk mean of 271.1 ps
+   clock groups fast_func: port registers 150.9 to 170.7 ps, spread 19.8 ps (north 9.7, east 7.8, south 19.8), 12.6 ps at most from the core_clk mean of 158.2 ps
+   clock groups slow_func clock power: 3.66 mW
+
+   Check                  Result Figure
+   sign-off               PASS   SIGNOFF PASS sueca_dsr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   slvt-share             PASS   SLVT share 5.3%, limit 35%
+   utilization            PASS   start 47.2% (target 46% +- 2), final 47.9%
+   scan-chains            PASS   8 chains of 1126 to 1127 flops (0.1%), ports east
+   supply-grid            PASS   38 M7 straps alternating at 6.4 um, each net at 12.8 um, 494 sources on straps of their net
+   clock-tree-slew        PASS   worst 52.7 ps (slow func, clkbuf_sram_u_return_u_rb1_u_macro/A), limit 60.0 ps, 0 pins over and 0 untimed in 6 runs
+   scan-shift-final       PASS   every chain shifts, 758 ms of simulation
+   reset-x-final          PASS   final checked 397 core cycles and 78 ring cycles, 0 errors
+
+The mutant check names the same survivor as in section 4. Hand-off views were
+not part of this run.
+

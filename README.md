@@ -60,9 +60,9 @@ Closed:
   in modes func and shift at SS, TT and FF, against the complete lock with
   the frozen outline as a goal, and its figures are recorded in
   `runs/signoff.csv` (`runs/signoff_closure.rst`). `make signoff` from a
-  clean checkout of commit d935c98 rebuilt the layout of the record of that
-  time (commit c35e540) byte for byte and gave SIGNOFF PASS with the record
-  matched (`runs/signoff_clean.rst`). The
+  clean checkout of commit 9e819fa rebuilt that layout byte for byte and gave
+  SIGNOFF PASS with the record matched and every own check passing, in
+  16 minutes (`runs/signoff_clean.rst`). The
   list of open items, `signoff/pending`, is empty.
 - The own checks of `make signoff-checks` pass on the same layout: SLVT share,
   utilization, scan chains, M7 supply straps and drop sources, clock slew at
