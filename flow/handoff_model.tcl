@@ -2,27 +2,13 @@
 # handoff_model.tcl    Liberty timing model of the block at one corner
 # ==============================================================================
 
-source flow/settings.tcl
+source flow/final_corner.tcl
 
-set corner     $::env(HANDOFF_CORNER)
 set model_file $::env(HANDOFF_LIB)
-
-# Only this corner's libraries are read. With several corners loaded, the
-# model gets the slow corner's clock-to-output, which would hide hold misses
-# at the top.
-foreach lib [set ${corner}_libs] {
-    read_liberty $lib
-}
-read_db $layout_dir/final.odb
-
-# The extracted wires are read before the constraints, so that the port
-# budgets count from the routed tree, as in the final report.
-read_spef $layout_dir/final.spef
 
 # The constraints have no driving cell, because the model would count the
 # buffer on the clock port into every arc.
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+open_final_corner $::env(HANDOFF_CORNER) $::env(HANDOFF_SDC)
 
 # ------------------------------------------------------------------------------
 # Model
