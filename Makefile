@@ -14,6 +14,7 @@ include scripts/checks.mk
 include scripts/sim_checks.mk
 include scripts/signoff.mk
 include scripts/clock_reports.mk
+include scripts/release.mk
 
 .DEFAULT_GOAL := synth
 

@@ -1,0 +1,44 @@
+# ==============================================================================
+# release.mk    Release run: sign-off, release bars and hand-off
+# ==============================================================================
+
+# make release runs every step of a release from what is committed, in
+# order, and writes the duration and last line of each to the summary. Every
+# step runs, whatever the others give, and the run fails if any step failed.
+#
+#   signoff           make signoff: the whole flow, the sign-off and the own checks
+#   release-bars      the sign-off command with --release, on the same layout
+#   handoff           make handoff: every view into one folder, with a manifest
+#   check-handoff     the views read back and compared with the committed manifest
+#   handoff-selftest  each hand-off check seen to fail on a bad copy
+
+RELEASE_DIR     := build/release
+RELEASE_OUT     := build/signoff/release
+RELEASE_STEPS   := signoff release-bars handoff check-handoff handoff-selftest
+
+.PHONY: release release-bars
+
+release-bars:
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(RELEASE_OUT)
+
+# The step "handoff-selftest" is check-handoff-selftest. The sign-off exits
+# 0 on OPEN, so a step that ran the sign-off command passes only if its log
+# holds a SIGNOFF PASS line.
+release:
+	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
+	@failed=0; begin=$$(date +%s); \
+	printf '%-18s %-6s %8s  %s\n' Step Result Seconds "Last line" > $(RELEASE_DIR)/summary.txt; \
+	for step in $(RELEASE_STEPS); do \
+	    echo "release: $$step"; \
+	    target=$$step; [ $$step != handoff-selftest ] || target=check-handoff-selftest; \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$target > $(RELEASE_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	    case $$step in signoff|release-bars) grep -q '^SIGNOFF PASS' $(RELEASE_DIR)/$$step.log || result=FAIL ;; esac; \
+	    [ $$result = PASS ] || failed=$$((failed + 1)); \
+	    last=$$(grep -v '^make' $(RELEASE_DIR)/$$step.log | grep . | tail -n 1); \
+	    printf '%-18s %-6s %8d  %s\n' $$step $$result $$(( $$(date +%s) - start )) "$$last" >> $(RELEASE_DIR)/summary.txt; \
+	done; \
+	echo "commit $$(git rev-parse HEAD), $$(( $$(date +%s) - begin )) s in all, $$failed failed" >> $(RELEASE_DIR)/summary.txt; \
+	grep -h '^SIGNOFF ' $(RELEASE_DIR)/signoff.log $(RELEASE_DIR)/release-bars.log > $(RELEASE_DIR)/verdicts.txt || true; \
+	cat $(RELEASE_DIR)/summary.txt; \
+	[ $$failed -eq 0 ]
