@@ -3,18 +3,93 @@ Sueca-DSR Integration Notes
 =================================
 
 Sueca-DSR is placed once in each shader core, eight times in the GPU. It is
-one flat hard block of about 250 x 167 um in ASAP7, with its long edges north
-and south, and it is closed for 1.0 GHz at the slow corner. The block takes
-wave requests from the wave launcher on the north edge, returns results to the
-shader register file on the south edge, and takes tile writes from the
+one flat hard block of 248.238 x 166.320 um in ASAP7, with its long edges
+north and south, and it is closed for 1.0 GHz at the slow corner. The block
+takes wave requests from the wave launcher on the north edge, returns results
+to the shader register file on the south edge, and takes tile writes from the
 depth/stencil test unit and the register ring on the east edge. The west edge
 has no pins. The port list, the bit layouts and every handshake rule are in
-the Sueca-DSR interface specification.
+the Sueca-DSR Interface Specification; the block's architecture is in the
+Sueca-DSR Specification.
 
-1 Pins and edges
-================
+Unless a figure names another run, the layout figures below come from the
+signed-off layout of commit d9d72cb: the whole sign-off of that layout
+(recorded in the project's sign-off figures, ``runs/signoff.csv``) and
+``make handoff`` on it, whose views the hand-off manifest lists. Every figure
+that involves an SRAM rests on the SRAMs' typical-only Liberty, derated by 10%
+at each corner, and is an estimate.
 
-The pins are grouped by edge as listed below.
+1 Views
+=======
+
+``make handoff`` writes the views below into one folder, ``build/handoff``,
+from the signed-off layout, and adds ``manifest.txt``, which lists each file
+with its size and SHA-256 and names the commit that the layout comes from. The
+same manifest is kept in the repository (``runs/handoff_manifest.txt``), so a
+bundle can be compared with it. No view carries a write date.
+
+========================  ==========================================================  ==============
+File                      Content                                                     Corner
+========================  ==========================================================  ==============
+sueca_dsr.gds             layout; the SRAM macros are empty cells (section 9)         any
+sueca_dsr.lef             abstract: signal pins, M7 supply pins, M1 to M7 closed      any
+sueca_dsr.v               signed-off netlist, scan chains stitched                    any
+sueca_dsr.spef            extracted parasitics; the kit has one RC set                any
+sueca_dsr_pins.txt        pin order: index, pin, edge, layer, position (um)           any
+sueca_dsr_func_ss.lib     timing model of mode func                                   SS 0.63 V 100 C
+sueca_dsr_func_ff.lib     timing model of mode func                                   FF 0.77 V 0 C
+sueca_dsr_shift_ss.lib    timing model of mode shift                                  SS
+sueca_dsr_shift_ff.lib    timing model of mode shift                                  FF
+sueca_dsr_func_ss.sdc     constraints of mode func                                    SS
+sueca_dsr_func_tt.sdc     constraints of mode func                                    TT
+sueca_dsr_func_ff.sdc     constraints of mode func                                    FF
+sueca_dsr_shift_ss.sdc    constraints of mode shift                                   SS
+sueca_dsr_shift_tt.sdc    constraints of mode shift                                   TT
+sueca_dsr_shift_ff.sdc    constraints of mode shift                                   FF
+manifest.txt              size and SHA-256 of each file, layout commit                any
+========================  ==========================================================  ==============
+
+``make check-handoff`` reads the views back and fails on any of the
+following, and ``make check-handoff-selftest`` sees each part fail on a bad
+copy of a view:
+
+* The LEF, the four models, the netlist, the final DEF and the pin order do
+  not name the same 1069 signal pins and two supply pins, with the same
+  directions and layers.
+* A constraint file reads, sources or names a file outside the folder, or
+  reads the environment.
+* A model, read into the timer, has no arc or check at a port that switches
+  in its mode.
+* The port slacks of the signed-off layout under the hand-off constraints
+  differ from those under the block's own constraints (section 3.2).
+* A view differs from the committed manifest.
+
+1.1 Which model serves which check
+----------------------------------
+
+Each model is written with only its own corner's libraries loaded, from the
+hand-off constraints of its mode and corner without the driving cell, which
+the model would otherwise count into every arc through the clock port. The
+top applies its own drivers.
+
+=====================  =============================================================================
+Model                  Use at the top
+=====================  =============================================================================
+sueca_dsr_func_ss.lib  setup of every functional port path at 1.0 GHz (core_clk) and 200 MHz (ring_clk)
+sueca_dsr_func_ff.lib  hold of every functional port path
+sueca_dsr_shift_ss.lib setup of scan shift and capture at 100 MHz, the scan and test ports included
+sueca_dsr_shift_ff.lib hold of scan shift and capture, where chains of neighbouring blocks meet
+=====================  =============================================================================
+
+In mode func, test_mode and scan_en are held at 0 by case analysis, so the
+func models have no arc on them. scan_in keeps its checks in the func models,
+although the scan mux ignores it while scan_en is 0. In mode shift, test_mode
+is held at 1, and ring_clk has no arc, because the clock mux then clocks the
+ring domain from core_clk. Every other port has an arc or a check in each
+model.
+
+2 Pins, pin order and keep-out
+==============================
 
 =====  ================================================================  =====  =====
 Edge   Pins                                                              Count  Layer
@@ -30,45 +105,153 @@ from west to east in this order: res_credit, res_valid, res_wave[0] to [5],
 then lane 0 to lane 15, each lane's res_depth bits in ascending order followed
 by its res_stencil bits. scan_in[i] and scan_out[i] sit side by side on the
 east edge, chain 0 southmost. The other pins are placed along their edge
-beside the registers that they feed or that drive them. The LEF gives the
-position of every pin.
+beside the registers that they feed or that drive them. No pin lies within
+5 um of a corner.
 
-Every input lands in a flip-flop near its pin, and every output comes straight
-from a flip-flop. The external delays that the shader core must meet are
-listed below, in mode func and against the mean clock arrival.
+``sueca_dsr_pins.txt`` lists every pin with its edge, layer and position along
+the edge (x for north and south, y for east, in um from the block's origin),
+in order along each edge. The LEF gives the pin shapes.
 
-================  ========  ===========================
-Interface         Clock     Input and output delay
-================  ========  ===========================
-req_*             core_clk  650 ps
-res_*             core_clk  450 ps
-wr_*              core_clk  400 ps
-ring_*            ring_clk  2.0 ns
-scan_*, test_*    core_clk  50% of the period
-================  ========  ===========================
+The abstract closes M1 to M7 over the whole block, so the top routes over it
+only on M8 and M9 and reaches each pin from outside the block on the pin's
+layer. The block keeps a halo of 2.16 um (eight rows) around its own SRAMs;
+the same 2.16 um is asked of the top as a placement keep-out around the
+block's outline, so that the top's cells and rails stay clear of the pin
+stubs. This keep-out has not been tried at a top level here.
 
-2 Clocks and resets
+3 Timing at the top
 ===================
 
-core_clk runs at 1.0 GHz and ring_clk at 200 MHz, asynchronous to each other.
-In scan the block clocks its ring domain from core_clk, so ring_clk may stop.
+3.1 Budgets
+-----------
+
+Every input lands in a flip-flop near its pin, and every output comes
+straight from a flip-flop. The block was closed with the external delays
+below, counted from the mean clock arrival at its registers.
+
+================  ========  ==========================  ===========================
+Interface         Clock     func: input and output      shift (10 ns)
+================  ========  ==========================  ===========================
+req_*             core_clk  650 ps                      5.0 ns
+res_*             core_clk  450 ps                      5.0 ns
+wr_*              core_clk  400 ps                      5.0 ns
+ring_*            ring_clk  2.0 ns                      5.0 ns, clocked by core_clk
+scan_*, test_*    core_clk  500 ps                      5.0 ns
+================  ========  ==========================  ===========================
+
+The minimum external delay is 0 ps at every port, in both modes.
+
+3.2 Hand-off constraints
+------------------------
+
+The block's own constraints count each budget from the mean clock arrival
+through a helper of the sign-off command, which the top does not have. The
+hand-off constraints carry the measured arrivals as numbers instead, one file
+for each mode and corner, and read no other file. Times are in ps and loads
+in fF, the units of the kit's libraries. The arrivals, taken by ``make
+handoff`` from the signed-off layout and its extraction, are listed below in
+ps. "Mean" is the mean over the registers of the midpoint of each one's early
+and late arrival; "early" and "late" are those of the register nearest the
+mean, from which the block's own constraints count.
+
+=====  =====  ========  =========  ======  ======  ======
+Mode   Corner Clock     Registers  Mean    Early   Late
+=====  =====  ========  =========  ======  ======  ======
+func   SS     core_clk  8,871      271.0   251.0   291.1
+func   SS     ring_clk  146        127.3   116.8   137.7
+func   TT     core_clk  8,871      198.9   184.6   213.3
+func   TT     ring_clk  146        94.0    86.4    101.7
+func   FF     core_clk  8,871      158.2   146.4   169.9
+func   FF     ring_clk  146        75.6    69.6    81.5
+shift  SS     core_clk  9,017      271.2   251.3   291.0
+shift  TT     core_clk  9,017      199.0   184.8   213.2
+shift  FF     core_clk  9,017      158.3   147.0   169.5
+=====  =====  ========  =========  ======  ======  ======
+
+An input delay adds the late arrival to its -max budget and the early arrival
+to its -min budget; an output delay subtracts the early arrival from its -max
+budget and the late arrival from its -min budget. On the signed-off layout
+this gives every input the same setup and hold slack as the block's own
+constraints. Outputs come out lower by 9.4 to 17.7 ps at SS (5.2 to 13.4 ps
+at FF), in setup and in hold: with a reference register, the timer credits
+the clock path that the launching register shares with it, and a number
+carries no such credit. ``make check-handoff`` holds inputs to 0.01 ps and
+outputs to no more than the reference register's early-to-late spread
+(23.5 to 40.0 ps).
+
+The sign-off command measured the mean core_clk arrival in mode func at SS as
+270.1 ps from its own extraction, 1 ps below the figure above.
+
+The clocks are propagated, since the clock tree is built. The constraints keep
+the block's driving cell (BUFx4_ASAP7_75t_R on every input) and load (5 fF on
+every output), its 5% cell and net derates, the 10% derate on the SRAMs and
+the exceptions of section 4.
+
+4 Crossings and resets at the top
+=================================
+
+The models carry no arc between core_clk and ring_clk. Every path between the
+two clocks inside the block passes a synchronizer or held data, and the block
+bounds each one to one core period (set_max_delay of 1.0 ns, without clock
+latency, and no hold check). Those bounds are signed off inside the block and
+are not in the models. At the top:
+
+* core_clk and ring_clk are asynchronous: declare them so (for example as
+  asynchronous clock groups), so that no path from one to the other is timed
+  through the block's ports.
+* ring_in_* and ring_out_* are ordinary ring_clk ports: time each hop from one
+  node's ring_out to the next node's ring_in as a ring_clk path with the
+  models' arcs. The block was closed assuming 2.0 ns outside each of its ring
+  ports, of the 5.0 ns period with 150 ps of setup uncertainty, so a hop
+  meets timing when the wire between the pins and the ring_clk skew between
+  the two nodes fit in what the two blocks leave: 5.0 ns less the
+  clock-to-output of the sending node and the setup of the receiving one,
+  both taken from the models.
+* core_rst_n is asynchronous to every clock. The block synchronizes it in
+  three core_clk stages, which take any arrival time, and bounds its own wire
+  from the pin to the first stage to 1.0 ns. The func models carry a setup
+  check of core_rst_n against core_clk (from that first stage) and no hold
+  check; at the top it is a false path, or a set_max_delay of the top's own
+  choosing without clock latency. The block assumes only the minimum length
+  of section 5.
+* ring_rst_n is asynchronous too, with the same 1.0 ns bound inside the block
+  and a setup check against ring_clk in the func models. It must be shared by
+  every node of the ring and the ring master, and the master sends no word
+  before the 4th rising ring_clk edge at which it samples the release. The
+  block assumes that it samples the release no later than one ring_clk edge
+  after the master does, since a word that the master sends at its 4th edge
+  reaches the first node one edge later. A top that launches the release from
+  a ring_clk register and times it to every ring_rst_n pin as a ring_clk
+  path, with the models' setup arcs, meets that.
+* In mode shift both synchronized resets are held inactive, but the first
+  synchronizer stage still captures its pin in a capture cycle: the shift
+  models carry setup and hold checks of both reset pins against core_clk, so
+  the top either times them or holds the pins high during scan.
+
+5 Resets
+========
 
 core_rst_n and ring_rst_n are asynchronous and active low, and the block
-synchronizes each in its own domain. Each pin must stay low for at least
-16 core_clk cycles and at least 8 ring_clk cycles, 40 ns at the nominal
-clocks, whether it is asserted alone or with the other. Shorter resets can
-leave a register access half done.
+synchronizes each in its own domain (Sueca-DSR Specification, section 2.3).
 
-The result consumer must be reset with core_rst_n. A core reset returns the
-block's credit count to its reset value and ignores credits that arrive during
-it, so a consumer that keeps its state across a core reset gets more results
-than it has room for.
+* Each pin must stay low for at least 16 core_clk cycles and at least 8
+  ring_clk cycles, 40 ns at the nominal clocks, whether it is asserted alone
+  or with the other.
+* On release, counted in rising edges at which the pin is sampled high, the
+  domain leaves reset at edge 3, req_ready and wr_ready can rise from edge 4,
+  and the ring node takes words from edge 4 (Sueca-DSR Interface
+  Specification, section 9).
+* A power-on sequence asserts both pins with both clocks running, holds them
+  for the minimum length, and releases them in either order.
+* The result consumer must be reset with core_rst_n. A core reset returns the
+  block's credit count to its reset value and ignores credits that arrive
+  during it, so a consumer that keeps its state across a core reset gets more
+  results than it has room for.
+* A core reset alone empties the pipeline and the return buffer, and every
+  tile reads as NONE until it is written again. A ring reset alone leaves the
+  core domain running.
 
-ring_rst_n must be shared by every node of the ring and by the ring master,
-because ring_in has no ready. After ring_rst_n rises, the master must send no
-word before the 4th rising ring_clk edge at which the pin is sampled high.
-
-3 Result consumer and credits
+6 Result consumer and credits
 =============================
 
 The consumer owns a credit for every result it can take. CREDIT_INIT (ring
@@ -76,77 +259,114 @@ register 0x02) holds that number and resets to 16. If the consumer can take a
 different number, the number must be written after every core reset, before
 the first request. The consumer returns one credit per cycle on res_credit,
 for a result that it has already sampled. A credit returned with no result
-outstanding is ignored.
+outstanding is ignored, and so is every credit while the core domain is in
+reset.
 
 Results leave in the order in which waves finish, which can differ from the
 order of requests, so the register file must place each result by res_wave.
 The wave scheduler's wait counter can be sized to 11 cycles from acceptance
-to result for delta and raw tiles without bank conflicts.
+to result for delta and raw tiles without bank conflicts (10 cycles measured
+by the bench).
 
-4 Register ring
+7 Register ring
 ===============
 
 The ring master must keep at most one access outstanding on the whole ring,
 and send the next word only after the previous one has come back. The block
-drops a word for itself that arrives while its access is in progress. The hop
-count of a word is the number of nodes it must pass before the node that
-performs the access. The block's response latency depends on the phase of the
-two clocks, and grows while the core domain is in reset, so the master waits
-for the response rather than counting cycles.
+drops, with no response, a word for itself that arrives while its own access
+is in progress. The hop count of a word is the number of nodes it must pass
+before the node that performs the access. The block's response latency
+depends on the phase of the two clocks, and grows while the core domain is in
+reset, so the master waits for the response rather than counting cycles.
 
-5 Power
+8 Power
 =======
 
-The block's power grid ends at M7, whose vertical straps, VDD and VSS in turn,
-are its supply pins. The block routes nothing on M8 or M9, which carry the GPU
-grid.
+The block's grid ends at M7, whose vertical straps are its supply pins: 19 VDD
+straps centred at x = 10.68 um + k x 12.8 um and 19 VSS straps at
+x = 4.28 um + k x 12.8 um (k = 0 to 18), each 0.544 um wide, from y = 1.071
+to 165.249 um. The block routes nothing on M8 or M9.
 
-The GPU's horizontal M8 straps must run at a pitch of 12.8 um, so that each
-one lands on the block's M7 straps of its own net with a via at every
-crossing.
+The GPU grid is expected to run horizontal M8 straps over the block, one net
+every 12.8 um: VDD centred at y = 3.2 um + k x 12.8 um and VSS at
+y = 9.6 um + k x 12.8 um from the block's origin (k = 0 to 12), with a via at
+every crossing of an M7 strap of the same net. The static drop of the block
+was analysed from those crossings, 19 x 13 = 247 points for each net, down to
+the cell rails.
 
-Static IR drop is judged from the points where the GPU's M8 straps cross the
-M7 supply pins, down to the cell rails. The block uses the whole 3% per rail
-from those points, so the drop in the GPU grid above them belongs to the GPU's
-own budget. The SRAM power in that analysis is 3 mW for each 256 x 128 macro
-and 2 mW for each 64 x 256 macro, 21 mW for the eight.
+The limit is 3% of the rail on each net, with 3 mW for each 256 x 128 SRAM and
+2 mW for each 64 x 256 SRAM (21 mW for the eight). The block used 0.606% on
+VDD (4.24 mV) and 0.595% on VSS (4.17 mV), about a fifth of the limit. The
+drops of the levels add, so the GPU grid from its supply down to those
+crossing points must stay within the remaining 2.39% on VDD and 2.40% on VSS,
+or within what the GPU's own budget leaves once the block's share is taken.
 
-6 Scan
-======
+Power on the bench's workload (test=workload, mode func, TT, 6.42 us) is
+65.08 mW: 43.68 mW in the SRAMs (an estimate, from their typical-only
+Liberty), 3.86 mW in the clock network and 1.07 mW of leakage.
 
-The block has 8 scan chains of equal length within 5%, with their ports
-(scan_in, scan_out) on the east edge. Shift runs at up to 100 MHz with
-test_mode and scan_en at 1, and capture with test_mode at 1 and scan_en at 0.
-Both synchronized resets are held inactive while test_mode is 1. The scan
-flip-flops have an inverting output only, so every chain inverts at each
-stage. The chain order and the polarity of each chain are read from the
-signed-off netlist.
+9 SRAM views
+============
 
-7 Hand-off views
-================
+The block holds eight SRAM macros, which the GDS leaves as empty cells: the
+kit's SRAMs have an abstract, a typical-only Liberty and no layout. The top
+must merge each macro's layout into the cell of the same name before its
+checks. The instances are listed below, with the lower-left corner of each
+placement in um from the block's origin and the DEF orientation.
 
-The views for the shader core are written to ``build/handoff`` from the
-signed-off layout by ``make handoff``. ``make check-handoff`` confirms that
-each of them is present and not empty, and that the LEF, both Liberty
-models, the netlist, the final DEF and the pin order name the same 1069
-signal pins. The views are listed below.
+=====================  ================  ================  ===========
+Instance               Cell              Origin (um)       Orientation
+=====================  ================  ================  ===========
+u_bank_0.u_macro       fakeram_256x128   73.062, 71.280    FN
+u_bank_1.u_macro       fakeram_256x128   110.106, 71.280   N
+u_bank_2.u_macro       fakeram_256x128   145.098, 71.280   FN
+u_bank_3.u_macro       fakeram_256x128   182.088, 71.280   N
+u_bank_header.u_macro  fakeram_256x128   221.076, 71.280   N
+u_return.u_rb0.u_macro fakeram7_64x256   3.078, 8.640      FN
+u_return.u_rb1.u_macro fakeram7_64x256   3.078, 60.480     FN
+u_return.u_rb2.u_macro fakeram7_64x256   3.078, 112.320    FN
+=====================  ================  ================  ===========
 
-======================  ===================================================  =================
-File                    Content                                              Corner
-======================  ===================================================  =================
-sueca_dsr.gds           layout of the block, SRAM macros as empty cells      any
-sueca_dsr.lef           abstract with pins, M7 supply pins, M1 to M7 closed  any
-sueca_dsr_ss.lib        timing model of mode func                            SS, 0.63 V, 100 C
-sueca_dsr_ff.lib        timing model of mode func                            FF, 0.77 V, 0 C
-sueca_dsr.v             signed-off netlist, scan chains stitched             any
-sueca_dsr.spef          extracted parasitics, one RC set for both corners    any
-sueca_dsr_func.sdc      constraints of mode func                             any
-sueca_dsr_shift.sdc     constraints of mode shift                            any
-sueca_dsr_pins.txt      edge, layer and position of each pin, in edge order  any
-======================  ===================================================  =================
+The SRAMs' timing in the models and their power in section 8 rest on the
+typical-only Liberty and are estimates. With real SRAM views the top must
+time the block again from the netlist and the SPEF.
 
-Each timing model is written with only its own corner's libraries loaded, so
-the FF model carries the fast clock-to-output and serves hold checks at the
-top. The models carry no driving cell on the inputs, and the top applies its
-own. The SRAM-related timing in these views rests on the typical-only SRAM
-Liberty, derated by 10% at both corners, and is therefore an estimate.
+10 Scan
+=======
+
+The block has 8 scan chains, with their ports on the east edge. Shift runs at
+up to 100 MHz with test_mode and scan_en at 1, and capture with test_mode at
+1 and scan_en at 0. Both synchronized resets are held inactive while
+test_mode is 1. The chains, from the signed-off netlist:
+
+=====  =======  ===========  ============
+Chain  Flops    Input        Output
+=====  =======  ===========  ============
+0      1,127    scan_in[0]   scan_out[0]
+1      1,126    scan_in[1]   scan_out[1]
+2      1,126    scan_in[2]   scan_out[2]
+3      1,126    scan_in[3]   scan_out[3]
+4      1,126    scan_in[4]   scan_out[4]
+5      1,126    scan_in[5]   scan_out[5]
+6      1,126    scan_in[6]   scan_out[6]
+7      1,126    scan_in[7]   scan_out[7]
+=====  =======  ===========  ============
+
+A load takes 1,127 shift cycles, 11.27 us at 100 MHz. The scan flip-flops
+have an inverting output only, so the bit at each stage is the complement of
+the one before: chain 0, of odd length, gives scan_out the complement of what
+entered scan_in; the others give it unchanged. The order of the flip-flops in
+each chain is read from the signed-off netlist. scan_in[4] enters a flip-flop
+of the ring domain, so in mode func its checks in the models are against
+ring_clk.
+
+11 Not checked here
+===================
+
+* No top level was built: the keep-out, the M8 grid, the crossings and the
+  resets above were not tried in a top, and the models were read back only by
+  the block's own check.
+* Every SRAM figure rests on the typical-only Liberty and is an estimate.
+* The models leave out the crossing bounds inside the block (section 4).
+* The hand-off constraints are pessimistic at outputs by the reconvergence
+  credit of section 3.2.
