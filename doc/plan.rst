@@ -570,10 +570,11 @@ cells at the power of the workload run. Because the macro figures rest on the
 typical-only SRAM data, the macro share of the drop is an estimate.
 
 In a hierarchy the drop limit is shared out between the levels, since their
-drops add. Sueca-DSR is one flat level, so the block-level limit is the whole
-3% at this level. It is judged from the points where the GPU's M8 straps cross
-the M7 supply pins down to the cell rails. The drop in the GPU grid above those
-points belongs to the GPU's own budget.
+drops add. The block's drop is judged from the points where the GPU's M8
+straps cross the M7 supply pins down to the cell rails, against the whole 3%.
+The signed-off layout uses 0.606% on VDD and 0.595% on VSS, about a fifth of
+it, and the integration notes (section 8) leave the rest, 2.39% and 2.40%, to
+the GPU grid above those points.
 
 13 Scan
 =======
