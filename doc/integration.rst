@@ -15,7 +15,9 @@ Sueca-DSR Specification.
 Unless a figure names another run, the layout figures below come from the
 signed-off layout of commit d9d72cb: the whole sign-off of that layout
 (recorded in the project's sign-off figures, ``runs/signoff.csv``) and
-``make handoff`` on it, whose views the hand-off manifest lists. Every figure
+``make handoff`` on it, whose views the hand-off manifest lists. The release
+run of release 1.0 (commit 7887cb6, run record "Release 1.0") rebuilt that
+layout byte for byte and gave the same figures and the same views. Every figure
 that involves an SRAM rests on the SRAMs' typical-only Liberty, derated by 10%
 at each corner, and is an estimate.
 

@@ -35,6 +35,7 @@ signoff_clean.rst        d935c98     sign-off          +45.9      0       +9.3  
 signoff_closure.rst      d9d72cb     sign-off          +45.2      0       +11.0        0           0      7,678 um2, 48.4%
 signoff.csv              d9d72cb     sign-off          +45.2      0       +11.0        0           0      7,678 um2, 48.4%
 signoff_clean.rst        9e819fa     sign-off          +45.2      0       +11.0        0           0      7,678 um2, 48.4%
+release.rst              7887cb6     release           +45.2      0       +11.0        0           0      7,678 um2, 48.4%
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -55,7 +56,8 @@ command compares every later run against. The file now holds the record of
 commit d9d72cb. The rows of signoff_clean.rst are ``make signoff`` from a
 clean checkout, each of which matched the record of its time: commit 509208c
 that of cc846cb, commit d935c98 that of c35e540 and commit 9e819fa that of
-d9d72cb.
+d9d72cb. The row of release.rst is ``make release`` from a clean checkout of
+release 1.0, which matched the record of d9d72cb as well.
 
 2 RTL freeze
 ============

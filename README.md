@@ -16,11 +16,14 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
+Release 1.0 is commit 7887cb6 (release notes in `doc/release.rst`).
+
 ## Targets and results
 
-The figures below come from the whole sign-off of the routed layout of
-commit d9d72cb, recorded in `runs/signoff.csv`, and from the project's own
-checks on that layout (`make signoff-checks`). The RTL is that of commit
+The figures below come from the release run of commit 7887cb6
+(`runs/release.rst`): the whole sign-off and the project's own checks of a
+layout rebuilt from a clean checkout, byte for byte the one first built at
+commit d9d72cb and recorded in `runs/signoff.csv`. The RTL is that of commit
 cc846cb. SRAM timing and power rest on the SRAMs' typical-only Liberty and are
 estimates.
 
@@ -56,6 +59,23 @@ synthesized area (specification, section 14.3).
 
 Closed:
 
+- Release 1.0: a clean checkout of commit 7887cb6 with an empty home folder
+  went through `make release`: `make signoff` gave SIGNOFF PASS with every
+  own check passing, the sign-off command with `--release` gave SIGNOFF PASS
+  with nothing open, and `make handoff`, `make check-handoff` and
+  `make check-handoff-selftest` passed, the views matching the committed
+  manifest `runs/handoff_manifest.txt` (`runs/release.rst`).
+- The hand-off views (`make handoff`): GDS, LEF, netlist, SPEF, pin order,
+  timing models of modes func and shift at SS and FF, and constraints of
+  both modes at SS, TT and FF that carry the measured clock arrival as
+  numbers and read no other file. `make check-handoff` checks their pins,
+  that every port that switches in a model's mode has an arc or a check,
+  that the constraints name nothing outside the folder and time the ports
+  as the block's own constraints do, and the manifest; each part is seen to
+  fail on a bad copy. The integration notes (`doc/integration.rst`) give the
+  views' use, the crossings and resets at the top, the reset sequence,
+  credits, the ring master rule, the M8 grid, the drop share, the SRAM cells
+  to merge, the scan chains, the pin order and the keep-out.
 - The whole sign-off gives SIGNOFF PASS on the routed layout of commit d9d72cb
   in modes func and shift at SS, TT and FF, against the complete lock with
   the frozen outline as a goal, and its figures are recorded in
@@ -89,10 +109,17 @@ Open:
 
 - The SRAMs have a typical-only Liberty, so every timing and power figure
   that contains an SRAM is an estimate, derated by 10%.
-- The timing models of the hand-off leave out the crossing exceptions, so
-  paths through them are modelled pessimistically, and they cover mode func
-  only. The shipped constraints source the sign-off command's helper for the
-  mean clock arrival.
+- The hand-off constraints carry the clock arrival as numbers, which loses
+  the timer's reconvergence credit at outputs: output slacks come out 9.4 to
+  17.7 ps lower than under the block's own constraints at SS. The models
+  hold no path between the two clocks; the crossing bounds stay inside the
+  block, and the integration notes say how the top treats the crossings.
+- No top level was built: the keep-out, the GPU grid, the crossing and reset
+  rules of the integration notes and the models were not tried in a top.
+- The sign-off's DRC runs the deck on a fifth of the die's 10 um windows (85
+  of 425); the router reports no violation over the whole die. Its
+  comparison of the netlist with the RTL settles 10 of 29,215 compare points
+  by random cycles rather than by proof.
 - 1,683 hold cells remain. 614 serve port inputs, whose 0 ps of outside hold
   delay against the mean clock arrival stays; 344 serve the return buffer
   macros, of which RB2 has no tree net two stages up within 40 um and RB0 and
@@ -137,6 +164,9 @@ placed netlist with the RTL and the early sign-off of the placed design.
 | `make report-hold-classes`, `make report-clock-groups` | hold by class, clock latency by register group |
 | `make synth-units` | synthesized cells of each unit, hierarchy kept |
 | `make signoff` | the whole sign-off and the own checks |
+| `make handoff`, `make check-handoff` | the hand-off views with their manifest, and their checks |
+| `make handoff-record` | copies the manifest into `runs/handoff_manifest.txt` |
+| `make release` | sign-off, the release bars, the hand-off and its checks, timed |
 | `make ci` | the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
@@ -151,4 +181,5 @@ their versions and the steps they run, are listed in `tools/README.rst`.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings with their fixes and tests
 - `doc/integration.rst`: integration notes for the shader core
+- `doc/release.rst`: release notes of release 1.0
 - `runs/`: the run table and a record of each run that decided something
