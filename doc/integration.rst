@@ -74,14 +74,14 @@ hand-off constraints of its mode and corner without the driving cell, which
 the model would otherwise count into every arc through the clock port. The
 top applies its own drivers.
 
-=====================  =============================================================================
-Model                  Use at the top
-=====================  =============================================================================
-sueca_dsr_func_ss.lib  setup of every functional port path at 1.0 GHz (core_clk) and 200 MHz (ring_clk)
-sueca_dsr_func_ff.lib  hold of every functional port path
-sueca_dsr_shift_ss.lib setup of scan shift and capture at 100 MHz, the scan and test ports included
-sueca_dsr_shift_ff.lib hold of scan shift and capture, where chains of neighbouring blocks meet
-=====================  =============================================================================
+======================  =============================================================================
+Model                   Use at the top
+======================  =============================================================================
+sueca_dsr_func_ss.lib   setup of every functional port path at 1.0 GHz (core_clk) and 200 MHz (ring_clk)
+sueca_dsr_func_ff.lib   hold of every functional port path
+sueca_dsr_shift_ss.lib  setup of scan shift and capture at 100 MHz, the scan and test ports included
+sueca_dsr_shift_ff.lib  hold of scan shift and capture, where chains of neighbouring blocks meet
+======================  =============================================================================
 
 In mode func, test_mode and scan_en are held at 0 by case analysis, so the
 func models have no arc on them. scan_in keeps its checks in the func models,
@@ -156,19 +156,19 @@ ps. "Mean" is the mean over the registers of the midpoint of each one's early
 and late arrival; "early" and "late" are those of the register nearest the
 mean, from which the block's own constraints count.
 
-=====  =====  ========  =========  ======  ======  ======
-Mode   Corner Clock     Registers  Mean    Early   Late
-=====  =====  ========  =========  ======  ======  ======
-func   SS     core_clk  8,871      271.0   251.0   291.1
-func   SS     ring_clk  146        127.3   116.8   137.7
-func   TT     core_clk  8,871      198.9   184.6   213.3
-func   TT     ring_clk  146        94.0    86.4    101.7
-func   FF     core_clk  8,871      158.2   146.4   169.9
-func   FF     ring_clk  146        75.6    69.6    81.5
-shift  SS     core_clk  9,017      271.2   251.3   291.0
-shift  TT     core_clk  9,017      199.0   184.8   213.2
-shift  FF     core_clk  9,017      158.3   147.0   169.5
-=====  =====  ========  =========  ======  ======  ======
+=====  ======  ========  =========  ======  ======  ======
+Mode   Corner  Clock     Registers  Mean    Early   Late
+=====  ======  ========  =========  ======  ======  ======
+func   SS      core_clk  8,871      271.0   251.0   291.1
+func   SS      ring_clk  146        127.3   116.8   137.7
+func   TT      core_clk  8,871      198.9   184.6   213.3
+func   TT      ring_clk  146        94.0    86.4    101.7
+func   FF      core_clk  8,871      158.2   146.4   169.9
+func   FF      ring_clk  146        75.6    69.6    81.5
+shift  SS      core_clk  9,017      271.2   251.3   291.0
+shift  TT      core_clk  9,017      199.0   184.8   213.2
+shift  FF      core_clk  9,017      158.3   147.0   169.5
+=====  ======  ========  =========  ======  ======  ======
 
 An input delay adds the late arrival to its -max budget and the early arrival
 to its -min budget; an output delay subtracts the early arrival from its -max
@@ -316,18 +316,18 @@ must merge each macro's layout into the cell of the same name before its
 checks. The instances are listed below, with the lower-left corner of each
 placement in um from the block's origin and the DEF orientation.
 
-=====================  ================  ================  ===========
-Instance               Cell              Origin (um)       Orientation
-=====================  ================  ================  ===========
-u_bank_0.u_macro       fakeram_256x128   73.062, 71.280    FN
-u_bank_1.u_macro       fakeram_256x128   110.106, 71.280   N
-u_bank_2.u_macro       fakeram_256x128   145.098, 71.280   FN
-u_bank_3.u_macro       fakeram_256x128   182.088, 71.280   N
-u_bank_header.u_macro  fakeram_256x128   221.076, 71.280   N
-u_return.u_rb0.u_macro fakeram7_64x256   3.078, 8.640      FN
-u_return.u_rb1.u_macro fakeram7_64x256   3.078, 60.480     FN
-u_return.u_rb2.u_macro fakeram7_64x256   3.078, 112.320    FN
-=====================  ================  ================  ===========
+======================  ================  ================  ===========
+Instance                Cell              Origin (um)       Orientation
+======================  ================  ================  ===========
+u_bank_0.u_macro        fakeram_256x128   73.062, 71.280    FN
+u_bank_1.u_macro        fakeram_256x128   110.106, 71.280   N
+u_bank_2.u_macro        fakeram_256x128   145.098, 71.280   FN
+u_bank_3.u_macro        fakeram_256x128   182.088, 71.280   N
+u_bank_header.u_macro   fakeram_256x128   221.076, 71.280   N
+u_return.u_rb0.u_macro  fakeram7_64x256   3.078, 8.640      FN
+u_return.u_rb1.u_macro  fakeram7_64x256   3.078, 60.480     FN
+u_return.u_rb2.u_macro  fakeram7_64x256   3.078, 112.320    FN
+======================  ================  ================  ===========
 
 The SRAMs' timing in the models and their power in section 8 rest on the
 typical-only Liberty and are estimates. With real SRAM views the top must

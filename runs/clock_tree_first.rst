@@ -20,14 +20,14 @@ The SRAM clock pin has 25 fF, about forty flip-flops' worth, and all eight
 pins stand at the top of the macros' pin edges. The variants below were
 compared on the first netlist. The mean is that of the register clock pins.
 
-============================================  ==============  =========  ==========
-SRAM clock                                    SRAM arrival    Mean       Worst slew
-============================================  ==============  =========  ==========
-On the tree as ordinary sinks                 305 to 318 ps   294 ps     8 nets over
-Copy of a leaf on the parent net, at the SRAM 289 to 322 ps   268 ps     29 ps
-The same copy at the parent net's pin         289 to 323 ps   268 ps     111 ps
-One stage above that depth, at the SRAM       271 to 295 ps   268 ps     37 ps
-============================================  ==============  =========  ==========
+===============================================  ==============  =========  ===========
+SRAM clock                                       SRAM arrival    Mean       Worst slew
+===============================================  ==============  =========  ===========
+On the tree as ordinary sinks                    305 to 318 ps   294 ps     8 nets over
+Copy of a leaf on the parent net, at the SRAM    289 to 322 ps   268 ps     29 ps
+The same copy at the parent net's pin            289 to 323 ps   268 ps     111 ps
+One stage above that depth, at the SRAM          271 to 295 ps   268 ps     37 ps
+===============================================  ==============  =========  ===========
 
 Left on the tree, the SRAMs raised every latency by 26 ps and eight clock nets
 broke the slew limit. Tapped at the depth of the registers, the SRAMs came up
