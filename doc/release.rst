@@ -22,8 +22,9 @@ hold cells) and eight SRAM macros, five 256 x 128 and three 64 x 256.
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
 figures are given below, was first built at commit d9d72cb; the commits after
 that one changed the hand-off scripts, the release steps and the documents.
-The commit after 7887cb6 adds the record of the release run and these notes,
-and changes no file that the layout or the views are built from.
+The commits after 7887cb6 add the record of the release run and these notes
+and mend the layout of some document tables; none changes a file that the
+layout or the views are built from.
 
 The release run took a fresh clone of commit 7887cb6, with an empty home
 folder and no build folder, through ``make release``: ``make signoff``
