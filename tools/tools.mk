@@ -16,21 +16,25 @@ TOOL_THREADS ?= 4
 SYNTH_DIR      ?= build/synth
 SYNTH_RTL      ?= rtl
 SYNTH_WORDS    ?=
+SYNTH_CONSTRAINTS ?= constraints/sueca_dsr_func.sdc
 SYNTH_NETLIST  := $(SYNTH_DIR)/sueca_dsr.v
 SYNTH_SDC      := $(SYNTH_DIR)/sueca_dsr.sdc
 SYNTH_SOURCES  := $(SYNTH_RTL)/dsr_pkg.sv \
                   $(filter-out $(SYNTH_RTL)/dsr_pkg.sv,$(sort $(wildcard $(SYNTH_RTL)/*.sv)))
 
 # The stages guide equivalence, so an old set must not outlive its netlist.
-$(SYNTH_NETLIST): tools/syn.tcl constraints/sueca_dsr_func.sdc $(SYNTH_SOURCES)
+# The first constraint file is read, and those after it are the files that it
+# sources.
+$(SYNTH_NETLIST): tools/syn.tcl $(SYNTH_CONSTRAINTS) $(SYNTH_SOURCES)
 	@mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
-	$(SYNTH) tools/syn.tcl out=$(SYNTH_DIR) rtl=$(SYNTH_RTL) $(SYNTH_WORDS) > $(SYNTH_DIR)/synth.log 2>&1 || \
+	$(SYNTH) tools/syn.tcl out=$(SYNTH_DIR) rtl=$(SYNTH_RTL) sdc=$(firstword $(SYNTH_CONSTRAINTS)) $(SYNTH_WORDS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || \
 	    { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/mix.txt
 
-$(SYNTH_SDC): constraints/sueca_dsr_func.sdc
+$(SYNTH_SDC): $(firstword $(SYNTH_CONSTRAINTS))
 	@mkdir -p $(@D)
 	cp $< $@
 
