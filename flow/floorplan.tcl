@@ -143,9 +143,44 @@ foreach port $south_order {
     set x [expr {$x + $south_pitch}]
 }
 
-set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
-set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
-place_pins -hor_layers $pin_layer_east -ver_layers [lsort -unique [list $pin_layer_north $pin_layer_south]] \
-    -corner_avoidance $pin_corner_keepout -exclude left:*
+# place_pins chooses the north and east pins by the placement of the netlist.
+# A speed grade takes them from the layout of release 1.0 instead, so that it
+# replaces that block at the top unchanged.
+proc reference_pins {def_file names} {
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set units [expr {[regexp {UNITS DISTANCE MICRONS ([0-9]+)} $text -> per_um] ? double($per_um) : 0}]
+    if {$units == 0} {
+        error "$def_file has no distance units"
+    }
+    set shapes [dict create]
+    foreach {entry name layer x1 y1 x2 y2 x y} [regexp -all -inline -- \
+            {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N ;} $text] {
+        dict set shapes $name [list $layer [expr {($x + ($x1 + $x2) / 2.0) / $units}] \
+            [expr {($y + ($y1 + $y2) / 2.0) / $units}] [expr {($x2 - $x1) / $units}] [expr {($y2 - $y1) / $units}]]
+    }
+    set pins {}
+    foreach name $names {
+        if {![dict exists $shapes $name]} {
+            error "pin $name is not placed in $def_file"
+        }
+        lappend pins $name {*}[dict get $shapes $name]
+    }
+    return $pins
+}
+
+if {$pin_reference_def ne ""} {
+    set reference_names [lmap port [concat [get_ports $pins_north] [get_ports $pins_east]] {get_full_name $port}]
+    foreach {name layer x y width height} [reference_pins $pin_reference_def $reference_names] {
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    }
+    puts "Pins: [llength $reference_names] north and east pins as in $pin_reference_def"
+} else {
+    set_io_pin_constraint -pin_names [get_ports $pins_north] -region top:*
+    set_io_pin_constraint -pin_names [get_ports $pins_east] -region right:*
+    place_pins -hor_layers $pin_layer_east -ver_layers [lsort -unique [list $pin_layer_north $pin_layer_south]] \
+        -corner_avoidance $pin_corner_keepout -exclude left:*
+}
 
 save_stage 1_floorplan.odb

@@ -34,6 +34,11 @@ HANDOFF_LABEL_ss      := SS
 HANDOFF_LABEL_tt      := TT
 HANDOFF_LABEL_ff      := FF
 
+# The block's constraints of each mode, and the files that they source
+HANDOFF_SDC_func      ?= constraints/sueca_dsr_func.sdc
+HANDOFF_SDC_shift     ?= constraints/sueca_dsr_shift.sdc
+handoff_sdc_files      = $(sort $(HANDOFF_SDC_$(1)) constraints/sueca_dsr_$(1).sdc)
+
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_MODEL_CORNERS),\
                       $(HANDOFF_NAME)_$(mode)_$(corner).lib))
 HANDOFF_SDCS   := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_SDC_CORNERS),\
@@ -104,16 +109,16 @@ $(HANDOFF_NAME)_pins.txt: $(call handoff_from,def) flow/handoff_pins.py
 # constraints, which source the sign-off helper, and the hand-off constraints
 # carry them as numbers.
 define handoff_sdc_rules
-$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(call handoff_from,odb spef) constraints/sueca_dsr_$(1).sdc \
+$(HANDOFF_WORK)/arrival_$(1)_$(2).txt: $(call handoff_from,odb spef) $(call handoff_sdc_files,$(1)) \
                                        flow/handoff_arrival.tcl flow/final_corner.tcl flow/settings.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	HANDOFF_CORNER=$(HANDOFF_CORNER_$(2)) HANDOFF_PROJECT_SDC=constraints/sueca_dsr_$(1).sdc HANDOFF_ARRIVAL=$$@ \
+	HANDOFF_CORNER=$(HANDOFF_CORNER_$(2)) HANDOFF_PROJECT_SDC=$(HANDOFF_SDC_$(1)) HANDOFF_ARRIVAL=$$@ \
 	    $(HANDOFF_RUN) flow/handoff_arrival.tcl > $(HANDOFF_LOGS)/arrival_$(1)_$(2).log 2>&1 || \
 	    { tail -n 30 $(HANDOFF_LOGS)/arrival_$(1)_$(2).log; rm -f $$@; exit 1; }
 
-$(HANDOFF_NAME)_$(1)_$(2).sdc: $(HANDOFF_WORK)/arrival_$(1)_$(2).txt constraints/sueca_dsr_$(1).sdc flow/handoff_sdc.py
+$(HANDOFF_NAME)_$(1)_$(2).sdc: $(HANDOFF_WORK)/arrival_$(1)_$(2).txt $(call handoff_sdc_files,$(1)) flow/handoff_sdc.py
 	@mkdir -p $$(@D)
-	$(PYTHON) -B flow/handoff_sdc.py --sdc constraints/sueca_dsr_$(1).sdc --arrival $$< \
+	$(PYTHON) -B flow/handoff_sdc.py --sdc $(HANDOFF_SDC_$(1)) --arrival $$< \
 	    --mode $(1) --corner $(HANDOFF_LABEL_$(2)) --out $$@
 endef
 
@@ -196,7 +201,7 @@ endef
 
 # $(1) mode, $(2) corner, $(3) hand-off constraints to compare
 define handoff_check_sdc
-	$(call handoff_port_slacks,$(1),$(2),constraints/sueca_dsr_$(1).sdc,$(HANDOFF_CHECK_DIR)/slacks_project_$(1)_$(2).tsv)
+	$(call handoff_port_slacks,$(1),$(2),$(HANDOFF_SDC_$(1)),$(HANDOFF_CHECK_DIR)/slacks_project_$(1)_$(2).tsv)
 	$(call handoff_port_slacks,$(1),$(2),$(3),$(HANDOFF_CHECK_DIR)/slacks_handoff_$(1)_$(2).tsv)
 	$(PYTHON) -B scripts/check_handoff_sdc.py compare --label "$(1) $(HANDOFF_LABEL_$(2))" \
 	    --project $(HANDOFF_CHECK_DIR)/slacks_project_$(1)_$(2).tsv \
@@ -259,7 +264,7 @@ check-handoff-selftest:
 	    $(HANDOFF_NAME)_func_ss.sdc > $(HANDOFF_SELFTEST)/late_requests.sdc
 	@! cmp -s $(HANDOFF_NAME)_func_ss.sdc $(HANDOFF_SELFTEST)/late_requests.sdc
 	$(call handoff_port_slacks,func,ss,$(HANDOFF_SELFTEST)/late_requests.sdc,$(HANDOFF_SELFTEST)/slacks_late.tsv)
-	$(call handoff_port_slacks,func,ss,constraints/sueca_dsr_func.sdc,$(HANDOFF_SELFTEST)/slacks_project.tsv)
+	$(call handoff_port_slacks,func,ss,$(HANDOFF_SDC_func),$(HANDOFF_SELFTEST)/slacks_project.tsv)
 	$(call handoff_expect_failure,$(PYTHON) -B scripts/check_handoff_sdc.py compare --label "func SS" \
 	    --project $(HANDOFF_SELFTEST)/slacks_project.tsv --handoff $(HANDOFF_SELFTEST)/slacks_late.tsv \
 	    --arrival $(HANDOFF_WORK)/arrival_func_ss.txt --sdc $(HANDOFF_SELFTEST)/late_requests.sdc,late_requests,\

@@ -20,6 +20,7 @@ import re
 import sys
 
 HELPER_SOURCE = re.compile(r"^\s*source\s+\S*/signoff/sdc\.tcl\s*$")
+PROJECT_SOURCE = re.compile(r"^\s*source\s+(constraints/\S+\.sdc)\s*$")
 SET_OUTSIDE = re.compile(r"^\s*set\s+outside\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 BUDGET = re.compile(r"^(\s*)set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(-?[0-9.]+)\s+(.+)$")
 TREE_GUARD = re.compile(r"^\s*if\s+\{\[info exists ::clock_tree_built\] && \$::clock_tree_built\}\s+\{\s*$")
@@ -51,6 +52,28 @@ def read_arrivals(path):
     return clocks
 
 
+def expanded(path, within=()):
+    """The lines of the constraints, with every project file that they source
+    written out in its place"""
+    if path in within:
+        fail(f"{path} sources itself")
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    out = []
+    for line in lines:
+        match = PROJECT_SOURCE.match(line)
+        if match:
+            out.append(f"# From {match.group(1)}")
+            out.extend(expanded(match.group(1), within + (path,)))
+            out.append(f"# End of {match.group(1)}")
+        else:
+            out.append(line)
+    return out
+
+
 def offset(kind, side, budget, arrival):
     if kind == "input":
         return budget + (arrival["late"] if side == "max" else arrival["early"])
@@ -67,8 +90,7 @@ def main():
     arguments = parser.parse_args()
 
     clocks = read_arrivals(arguments.arrival)
-    with open(arguments.sdc) as handle:
-        source = handle.read().splitlines()
+    source = expanded(arguments.sdc)
 
     out = []
     clock = None

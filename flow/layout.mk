@@ -6,6 +6,8 @@ LAYOUT_DIR      := build/layout
 LAYOUT_NETLIST  ?= build/synth/sueca_dsr.v
 LAYOUT_SDC      ?= constraints/sueca_dsr_func.sdc
 LAYOUT_VIEWER   ?= openroad
+LAYOUT_GRADE    ?=
+LAYOUT_GRADE_SETTINGS := $(if $(LAYOUT_GRADE),flow/grade_$(LAYOUT_GRADE).tcl)
 PYTHON          ?= python3
 
 LAYOUT_THREADS  := 4
@@ -15,7 +17,11 @@ LAYOUT_LOGS     := $(LAYOUT_DIR)/logs
 # The thread count is fixed, so that a rerun gives the same placement.
 LAYOUT_RUN       = $(PNR) -threads $(LAYOUT_THREADS) -exit
 
-export LAYOUT_NETLIST LAYOUT_SDC
+# The check of the placed design reads the committed functional constraints
+# of the build, and those that they source.
+CHECK_FUNC_SDC  ?= constraints/sueca_dsr_func.sdc
+
+export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE CHECK_FUNC_SDC
 
 .PHONY: layout layout-floorplan layout-place layout-picture layout-check layout-clean \
         check-floorplan check-floorplan-selftest check-placed check-placed-selftest
@@ -24,12 +30,12 @@ export LAYOUT_NETLIST LAYOUT_SDC
 # Content stamps
 # ------------------------------------------------------------------------------
 
-# A stamp is rewritten only when the checksum of its file changes, so a file
+# A stamp is rewritten only when the checksum of its files changes, so a file
 # that is written again with the same content reruns no stage.
 define content_stamp
 $(LAYOUT_STAMPS)/$(1).md5: $(2)
 	@mkdir -p $$(@D)
-	@md5sum $$< | cmp -s - $$@ || md5sum $$< > $$@
+	@md5sum $$^ | cmp -s - $$@ || md5sum $$^ > $$@
 endef
 
 LAYOUT_SCRIPTS := floorplan scan_swap taps power_grid place_global scan_stitch \
@@ -37,9 +43,9 @@ LAYOUT_SCRIPTS := floorplan scan_swap taps power_grid place_global scan_stitch \
 
 $(eval $(call content_stamp,netlist,$(LAYOUT_NETLIST)))
 $(eval $(call content_stamp,sdc,$(LAYOUT_SDC)))
-$(eval $(call content_stamp,func_sdc,constraints/sueca_dsr_func.sdc))
+$(eval $(call content_stamp,func_sdc,$(sort $(CHECK_FUNC_SDC) constraints/sueca_dsr_func.sdc)))
 $(eval $(call content_stamp,shift_sdc,constraints/sueca_dsr_shift.sdc))
-$(eval $(call content_stamp,settings,flow/settings.tcl))
+$(eval $(call content_stamp,settings,flow/settings.tcl $(LAYOUT_GRADE_SETTINGS)))
 $(eval $(call content_stamp,common,flow/common.tcl))
 $(foreach script,$(LAYOUT_SCRIPTS) picture,$(eval $(call content_stamp,$(script),flow/$(script).tcl)))
 

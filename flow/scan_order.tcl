@@ -20,6 +20,12 @@ proc is_buffer {inst} {
     expr {![$master isBlock] && [llength [$master getMTerms]] == 4 && [regexp {^(BUF|HB)} [$master getName]]}
 }
 
+# Timing repair can split a chain link with a pair of inverters.
+proc is_inverter {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [llength [$master getMTerms]] == 4 && [regexp {^INV} [$master getName]]}
+}
+
 proc output_net {inst} {
     foreach term [$inst getITerms] {
         if {[$term isOutputSignal]} {
@@ -29,43 +35,57 @@ proc output_net {inst} {
     return NULL
 }
 
-# The flop whose SI the net reaches, through buffers only
-proc next_in_chain {net} {
-    set pending [list $net]
+# Nets that the net reaches through buffers and inverters, each with the
+# count of inversions on the way modulo 2. The inverters passed are kept, so
+# that only those may be removed once the chains are stitched anew.
+set link_inverters [dict create]
+proc reached_nets {net} {
+    set pending [list [list $net 0]]
+    set reached {}
     while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
+        lassign [lindex $pending 0] net inverted
         set pending [lrange $pending 1 end]
+        lappend reached [list $net $inverted]
         foreach term [$net getITerms] {
-            if {![$term isInputSignal]} {
+            set inst [$term getInst]
+            if {![$term isInputSignal] || [output_net $inst] eq "NULL"} {
                 continue
             }
-            set inst [$term getInst]
-            if {[is_scan_flop $inst] && [[$term getMTerm] getName] eq "SI"} {
-                return $inst
+            if {[is_buffer $inst]} {
+                lappend pending [list [output_net $inst] $inverted]
+            } elseif {[is_inverter $inst]} {
+                lappend pending [list [output_net $inst] [expr {1 - $inverted}]]
+                dict set ::link_inverters [$inst getName] 1
             }
-            if {[is_buffer $inst] && [output_net $inst] ne "NULL"} {
-                lappend pending [output_net $inst]
+        }
+    }
+    return $reached
+}
+
+# The flop whose SI the net reaches, through buffers and pairs of inverters
+proc next_in_chain {net} {
+    foreach entry [reached_nets $net] {
+        lassign $entry net inverted
+        if {$inverted} {
+            continue
+        }
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[$term isInputSignal] && [is_scan_flop $inst] && [[$term getMTerm] getName] eq "SI"} {
+                return $inst
             }
         }
     }
     return NULL
 }
 
-# Whether the net reaches the port, through buffers only
+# Whether the net reaches the port in the same polarity
 proc reaches_port {net port} {
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
+    foreach entry [reached_nets $net] {
+        lassign $entry net inverted
         foreach bterm [$net getBTerms] {
-            if {[$bterm getName] eq $port} {
+            if {!$inverted && [$bterm getName] eq $port} {
                 return 1
-            }
-        }
-        foreach term [$net getITerms] {
-            set inst [$term getInst]
-            if {[$term isInputSignal] && [is_buffer $inst] && [output_net $inst] ne "NULL"} {
-                lappend pending [output_net $inst]
             }
         }
     }
@@ -170,13 +190,13 @@ foreach members $chains order $ordered_chains {
     }
 }
 
-# Buffers that drove only scan inputs are left with no load.
+# Buffers and inverters that drove only scan inputs are left with no load.
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-        if {![is_buffer $inst]} {
+        if {![is_buffer $inst] && !([is_inverter $inst] && [dict exists $link_inverters [$inst getName]])} {
             continue
         }
         set net [output_net $inst]

@@ -104,6 +104,9 @@ set result_lanes         16
 set pins_east            {wr_* ring_* scan_en test_mode}
 set clock_pin_north      core_clk
 
+# A layout whose north and east pins are taken over, or none
+set pin_reference_def    ""
+
 # ------------------------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------------------------
@@ -266,3 +269,13 @@ set gds_empty_cells      {fakeram*}
 # ------------------------------------------------------------------------------
 
 set picture_width        800
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+
+# A speed grade builds in its own folder, and its figures replace those above
+# where make names it.
+if {[info exists ::env(LAYOUT_GRADE)] && $::env(LAYOUT_GRADE) ne ""} {
+    source flow/grade_$::env(LAYOUT_GRADE).tcl
+}
