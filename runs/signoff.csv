@@ -19,6 +19,25 @@ sueca_dsr,setup_slack_ns,0.045238
 sueca_dsr,synth_cells,42083
 sueca_dsr,timed_endpoints,49427
 sueca_dsr,wire_length_um,612874
+sueca_dsr_1100,bench_cycles,6494
+sueca_dsr_1100,bench_delta_waves_per_cycle,1
+sueca_dsr_1100,bench_latency_cycles,10
+sueca_dsr_1100,bench_plane_evaluators,8
+sueca_dsr_1100,bench_plane_waves_per_cycle,0.5025
+sueca_dsr_1100,bench_raw_waves_per_cycle,1
+sueca_dsr_1100,cell_area_um2,7678.41
+sueca_dsr_1100,core_area_um2,40396.2
+sueca_dsr_1100,die_area_um2,41286.9
+sueca_dsr_1100,excepted_endpoints,243
+sueca_dsr_1100,exceptions,15
+sueca_dsr_1100,hold_slack_ns,0.008163
+sueca_dsr_1100,max_delays_ns,0.909
+sueca_dsr_1100,period_ns,0.909
+sueca_dsr_1100,plane_rate_vs_evaluators,1.005
+sueca_dsr_1100,setup_slack_ns,0.014281
+sueca_dsr_1100,synth_cells,43564
+sueca_dsr_1100,timed_endpoints,49763
+sueca_dsr_1100,wire_length_um,603441
 sueca_dsr_eco,bench_cycles,6491
 sueca_dsr_eco,bench_delta_waves_per_cycle,1
 sueca_dsr_eco,bench_latency_cycles,10

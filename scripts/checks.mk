@@ -7,7 +7,8 @@ CI_SIGNOFF      := signoff run signoff/sueca_dsr.toml -j 8
 CI_FUNCTION     := lock,design,bench,coverage,mutants
 CI_ECO_SIGNOFF  := signoff run signoff/sueca_dsr_eco.toml -j 8
 CI_ECO_FUNCTION := lock,design,bench
-CI_STEPS        := function eco-function formal synth layout equivalence early
+CI_STEPS        := function eco-function formal synth layout equivalence early \
+                   grade-function grade-synth grade-layout grade-equivalence grade-early
 
 .PHONY: ci ci-function ci-eco-function ci-formal ci-synth ci-layout ci-equivalence ci-early
 

@@ -6,21 +6,25 @@
 # order, and writes the duration and last line of each to the summary. Every
 # step runs, whatever the others give, and the run fails if any step failed.
 #
-#   signoff            make signoff: both releases through the flow, the sign-off and the own checks
-#   release-bars       the sign-off command with --release, on the ECO of release 1.1
-#   handoff            make handoff: every view of release 1.0 into one folder, with a manifest
-#   check-handoff      the views read back and compared with the committed manifest
-#   handoff-selftest   each hand-off check seen to fail on a bad copy
-#   eco-handoff        the views of release 1.1, from the ECO's layout
-#   eco-check-handoff  those views read back and compared with their own manifest
+#   signoff              make signoff: all three releases through the flow, the sign-off and the own checks
+#   release-bars         the sign-off command with --release, on the 1.1 GHz grade of release 1.2
+#   handoff              make handoff: every view of release 1.0 into one folder, with a manifest
+#   check-handoff        the views read back and compared with the committed manifest
+#   handoff-selftest     each hand-off check seen to fail on a bad copy
+#   eco-handoff          the views of release 1.1, from the ECO's layout
+#   eco-check-handoff    those views read back and compared with their own manifest
+#   grade-handoff        the views of release 1.2, from the grade's layout
+#   grade-check-handoff  those views read back, compared with their own manifest and with the pins of release 1.0
+#   grade-selftest       the hand-off checks on the grade's views, each seen to fail on a bad copy
 
 RELEASE_DIR     := build/release
 RELEASE_OUT     := build/signoff/release
-RELEASE_CONFIG  := $(ECO_SIGNOFF_CONFIG)
-RELEASE_STEPS   := signoff release-bars handoff check-handoff handoff-selftest eco-handoff eco-check-handoff
+RELEASE_CONFIG  := $(GRADE_SIGNOFF_CONFIG)
+RELEASE_STEPS   := signoff release-bars handoff check-handoff handoff-selftest eco-handoff eco-check-handoff \
+                   grade-handoff grade-check-handoff grade-selftest
 
 # Verdict lines that a step must give: one for each configuration it judges
-RELEASE_VERDICTS_signoff      := 2
+RELEASE_VERDICTS_signoff      := 3
 RELEASE_VERDICTS_release-bars := 1
 
 .PHONY: release release-bars
@@ -28,16 +32,18 @@ RELEASE_VERDICTS_release-bars := 1
 release-bars:
 	signoff run $(RELEASE_CONFIG) --release -j 8 --out $(RELEASE_OUT)
 
-# The step "handoff-selftest" is check-handoff-selftest. The sign-off exits
+# The step "handoff-selftest" is check-handoff-selftest, and "grade-selftest"
+# grade-check-handoff-selftest. The sign-off exits
 # 0 on OPEN, so a step that ran the sign-off command passes only if its log
 # holds a SIGNOFF PASS line for each configuration and no other verdict.
 release:
 	@rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	@failed=0; begin=$$(date +%s); \
-	printf '%-18s %-6s %8s  %s\n' Step Result Seconds "Last line" > $(RELEASE_DIR)/summary.txt; \
+	printf '%-20s %-6s %8s  %s\n' Step Result Seconds "Last line" > $(RELEASE_DIR)/summary.txt; \
 	for step in $(RELEASE_STEPS); do \
 	    echo "release: $$step"; \
 	    target=$$step; [ $$step != handoff-selftest ] || target=check-handoff-selftest; \
+	    [ $$step != grade-selftest ] || target=grade-check-handoff-selftest; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$target > $(RELEASE_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    case $$step in signoff|release-bars) \
@@ -47,7 +53,7 @@ release:
 	    esac; \
 	    [ $$result = PASS ] || failed=$$((failed + 1)); \
 	    last=$$(grep -v '^make' $(RELEASE_DIR)/$$step.log | grep . | tail -n 1); \
-	    printf '%-18s %-6s %8d  %s\n' $$step $$result $$(( $$(date +%s) - start )) "$$last" >> $(RELEASE_DIR)/summary.txt; \
+	    printf '%-20s %-6s %8d  %s\n' $$step $$result $$(( $$(date +%s) - start )) "$$last" >> $(RELEASE_DIR)/summary.txt; \
 	done; \
 	echo "commit $$(git rev-parse HEAD), $$(( $$(date +%s) - begin )) s in all, $$failed failed" >> $(RELEASE_DIR)/summary.txt; \
 	grep -h '^SIGNOFF ' $(RELEASE_DIR)/signoff.log $(RELEASE_DIR)/release-bars.log > $(RELEASE_DIR)/verdicts.txt || true; \

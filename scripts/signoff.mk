@@ -6,6 +6,8 @@
 # the Makefile is one of the files that release 1.0 is built from, and its
 # hand-off manifest names the last commit that changed them.
 include flow/stall_eco.mk
+include flow/grade.mk
+include flow/eco_picture.mk
 
 SIGNOFF_CONFIG        := signoff/sueca_dsr.toml
 SIGNOFF_OUT           := build/signoff/full
@@ -211,8 +213,8 @@ signoff-checks:
 # ------------------------------------------------------------------------------
 
 # The flow is rebuilt as far as anything has changed, then judged: release
-# 1.0 first, then the ECO of release 1.1 on its database. Both are judged
-# whatever the first gives.
+# 1.0 first, then the ECO of release 1.1 on its database, then the 1.1 GHz
+# grade. Each is judged whatever the others give.
 signoff:
 	@mkdir -p $(OWN_DIR)
 	$(MAKE) --no-print-directory synth
@@ -226,4 +228,6 @@ signoff:
 	$(MAKE) --no-print-directory signoff-checks VERDICT_ROW=yes || status=1; \
 	echo "signoff: release 1.1, the stall counter ECO"; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	echo "signoff: release 1.2, the 1.1 GHz grade"; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
