@@ -9,6 +9,7 @@ review of the plan with those fixes in, and C1 from a change made while the
 RTL was written. V1 comes from the mutant check of release 1.0. E1 to E6 come
 from the review of release 1.1, the two stall counters, worked through the
 specification and the interface specification before the ECO was signed off.
+G1 and G2 come from release 1.2, the 1.1 GHz grade.
 Every fix below is part of the specification. Bench runs are selected with
 ``+test=NAME``.
 
@@ -262,3 +263,29 @@ The findings, their fixes and the runs that cover them are listed below.
      - low
      - The text now reads 320 ps, which is what the block was timed to.
      - setup of the request ports in ``make signoff``
+   * - G1
+     - The testbench runs ring_clk at 5.03 core periods and reads no period of
+       its own for it. At 909 ps every run gives ring_clk 4.572 ns, faster
+       than its 5.0 ns, and the half period of 2.286135 ns does not fit the
+       1 ps time step, so the ring delay calibration of ``+test=stalls``
+       never sees every phase and the run fails.
+     - medium
+     - None in this release: the testbench is frozen with the release 1.1
+       function. A later functional release gives the bench a ring period
+       of its own that stays at 5.0 ns. Until then the grade's sign-off
+       lists the affected items as open, and its power and drop are
+       estimates.
+     - the grade's sign-off (bench, coverage, mutants, gatesim, power and
+       drop, all listed as open)
+   * - G2
+     - The interface specification gave no counting edge for RB_HIGH_WATER
+       and did not say when a wave is in progress for CONFLICT_BEATS, so the
+       testbench accepts either reading of both.
+     - low
+     - The interface specification, section 8, now states both as the
+       released RTL behaves: a wave's conflict beats are added together at
+       edge e + 3 of its acceptance, and an occupancy reached at edge k is
+       taken at edge k + 1. The outcome table states a write during the
+       wave.
+     - a simulation probe of the released RTL; the frozen testbench still
+       accepts either reading (open)

@@ -345,32 +345,43 @@ Address  Name            Access  Reset               Fields
 
 The event counters (0x10 to 0x16, 0x18 and 0x19) count only while COUNT_EN
 is 1. They wrap, and a write loads the value written. Each adds its event at
-a fixed edge after the event, as the next table gives.
+a fixed edge after the event, as the next table gives. Its last row gives the
+edge at which RB_HIGH_WATER takes a new occupancy.
 
 ==============  ===============================================================================  ============
-Counter         Event                                                                            Counted at
+Register        Event                                                                            Counted at
 ==============  ===============================================================================  ============
 WAVES           wave accepted at edge e                                                          edge e + 1
 PLANE_WAVES     PLANE wave accepted at edge e                                                    edge e + 2
 NONE_READS      wave accepted at edge e whose tile mode is NONE or reserved                      edge e + 2
+CONFLICT_BEATS  conflict beats of a wave accepted at edge e, all added together                  edge e + 3
 BEATS           beat issued at edge k                                                            edge k + 1
 WRITE_SLOTS     tile write given its slot at edge k                                              edge k + 1
 CREDIT_STALLS   cycle ending at edge n in which a result waits and no credit is held             edge n + 1
 REQ_STALLS      cycle ending at edge n in which req_valid is 1 and req_ready is 0                edge n + 1
 WR_STALLS       cycle ending at edge n in which wr_valid is 1 and wr_ready is 0                  edge n + 1
+RB_HIGH_WATER   return buffer occupancy after edge k, when above the register's value            edge k + 1
 ==============  ===============================================================================  ============
 
 An event counted at edge c is added if COUNT_EN is 1 in the cycle that ends
 at edge c, and a write of the counter performed in that cycle wins over it,
-so that event is not counted. CONFLICT_BEATS may add a wave's conflict beats
-at acceptance or beat by beat, and its value is specified once all beats of
-the wave have issued, provided that COUNT_EN did not change while the wave
-was in progress.
+so that event is not counted. CONFLICT_BEATS adds all conflict beats of a
+wave in one step at edge e + 3, whatever the edges at which its beats issue.
+That edge can come before or after the wave's last beat. For this register a
+wave accepted at edge e is in progress in the cycles that end at edges e + 1,
+e + 2 and e + 3, whether or not it still has beats to issue. COUNT_EN and a
+write of CONFLICT_BEATS act on all conflict beats of the wave at once, in the
+cycle that ends at edge e + 3.
 
 RB_HIGH_WATER holds the largest number of buffer entries, reads in flight not
-counted, seen since reset or since it was last written. A write loads the
-value, and the register rises whenever the occupancy exceeds it. It is not
-stopped by COUNT_EN.
+counted, seen since reset or since it was last written. The occupancy after
+edge k counts a wave written to the buffer at edge k and no longer counts an
+entry whose read issued at edge k. It is taken at edge k + 1 when it is above
+the register's value after edge k. A write performed in the cycle that ends at
+edge c loads the value written at edge c and wins over the occupancy after
+edge c - 1. The occupancy after edge c and after every later edge is then
+taken as above, and an occupancy held only in the cycle of the write is never
+reflected. The register is not stopped by COUNT_EN.
 
 REQ_STALLS and WR_STALLS were added in release 1.1, where 0x18 and 0x19 were
 unmapped before. They measure the back-pressure that the block puts on the
@@ -517,9 +528,12 @@ address or resource, or states that their order is free.
    * - A ring read performed in the cycle that ends at the edge at which an
        event is counted
      - The read returns the value before the event.
-   * - A ring write to CONFLICT_BEATS while a wave with conflict beats is in progress
-     - How many of that wave's conflict beats are added after the write is
-       not specified.
+   * - A ring write to CONFLICT_BEATS while a wave with conflict beats is in
+       progress (accepted at edge e, section 8)
+     - A write performed in the cycle that ends at edge e + 1 or e + 2 is
+       followed by all of the wave's conflict beats at edge e + 3. A write
+       performed in the cycle that ends at edge e + 3 wins, and none of them
+       is counted.
    * - A ring word for this node while its access is in progress
      - Dropped, with no response. The master must not send it.
    * - A ring word for another node while this node's access is in progress

@@ -732,6 +732,43 @@ edge, which the drain counts as a read in flight.
 Sueca-DSR is one flat level, so timing across a hierarchy does not apply, and
 every path is timed flat.
 
+The 1.1 GHz grade of release 1.2 keeps the port delays of the 1.0 GHz block
+in picoseconds, so every budget inside the block loses the 91 ps of the
+period. The routed release 1.1 layout was first timed with the grade's
+constraints at SS (run record "The 1.1 GHz grade", section 1). It misses
+909 ps at 207 endpoints by up to 46.1 ps, and the failing paths fall into the
+classes of the next table, which sets the grade's budgets beside those of the
+1.0 GHz block. The figures are the worst path of each class.
+
+=================================  ===================  ===================  =======================================================
+Path                               1.0 GHz budget       1.1 GHz budget       Release 1.1 at 909 ps
+=================================  ===================  ===================  =======================================================
+Request inputs and req_ready       1000 - 650 - 30      909 - 650 - 30       53 endpoints, -35.5 ps: 150 ps of RVT and 44 ps of SLVT
+                                   = 320 ps             = 229 ps             behind req_valid, two hold buffers among them
+Results and credits out            1000 - 450 - 30      909 - 450 - 30       none failing
+                                   = 520 ps             = 429 ps
+Tile writes                        1000 - 400 - 30      909 - 400 - 30       none failing
+                                   = 570 ps             = 479 ps
+Plane evaluator final add          970 ps less setup    879 ps less setup    80 endpoints, -46.1 ps: 644 ps SLVT, 136 ps LVT, and the
+                                                                             launch clocked 47 ps after the capture
+Crossbar stage                     970 ps less setup    879 ps less setup    41 endpoints, -36.4 ps: 761 ps of cells, 49 ps of skew
+Header bank address and setup      500 of 970 ps        500 of 879 ps        8 endpoints, -21.4 ps: the SRAM clocked 112 ps early
+Ring node counters (32-bit)        970 ps less setup    879 ps less setup    10 endpoints, -25.6 ps
+Intake to lane decode              970 ps less setup    879 ps less setup    15 endpoints, -20.2 ps
+Skew on a stage                    30 ps at most        30 ps at most        42 to 50 ps on the failing evaluator and crossbar paths
+=================================  ===================  ===================  =======================================================
+
+The release 1.1 netlist was synthesized for 1000 ps, and its critical
+stages were already mostly SLVT after repair, so swapping threshold voltages
+cannot recover 46 ps on the routed layout. The grade is therefore built
+anew from synthesis at 909 ps, which restructures the evaluator's final add
+and the crossbar select with all three threshold voltages, and its clock tree
+is built on the new netlist with the 30 ps skew target. The request inputs
+get no more room than 229 ps, so their first stage stays beside the north
+pins and the pins keep the places of release 1.0. No RTL change and no extra
+stage is needed, which the 11-cycle bound would not allow anyway. The timing
+reached is given in the run record and in the release notes.
+
 The figures in this section are the planned values. The first synthesis, at
 E = 4, gave 35,848 cells and 8,333 flip-flops with 5,374 um2 of standard
 cells, and E = 8 gave 41,612 cells, so E was set to 8. Those runs and the
