@@ -54,7 +54,7 @@ def read_arrivals(path):
 
 def expanded(path, within=()):
     """The lines of the constraints, with every project file that they source
-    written out in its place"""
+    written out in its place, less that file's title block"""
     if path in within:
         fail(f"{path} sources itself")
     try:
@@ -62,13 +62,16 @@ def expanded(path, within=()):
             lines = handle.read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+    if within:
+        while lines and lines[0].startswith("#"):
+            lines = lines[1:]
     out = []
     for line in lines:
         match = PROJECT_SOURCE.match(line)
         if match:
-            out.append(f"# From {match.group(1)}")
+            out.append("# Shared constraints, as the block's constraints source them")
             out.extend(expanded(match.group(1), within + (path,)))
-            out.append(f"# End of {match.group(1)}")
+            out.append("# End of the shared constraints")
         else:
             out.append(line)
     return out
