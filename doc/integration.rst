@@ -425,3 +425,67 @@ Chain  Flops    Input        Output
 7      1,128    scan_in[7]   scan_out[7]
 =====  =======  ===========  ============
 
+
+13 Release 1.2, the 1.1 GHz grade
+=================================
+
+Release 1.2 is a 1.1 GHz grade of release 1.1 with the same function and
+register map. Its pins, pin order, outline and supply pins are those of
+release 1.0, and its LEF abstract names the same pins with the same shapes
+(``make grade-check-handoff`` compares them), so a floorplan made for
+release 1.0 takes the grade unchanged. Its cells, wires, clock tree and scan
+chains are its own.
+
+What differs for the top is the period and everything timed against it:
+
+* core_clk is 909 ps. The port delays outside the block are the 1.0 GHz
+  block's in picoseconds (section 3.1), so the top has the same budgets
+  outside and the block 91 ps less inside. The scan ports in mode func get
+  half the period, 454.5 ps.
+* The crossing and reset bounds of section 4 are one core period, 909 ps.
+* The timing models and constraints are the grade's own, written by ``make
+  grade-handoff`` into ``build/grade/handoff`` and checked against
+  ``runs/handoff_manifest_1_2.txt``. Each hand-off constraint file holds the
+  1.0 GHz constraints written out, then redefines core_clk at 909 ps and
+  replaces the bounds and scan port delays, so read the whole file. The
+  release 1.0 views must not be used with the grade.
+* The scan chains are stitched anew (table below); test patterns of release
+  1.0 or 1.1 do not apply.
+
+The figures that changed are below, from ``make grade-handoff`` and the
+grade's sign-off run. Every other figure of these notes stands.
+
+======================================  ==========================  ==========================
+Figure (section)                        Release 1.1                 Release 1.2 (grade)
+======================================  ==========================  ==========================
+core_clk period (3.1)                   1000 ps                     909 ps
+Registers with a clock arrival (3.2)    8,937 func, 9,083 shift     8,937 func, 9,083 shift
+Mean core_clk arrival, func SS (3.2)    271.2 ps                    289.2 ps
+Early and late, func SS (3.2)           251.1 ps, 291.4 ps          267.5 ps, 310.8 ps
+Mean core_clk arrival, func FF (3.2)    158.3 ps                    169.7 ps
+Output pessimism, func SS and FF (3.2)  9.4 to 17.7, 5.2 to 10.6    9.0 to 13.7, 5.3 to 10.1
+Static drop, VDD and VSS (8)            0.600%, 0.591%              0.656%, 0.646% (estimate)
+Left to the GPU grid (8)                2.40%, 2.41%                2.34%, 2.35%
+Power on the workload (8)               64.93 mW                    70.99 mW (estimate)
+Longest scan chain (10)                 1,158 flops, 11.58 us       1,135 flops, 11.35 us
+======================================  ==========================  ==========================
+
+The grade's sign-off took no power and no drop, because the testbench ran
+its ring clock at 4.572 ns at that period (release notes, section 2.4). The
+power is read from the same workload run and the drop is scaled from release
+1.1, so leave room beside both. The SRAMs are counted at 3.3 mW for each
+256 x 128 and 2.2 mW for each 64 x 256, their stated power scaled to the
+clock.
+
+=====  =======  ===========  ============
+Chain  Flops    Input        Output
+=====  =======  ===========  ============
+0      1,135    scan_in[0]   scan_out[0]
+1      1,135    scan_in[1]   scan_out[1]
+2      1,135    scan_in[2]   scan_out[2]
+3      1,134    scan_in[3]   scan_out[3]
+4      1,134    scan_in[4]   scan_out[4]
+5      1,134    scan_in[5]   scan_out[5]
+6      1,134    scan_in[6]   scan_out[6]
+7      1,134    scan_in[7]   scan_out[7]
+=====  =======  ===========  ============

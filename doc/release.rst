@@ -15,12 +15,114 @@ Configuration and counters sit behind a daisy-chained register ring on its
 own 200 MHz clock. It is one flat hard block in ASAP7 at 1.0 GHz, 248.238 x
 166.320 um, with 42,083 synthesized cells (50,771 placed with buffers and
 hold cells in release 1.0, 51,171 in release 1.1) and eight SRAM macros, five
-256 x 128 and three 64 x 256.
+256 x 128 and three 64 x 256. Release 1.2 adds a 1.1 GHz grade of release
+1.1 in the same outline, with 51,551 placed cells.
 
-2 Release 1.1
+2 Release 1.2
 =============
 
 2.1 Change
+----------
+
+Release 1.2 is a 1.1 GHz speed grade of release 1.1 for the shader core's
+next part. Its function is that of release 1.1, the frozen RTL with
+``eco/stall_counters_rtl.patch``, built anew from synthesis to GDS with
+core_clk at 909 ps. Everything else is as for the 1.0 GHz block: the
+uncertainties, OCV, corners, ring_clk at 200 MHz, scan shift at 100 MHz on 8
+chains, the port delays in picoseconds, the 11-cycle bound and the throughput
+in cycles, at most 35% SLVT, the drop limit, nothing above M7, and the
+outline, ports, pins and pin order of release 1.0, so the grade replaces the
+1.0 GHz block at the top without change. The RTL, the testbench and the
+model are those of release 1.1.
+
+One flow builds both grades. The grade's functional constraints
+(``constraints/sueca_dsr_1100_func.sdc``) source the 1.0 GHz ones and set the
+period, the crossing and reset bounds of one period and the scan ports at
+half of it. Its layout settings (``flow/grade_1100.tcl``) name the figures
+that the clock bears on, take the north and east pins from release 1.0, and
+let the ECO stage repair hold up to 5 ps. Release 1.0 and 1.1 still build
+byte for byte and match their hand-off manifests, whose commit lines alone
+were renewed. The run record "The 1.1 GHz grade" (``runs/grade_1100.rst``)
+gives where release 1.1 stood at 909 ps, the plan and each run.
+
+The interface specification, section 8, now states the counting edge of
+RB_HIGH_WATER and when a wave is in progress for CONFLICT_BEATS, as the
+released RTL behaves. A picture of release 1.1 that marks the ECO's 400
+cells, its taps and the 572 nets routed again is
+``doc/layout_eco_changes.png``.
+
+2.2 Results
+-----------
+
+The grade's figures come from its whole sign-off on commit a04b840, recorded
+in ``runs/signoff.csv``, and from its own checks; those of release 1.1 from
+its release run. Every figure that contains an SRAM is an estimate.
+
+=================================  ====================  ====================
+Figure                             Release 1.1           Release 1.2 (grade)
+=================================  ====================  ====================
+core_clk                           1000 ps               909 ps
+Setup, SS, func                    +45.2 ps              +14.3 ps
+Hold, FF and SS                    +11.0, +21.4 ps       +8.2, +23.9 ps
+Port register skew                 22.1 ps               16.8 ps
+Clock slew at TT, worst tree pin   44.9 ps, 56.3 ps      32.2 ps, 54.5 ps
+Synthesized cells                  41,944                43,564
+Placed cells                       51,171                51,551
+SLVT share                         5.3%                  6.0%
+Scan chains                        1,126 to 1,158        1,134 to 1,135
+Power on the workload              64.93 mW              70.99 mW (1)
+Energy per wave                    121.7 pJ              121.1 pJ (1)
+Leakage at TT, of it SLVT          1.072 mW, 27.8 uW     1.081 mW, 35.4 uW (1)
+Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
+=================================  ====================  ====================
+
+(1) Read from the instance powers of the grade's workload run, whose ring
+clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
+(``make grade-power``). The sign-off itself takes no power of the grade
+(section 2.4). (2) Release 1.1's signed-off drop scaled by the power ratio,
+since the grid, its sources and the macros are the same
+(``make grade-ir-estimate``).
+
+The sign-off's frozen check compared the grade with the routed release 1.0
+DEF and found its ports, pins, pin order and outline unchanged. Its cells and
+wires are its own. Both netlists of the grade are proved equal to the
+patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
+random cycles).
+
+2.3 Views delivered
+-------------------
+
+``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
+layout into ``build/grade/handoff``, with their own manifest, committed as
+``runs/handoff_manifest_1_2.txt``. ``make grade-check-handoff`` runs every
+hand-off check on them and finds the LEF pins and the pin order equal to
+those of release 1.0. The integration notes, section 13, say what differs
+for the top.
+
+2.4 Known and open
+------------------
+
+* The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
+  with the release 1.1 function, runs ring_clk at 5.03 core periods, 4.572 ns
+  at 909 ps, faster than its 5.0 ns, and its ring delay calibration fails in
+  ``+test=stalls`` there, on the RTL and on both netlists. Coverage and
+  mutants cannot run while that run fails, and the power and drop checks
+  take no workload with a ring clock faster than signed off. Every other
+  check passes. The items are listed in ``signoff/pending`` (design review
+  G1) until a functional release gives the testbench a ring period of its
+  own.
+* The grade's power and drop are estimates (section 2.2).
+* The request inputs keep 14.3 ps at SS, the least of any path class.
+* The testbench still accepts either reading of RB_HIGH_WATER and
+  CONFLICT_BEATS, which the interface specification now fixes.
+* The items of release 1.1 (section 3.5) stand for the grade too, with 7
+  compare points settled by random cycles and outputs of the hand-off
+  constraints 9.0 to 13.7 ps pessimistic at SS.
+
+3 Release 1.1
+=============
+
+3.1 Change
 ----------
 
 Release 1.1 adds two event counters to the register map, REQ_STALLS (0x18)
@@ -39,7 +141,7 @@ any of them. The run record "Release 1.1: stall counter ECO"
 (``runs/eco_release_1_1.rst``) describes the stages, what was rewired and
 why, and the figures.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 1.1 is commit 1bf54c1. The commits after it install ``patch`` in CI,
@@ -54,7 +156,7 @@ ECO configuration, ``make handoff`` and ``make check-handoff`` of release 1.0,
 eco-check-handoff``. Its durations and verdict lines are in the run record
 "Release 1.1" (``runs/release_1_1.rst``).
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -88,7 +190,7 @@ and 572 nets routed again, within the ECO's own bounds of 480 cells and 673
 nets. The ECO netlist is proved equal to the patched copy synthesized whole
 (equiv) and compared with the patched RTL (rtl).
 
-2.4 Views delivered
+3.4 Views delivered
 -------------------
 
 ``make eco-handoff`` writes the same 15 views as release 1.0 from the ECO
@@ -98,10 +200,10 @@ The LEF abstract and the pin order are unchanged from release 1.0; the GDS,
 netlist, SPEF, models and constraints are new. The integration notes, section
 12, list the figures that changed.
 
-2.5 Known and open
+3.5 Known and open
 ------------------
 
-The items of release 1.0 (section 3.4) stand, with these changes:
+The items of release 1.0 (section 4.4) stand, with these changes:
 
 * The control mutant in the lane decode is proved equivalent by an unbounded
   proof (``make check-older-slot``), so it is no longer open.
@@ -114,10 +216,10 @@ The items of release 1.0 (section 3.4) stand, with these changes:
 * The sign-off's comparison with the RTL settles 13 of 29,413 compare points
   of the ECO netlist by random cycles (bits of u_lane_decode.fresh_raw_count).
 
-3 Release 1.0
+4 Release 1.0
 =============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
@@ -134,7 +236,7 @@ the sign-off command with ``--release``, ``make handoff``, ``make
 check-handoff`` and ``make check-handoff-selftest``. Its durations and the
 lines of both verdicts are in the run record "Release 1.0" (``runs/release.rst``).
 
-3.2 Targets and results
+4.2 Targets and results
 -----------------------
 
 The figures come from the whole sign-off of the release run, which equal
@@ -164,7 +266,7 @@ Coverage and mutants                                           90%, 85% and 70% 
 Power on the workload                                          reported                                    65.08 mW (43.68 mW SRAMs)
 =============================================================  ==========================================  ======================================
 
-3.3 Views delivered
+4.3 Views delivered
 -------------------
 
 ``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF
@@ -177,7 +279,7 @@ with it. No view carries a write date. The Sueca-DSR Integration Notes say
 how each view is used, which model serves which check, and how the top times
 the crossings and the resets.
 
-3.4 Known and open at release 1.0
+4.4 Known and open at release 1.0
 ---------------------------------
 
 * The SRAMs have a typical-only Liberty and no layout. Every timing and power

@@ -64,8 +64,10 @@ ifneq ($(LAYOUT_GRADE),$(GRADE))
 grade-place: grade-synth $(LAYOUT_DIR)/placed.def
 	@$(GRADE_MAKE) layout
 
+# The routed picture is committed as doc/layout_grade.png.
 grade-layout: grade-place
 	@$(GRADE_MAKE) layout-gds layout-reports $(GRADE_LAYOUT)/layout_routed.png
+	@cmp -s $(GRADE_LAYOUT)/layout_routed.png doc/layout_grade.png || cp $(GRADE_LAYOUT)/layout_routed.png doc/layout_grade.png
 
 endif
 

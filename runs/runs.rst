@@ -39,6 +39,11 @@ release.rst              7887cb6     release           +45.2      0       +11.0 
 eco_release_1_1.rst      cc82eb4     ECO, GDS          +39.1 (6)  0       +11.1 (6)    0           0      400 cells added, 48.1%
 signoff.csv              cc82eb4     ECO sign-off      +45.2      0       +11.0        0           0      7,734 um2, 48.5%
 release_1_1.rst          1bf54c1     release 1.1       +45.2      0       +11.0        0           0      7,734 um2, 48.5%
+grade_1100.rst           a04b840     909 ps, baseline  -46.1 (7)  -2,556  -            -           -      release 1.1 at 909 ps, 207 failing
+grade_1100.rst           (9)         grade, run 1      +2.4       0       +7.2         0           0      pins moved, frozen check failed
+grade_1100.rst           (9)         grade, run 2      +19.5 (6)  0       +0.7 (6)     0           0      pins of release 1.0
+grade_1100.rst           a04b840     grade, run 3      +16.5 (6)  0       +8.5 (6)     0           0      ECO hold margin 5 ps, 51,551 cells
+signoff.csv              a04b840     grade sign-off    +14.3      0       +8.2         0           0      7,678 um2, 48.4%, OPEN (8)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -53,7 +58,14 @@ The marks in the table are explained below.
 * (5) The region trial. The shipped placement, in the same flow, gave
   +41.9 ps and +9.5 ps with 51,115 cells, against 52,653 in the trial.
 * (6) The flow's own extraction of the ECO layout, as the GDS rows of
-  release 1.0 give it (+39.1 ps and +11.1 ps for d9d72cb).
+  release 1.0 give it (+39.1 ps and +11.1 ps for d9d72cb), or of the grade.
+* (7) Release 1.1 timed at 909 ps with the sign-off's extraction,
+  ``make grade-baseline``.
+* (8) Open on the frozen testbench alone, which runs ring_clk at 4.572 ns at
+  909 ps (``signoff/pending``); every check of the layout passes.
+* (9) Uncommitted steps toward a04b840: run 1 without the pins of release
+  1.0 and with no hold margin in the ECO stage, run 2 with the pins and no
+  hold margin.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -66,6 +78,8 @@ release 1.0, which matched the record of d9d72cb as well. The file also
 holds the record of the release 1.1 ECO (name ``sueca_dsr_eco``), taken on
 its layout at commit cc82eb4, and the row of release_1_1.rst is ``make
 release`` from a clean checkout of release 1.1, which matched both records.
+The record of the 1.1 GHz grade (name ``sueca_dsr_1100``) was taken on its
+layout at commit a04b840.
 
 2 RTL freeze
 ============

@@ -16,10 +16,17 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.1 is commit 1bf54c1, an ECO on the routed layout of release 1.0 that
-adds two back-pressure counters, REQ_STALLS and WR_STALLS, to the register map
-([doc/layout_eco.png](doc/layout_eco.png) is its routed layout). Release 1.0 is
-commit 7887cb6. Both are described in the release notes, `doc/release.rst`.
+Release 1.2 is a 1.1 GHz grade of release 1.1: the same function built anew
+from synthesis to GDS with core_clk at 909 ps, in the outline and with the
+pins of release 1.0 ([doc/layout_grade.png](doc/layout_grade.png) is its
+routed layout). It is not signed off: its sign-off is OPEN on the frozen
+testbench, which runs the ring clock faster than specified at that period
+(see Status). Release 1.1 is commit 1bf54c1, an ECO on the routed layout of
+release 1.0 that adds two back-pressure counters, REQ_STALLS and WR_STALLS,
+to the register map ([doc/layout_eco.png](doc/layout_eco.png) is its routed
+layout, [doc/layout_eco_changes.png](doc/layout_eco_changes.png) marks its
+cells and nets). Release 1.0 is commit 7887cb6. All three are described in
+the release notes, `doc/release.rst`.
 
 ## Targets and results
 
@@ -30,33 +37,39 @@ sign-off and the project's own checks of both. The release 1.0 figures equal
 those of its own release run of commit 7887cb6 (`runs/release.rst`), and
 both sets are recorded in `runs/signoff.csv`. The RTL of release 1.0 is that
 of commit cc846cb; release 1.1 is that RTL with `eco/stall_counters_rtl.patch`
-applied. SRAM timing and power rest on the SRAMs' typical-only Liberty and are
-estimates.
+applied. The grade's figures come from its whole sign-off on commit a04b840,
+recorded in `runs/signoff.csv`, and its own checks (`runs/grade_1100.rst`);
+its limits are those of the other two with core_clk at 909 ps and the SRAMs
+at 3.3 and 2.2 mW. SRAM timing and power rest on the SRAMs' typical-only
+Liberty and are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 |
-|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) |
-| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same |
-| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps |
-| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS |
-| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same |
-| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same |
-| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same |
-| SLVT share of cells | at most 35% | 5.3% | 5.3% |
-| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed |
-| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS |
-| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same |
-| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes |
-| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed: 400 added by the ECO, none removed, resized or moved |
-| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same |
-| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% |
-| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 1.1 GHz grade |
+|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) |
+| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed; the bench runs ring_clk at 4.572 ns (open) |
+| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps |
+| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS |
+| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same |
+| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same |
+| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same |
+| SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% |
+| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed |
+| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.66% VDD, 0.65% VSS, an estimate (open) |
+| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same |
+| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes |
+| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed: 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed |
+| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same |
+| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | not run at 909 ps (open); the same bench and RTL as release 1.1 |
+| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 71.0 mW, 48.0 mW and 4.2 mW, an estimate (open); 121.1 pJ per wave against 121.7 pJ |
 
 The hold cells of release 1.0 number 1,683, down from 2,300 on the first
 signed-off layout, and the clock latency of every register group is printed by
 `make report-clock-groups` (and by `make signoff`). The ECO adds 4 hold cells.
+The grade's power and drop are read from the instance powers of its
+workload run and scaled from release 1.1 (`make grade-power`, `make
+grade-ir-estimate`), because its sign-off takes neither.
 
 ## Status
 
@@ -66,6 +79,23 @@ routed release 1.0 database, with their RTL change as a patch in `eco/`.
 
 Closed:
 
+- The 1.1 GHz grade (`make grade-layout`, `runs/grade_1100.rst`): the
+  patched copy of release 1.1 synthesized at 909 ps and laid out by the flow
+  of release 1.0 with the grade's constraints and settings, in the outline
+  and with the pins of release 1.0. Its whole sign-off
+  (`signoff/sueca_dsr_1100.toml`) passes every check of the layout: setup
+  +14.3 ps and hold +8.2 ps at 909 ps, clocks, crossings, equivalence of both
+  netlists with the patched RTL, the frozen ports, pins, pin order and
+  outline, DRC, LVS and routing. Every own check passes on its layout, its
+  hand-off views pass every hand-off check with their own manifest
+  (`runs/handoff_manifest_1_2.txt`), and its LEF pins and pin order equal
+  those of release 1.0. Release 1.0 and 1.1 still build byte for byte.
+- Where release 1.1 stood at 909 ps is recorded by path class
+  (`make grade-baseline`), and the grade's budgets stand beside those of the
+  1.0 GHz block in the specification, section 14.2.
+- The interface specification, section 8, states the counting edge of
+  RB_HIGH_WATER and when a wave is in progress for CONFLICT_BEATS, as the
+  released RTL behaves.
 - Release 1.1: a clean checkout of commit 1bf54c1 with an empty home folder
   went through `make release`: `make signoff` gave SIGNOFF PASS for release
   1.0 and for the ECO, with every own check of both passing, the sign-off
@@ -140,6 +170,15 @@ Closed:
 
 Open:
 
+- The 1.1 GHz grade is not signed off. Its sign-off is OPEN on the frozen
+  testbench, which runs ring_clk at 5.03 core periods: 4.572 ns at 909 ps,
+  faster than its 5.0 ns, and its ring delay calibration fails in
+  `+test=stalls` there, on the RTL and both netlists. Coverage and mutants
+  cannot run while that run fails, and power and drop take no workload with
+  a ring clock faster than signed off. The items stand in `signoff/pending`;
+  the grade's power and drop are estimates, read from the workload run's
+  instance powers and scaled from release 1.1. A functional release that
+  gives the testbench a ring period of its own closes them.
 - The SRAMs have a typical-only Liberty, so every timing and power figure
   that contains an SRAM is an estimate, derated by 10%.
 - The hand-off constraints carry the clock arrival as numbers, which loses
@@ -162,9 +201,10 @@ Open:
   taken through the whole sign-off.
 - The bench finds the core cycle of a register access from reads of WAVES
   during a stream, because no port shows it, and checks the stall counters
-  against that. The interface specification gives no counting edge for
-  RB_HIGH_WATER and does not define when a wave is in progress for
-  CONFLICT_BEATS; the bench accepts either reading there.
+  against that. The interface specification now fixes the counting edge of
+  RB_HIGH_WATER and when a wave is in progress for CONFLICT_BEATS, but the
+  frozen bench still accepts either reading there, until a later functional
+  release tightens it.
 - The ECO's taps and chain links are found by query each time it runs; it
   was run on the one release 1.0 layout that ships. Its comparison with the
   patched RTL settles 13 of 29,413 compare points by random cycles.
@@ -174,7 +214,8 @@ Open:
   LEF readers of `scripts/unit_map.py` and `scripts/check_floorplan.py`, and
   between the ECO's route stage and the release 1.0 ECO script (the record
   of each net's pins) and the two synthesis scripts (the libraries), where
-  the release 1.0 files may not change.
+  the release 1.0 files may not change. The grade's hand-off rules follow
+  those of the ECO line for line.
 
 ## Building
 
@@ -183,7 +224,12 @@ of the sign-off command (lock, design, bench, coverage, mutants), the lock,
 design and bench checks of the release 1.1 configuration on the patched copy,
 the older_slot proof and its self-test, synthesis, the layout through
 detailed placement with its own checks, equivalence of the placed netlist
-with the RTL and the early sign-off of the placed design.
+with the RTL and the early sign-off of the placed design. For the 1.1 GHz
+grade it adds the lock and design checks of its configuration, its synthesis,
+its layout through detailed placement with the checks of that stage,
+equivalence of its placed netlist with the patched RTL and its early
+sign-off. The bench of the patched copy runs once, in the release 1.1 step,
+for both release 1.1 and the grade.
 
 | Target | Result |
 |---|---|
@@ -195,7 +241,7 @@ with the RTL and the early sign-off of the placed design.
 | `make units` | cells, boxes and pictures by unit, placed and final |
 | `make report-hold-classes`, `make report-clock-groups` | hold by class, clock latency by register group |
 | `make synth-units` | synthesized cells of each unit, hierarchy kept |
-| `make signoff` | the whole sign-off and the own checks, of release 1.0 and of the ECO |
+| `make signoff` | the whole sign-off and the own checks, of release 1.0, of the ECO and of the grade |
 | `make eco-src`, `make eco-synth` | the patched copy in `build/eco/src`, its synthesis and the new logic alone |
 | `make eco-layout`, `make eco-checks` | the ECO on the release 1.0 database, `build/eco/layout`, and its own checks |
 | `make eco-signoff` | the ECO's layout, sign-off and own checks |
@@ -203,7 +249,13 @@ with the RTL and the early sign-off of the placed design.
 | `make check-older-slot`, `make check-exception-endpoints` | the older_slot proof, the endpoints under the exceptions |
 | `make handoff`, `make check-handoff` | the hand-off views with their manifest, and their checks |
 | `make handoff-record` | copies the manifest into `runs/handoff_manifest.txt` |
-| `make release` | sign-off of both releases, the release bars of release 1.1, both hand-offs and their checks, timed |
+| `make grade-synth`, `make grade-place`, `make grade-layout` | the 1.1 GHz grade in `build/grade`: synthesis, placement, GDS |
+| `make grade-signoff`, `make grade-checks` | the grade's whole sign-off and its own checks |
+| `make grade-handoff`, `make grade-check-handoff` | the grade's views and their checks, with the pins of release 1.0 (`make grade-handoff-record` copies the manifest) |
+| `make grade-baseline`, `make grade-classes` | setup endpoints by path class at 909 ps, of release 1.1 and of the grade |
+| `make grade-power`, `make grade-ir-estimate` | the grade's workload power beside release 1.1, and its drop scaled from release 1.1 |
+| `make eco-picture` | `doc/layout_eco_changes.png`, the ECO's cells and nets marked |
+| `make release` | sign-off of all three releases, the release bars of the grade, every hand-off and its checks, timed |
 | `make ci` | the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
@@ -219,6 +271,6 @@ their versions and the steps they run, are listed in `tools/README.rst`.
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings with their fixes and tests
 - `doc/integration.rst`: integration notes for the shader core
-- `doc/release.rst`: release notes of releases 1.1 and 1.0
+- `doc/release.rst`: release notes of releases 1.2, 1.1 and 1.0
 - `eco/`: the RTL, model and testbench changes of release 1.1, as patches
 - `runs/`: the run table and a record of each run that decided something
