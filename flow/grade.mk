@@ -101,30 +101,6 @@ grade-signoff: grade-layout $(GRADE_DESIGN)
 	@$(MAKE) --no-print-directory grade-checks VERDICT_ROW=yes
 
 # ------------------------------------------------------------------------------
-# Continuous integration
-# ------------------------------------------------------------------------------
-
-# The bench of the patched copy runs once for release 1.1 and the grade, in
-# the ECO's step. The grade adds its lock and design description, its flow
-# through placement with the checks of that stage, equivalence and the early
-# sign-off of its constraints.
-GRADE_CI_SIGNOFF := signoff run $(GRADE_SIGNOFF_CONFIG) -j 8
-
-.PHONY: ci-grade-function ci-grade-synth ci-grade-layout ci-grade-equivalence ci-grade-early
-
-ci-grade-function: $(GRADE_DESIGN)
-	$(call ci_signoff,--only lock,design --out build/signoff/ci_grade_function,$(GRADE_CI_SIGNOFF))
-
-ci-grade-synth: grade-synth
-
-ci-grade-layout: grade-place
-
-ci-grade-equivalence: grade-equivalence
-
-ci-grade-early: grade-place
-	$(call ci_signoff,--early $(GRADE_LAYOUT)/placed.def --out build/signoff/ci_grade_early,$(GRADE_CI_SIGNOFF))
-
-# ------------------------------------------------------------------------------
 # Hand-off
 # ------------------------------------------------------------------------------
 

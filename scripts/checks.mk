@@ -52,6 +52,32 @@ ci-early: $(LAYOUT_DIR)/placed.def
 	$(call ci_signoff,--early $(LAYOUT_DIR)/placed.def --out build/signoff/ci_early)
 
 # ------------------------------------------------------------------------------
+# The 1.1 GHz grade
+# ------------------------------------------------------------------------------
+
+# The bench of the patched copy runs once for release 1.1 and the grade, in
+# the ECO's step. The grade adds its lock and design description, its flow
+# through placement with the checks of that stage, equivalence and the early
+# sign-off of its constraints. The grade's names come from flow/grade.mk,
+# which scripts/signoff.mk includes after this file.
+CI_GRADE_SIGNOFF   = signoff run $(GRADE_SIGNOFF_CONFIG) -j 8
+CI_GRADE_FUNCTION := lock,design
+
+.PHONY: ci-grade-function ci-grade-synth ci-grade-layout ci-grade-equivalence ci-grade-early
+
+ci-grade-function: grade-design
+	$(call ci_signoff,--only $(CI_GRADE_FUNCTION) --out build/signoff/ci_grade_function,$(CI_GRADE_SIGNOFF))
+
+ci-grade-synth: grade-synth
+
+ci-grade-layout: grade-place
+
+ci-grade-equivalence: grade-equivalence
+
+ci-grade-early: grade-place
+	$(call ci_signoff,--early $(GRADE_LAYOUT)/placed.def --out build/signoff/ci_grade_early,$(CI_GRADE_SIGNOFF))
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
