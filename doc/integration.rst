@@ -471,7 +471,7 @@ Longest scan chain (10)                 1,158 flops, 11.58 us       1,135 flops,
 ======================================  ==========================  ==========================
 
 The grade's sign-off took no power and no drop, because the testbench ran
-its ring clock at 4.572 ns at that period (release notes, section 2.4). The
+its ring clock at 4.572 ns at that period (release notes, section 2.5). The
 power is read from the same workload run and the drop is scaled from release
 1.1, so leave room beside both. The SRAMs are counted at 3.3 mW for each
 256 x 128 and 2.2 mW for each 64 x 256, their stated power scaled to the

@@ -51,12 +51,29 @@ released RTL behaves. A picture of release 1.1 that marks the ECO's 400
 cells, its taps and the 572 nets routed again is
 ``doc/layout_eco_changes.png``.
 
-2.2 Results
+2.2 Release
 -----------
 
-The grade's figures come from its whole sign-off on commit a04b840, recorded
-in ``runs/signoff.csv``, and from its own checks; those of release 1.1 from
-its release run. Every figure that contains an SRAM is an estimate.
+Release 1.2 is commit 62f1b7f. The commits after it add the record of the
+release run and point these notes and the README at it; none changes a file
+that a layout or its views are built from. The release run took a fresh
+clone of that commit, with an empty home folder and no build folder,
+through ``make release``: ``make signoff`` (release 1.0, the ECO of release
+1.1 and the grade, each with the whole sign-off and the own checks), the
+sign-off command with ``--release`` on the grade's configuration, and the
+hand-off of all three releases with its checks, in 81 min 34 s. Release 1.0
+and 1.1 gave SIGNOFF PASS and rebuilt byte for byte; the grade gave SIGNOFF
+OPEN, and the release bars refused its open items (section 2.5). Every
+hand-off and its checks passed. The durations and verdict lines are in the
+run record "Release 1.2" (``runs/release_1_2.rst``).
+
+2.3 Results
+-----------
+
+The figures of both releases come from the sign-off of their configurations
+in the release run of release 1.2, which equal the records in
+``runs/signoff.csv``, and from their own checks. Every figure that contains
+an SRAM is an estimate.
 
 =================================  ====================  ====================
 Figure                             Release 1.1           Release 1.2 (grade)
@@ -79,7 +96,7 @@ Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
 (1) Read from the instance powers of the grade's workload run, whose ring
 clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
 (``make grade-power``). The sign-off itself takes no power of the grade
-(section 2.4). (2) Release 1.1's signed-off drop scaled by the power ratio,
+(section 2.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
 since the grid, its sources and the macros are the same
 (``make grade-ir-estimate``).
 
@@ -89,7 +106,7 @@ wires are its own. Both netlists of the grade are proved equal to the
 patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
 random cycles).
 
-2.3 Views delivered
+2.4 Views delivered
 -------------------
 
 ``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
@@ -99,7 +116,7 @@ hand-off check on them and finds the LEF pins and the pin order equal to
 those of release 1.0. The integration notes, section 13, say what differs
 for the top.
 
-2.4 Known and open
+2.5 Known and open
 ------------------
 
 * The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
@@ -111,7 +128,7 @@ for the top.
   check passes. The items are listed in ``signoff/pending`` (design review
   G1) until a functional release gives the testbench a ring period of its
   own.
-* The grade's power and drop are estimates (section 2.2).
+* The grade's power and drop are estimates (section 2.3).
 * The request inputs keep 14.3 ps at SS, the least of any path class.
 * The testbench still accepts either reading of RB_HIGH_WATER and
   CONFLICT_BEATS, which the interface specification now fixes.

@@ -44,6 +44,7 @@ grade_1100.rst           (9)         grade, run 1      +2.4       0       +7.2  
 grade_1100.rst           (9)         grade, run 2      +19.5 (6)  0       +0.7 (6)     0           0      pins of release 1.0
 grade_1100.rst           a04b840     grade, run 3      +16.5 (6)  0       +8.5 (6)     0           0      ECO hold margin 5 ps, 51,551 cells
 signoff.csv              a04b840     grade sign-off    +14.3      0       +8.2         0           0      7,678 um2, 48.4%, OPEN (8)
+release_1_2.rst          62f1b7f     release 1.2       +14.3      0       +8.2         0           0      7,678 um2, 48.4%, OPEN (8)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -79,7 +80,8 @@ holds the record of the release 1.1 ECO (name ``sueca_dsr_eco``), taken on
 its layout at commit cc82eb4, and the row of release_1_1.rst is ``make
 release`` from a clean checkout of release 1.1, which matched both records.
 The record of the 1.1 GHz grade (name ``sueca_dsr_1100``) was taken on its
-layout at commit a04b840.
+layout at commit a04b840, and the row of release_1_2.rst is ``make release``
+from a clean checkout of release 1.2, which matched all three records.
 
 2 RTL freeze
 ============

@@ -16,17 +16,18 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.2 is a 1.1 GHz grade of release 1.1: the same function built anew
-from synthesis to GDS with core_clk at 909 ps, in the outline and with the
-pins of release 1.0 ([doc/layout_grade.png](doc/layout_grade.png) is its
-routed layout). It is not signed off: its sign-off is OPEN on the frozen
-testbench, which runs the ring clock faster than specified at that period
-(see Status). Release 1.1 is commit 1bf54c1, an ECO on the routed layout of
-release 1.0 that adds two back-pressure counters, REQ_STALLS and WR_STALLS,
-to the register map ([doc/layout_eco.png](doc/layout_eco.png) is its routed
-layout, [doc/layout_eco_changes.png](doc/layout_eco_changes.png) marks its
-cells and nets). Release 1.0 is commit 7887cb6. All three are described in
-the release notes, `doc/release.rst`.
+Release 1.2 is commit 62f1b7f, a 1.1 GHz grade of release 1.1: the same
+function built anew from synthesis to GDS with core_clk at 909 ps, in the
+outline and with the pins of release 1.0
+([doc/layout_grade.png](doc/layout_grade.png) is its routed layout). It is not
+signed off: its sign-off is OPEN on the frozen testbench, which runs the ring
+clock faster than specified at that period (see Status). Release 1.1 is commit
+1bf54c1, an ECO on the routed layout of release 1.0 that adds two back-pressure
+counters, REQ_STALLS and WR_STALLS, to the register map
+([doc/layout_eco.png](doc/layout_eco.png) is its routed layout,
+[doc/layout_eco_changes.png](doc/layout_eco_changes.png) marks its cells and
+nets). Release 1.0 is commit 7887cb6. All three are described in the release
+notes, `doc/release.rst`.
 
 ## Targets and results
 
@@ -37,10 +38,12 @@ sign-off and the project's own checks of both. The release 1.0 figures equal
 those of its own release run of commit 7887cb6 (`runs/release.rst`), and
 both sets are recorded in `runs/signoff.csv`. The RTL of release 1.0 is that
 of commit cc846cb; release 1.1 is that RTL with `eco/stall_counters_rtl.patch`
-applied. The grade's figures come from its whole sign-off on commit a04b840,
-recorded in `runs/signoff.csv`, and its own checks (`runs/grade_1100.rst`);
-its limits are those of the other two with core_clk at 909 ps and the SRAMs
-at 3.3 and 2.2 mW. SRAM timing and power rest on the SRAMs' typical-only
+applied. The grade's figures come from the release run of release 1.2,
+commit 62f1b7f (`runs/release_1_2.rst`), which rebuilt release 1.0 and 1.1
+byte for byte and gave the whole sign-off and own checks of all three; its
+sign-off equals the grade's record in `runs/signoff.csv`, and the grade's
+runs are in `runs/grade_1100.rst`. Its limits are those of the other two
+with core_clk at 909 ps and the SRAMs at 3.3 and 2.2 mW. SRAM timing and power rest on the SRAMs' typical-only
 Liberty and are estimates.
 
 | Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 1.1 GHz grade |
@@ -79,6 +82,13 @@ routed release 1.0 database, with their RTL change as a patch in `eco/`.
 
 Closed:
 
+- Release 1.2: a clean checkout of commit 62f1b7f with an empty home folder
+  went through `make release` in 81 min 34 s (`runs/release_1_2.rst`).
+  `make signoff` gave SIGNOFF PASS for release 1.0 and 1.1, both rebuilt byte
+  for byte, with every own check passing, and SIGNOFF OPEN for the grade,
+  whose own checks all passed; the release bars on the grade refused its
+  open items (see Open). The hand-off of all three releases and every
+  hand-off check passed, each against its own manifest.
 - The 1.1 GHz grade (`make grade-layout`, `runs/grade_1100.rst`): the
   patched copy of release 1.1 synthesized at 909 ps and laid out by the flow
   of release 1.0 with the grade's constraints and settings, in the outline
