@@ -59,7 +59,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/100fs",
     "plusargs": [
       "+test=workload",
       "+test=conflict",

@@ -14,7 +14,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 --- a/model/dsr_model_pkg.sv
 +++ b/model/dsr_model_pkg.sv
-@@ -35,6 +35,8 @@
+@@ -36,6 +36,8 @@
    localparam logic [7:0] ADDR_PLANE_WAVES    = 8'h15;
    localparam logic [7:0] ADDR_NONE_READS     = 8'h16;
    localparam logic [7:0] ADDR_RB_HIGH_WATER  = 8'h17;
@@ -23,7 +23,7 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
  
    localparam int CNT_WAVES          = 0;
    localparam int CNT_BEATS          = 1;
-@@ -44,6 +46,17 @@
+@@ -45,6 +47,12 @@
    localparam int CNT_PLANE_WAVES    = 5;
    localparam int CNT_NONE_READS     = 6;
    localparam int CNT_RB_HIGH_WATER  = 7;
@@ -31,17 +31,12 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +  localparam int CNT_WR_STALLS      = 9;
 +  localparam int COUNTERS           = 10;
 +
-+  // History columns: ID, CTRL, CREDIT_INIT, the counters, the two
-+  // alternatives that CONFLICT_BEATS and RB_HIGH_WATER may follow, and a flag
-+  // for a CONFLICT_BEATS value that is not specified
-+  localparam int COLUMN_CONFLICT_AT_ACCEPT = 3 + COUNTERS;
-+  localparam int COLUMN_HIGH_WATER_ALWAYS  = 4 + COUNTERS;
-+  localparam int COLUMN_CONFLICT_UNKNOWN   = 5 + COUNTERS;
-+  localparam int COLUMNS                   = 6 + COUNTERS;
++  // History columns: ID, CTRL, CREDIT_INIT and the counters
++  localparam int COLUMNS            = 3 + COUNTERS;
  
    localparam logic [1:0]  CTRL_RESET        = 2'b11;
    localparam logic [6:0]  CREDIT_INIT_RESET = 7'd16;
-@@ -58,7 +71,7 @@
+@@ -59,7 +67,7 @@
    endfunction
  
    function automatic bit is_mapped(logic [7:0] addr);
@@ -50,20 +45,20 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
    endfunction
  
    // ---------------------------------------------------------------------------
-@@ -307,9 +320,26 @@
+@@ -308,12 +316,27 @@
      // Registers
      logic [1:0]  ctrl;
      logic [6:0]  credit_init;
 -    logic [31:0] counter [8];
 +    logic [31:0] counter [COUNTERS];
-     logic [31:0] conflict_at_accept;
-     logic [6:0]  high_water_always;
-+    bit          conflict_unknown;
-+
+ 
+     // Conflict beats of each accepted wave, added at edge e + 3
+     longint      conflict_edge [$];
+     int          conflict_amount [$];
+ 
 +    // Events counted at the next edge and at the one after it
 +    int          due_next [COUNTERS];
 +    int          due_later [COUNTERS];
-+    int          conflict_at_accept_due;
 +
 +    // Stalls of the cycle that ended at the last edge
 +    bit          request_stalled;
@@ -75,26 +70,30 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +    logic [7:0]  timed_addr [$];
 +    logic [31:0] timed_data [$];
 +    int          timed_late;
- 
++
      // Intake
      dsr_wave progress [$];
-@@ -340,10 +370,14 @@
+     dsr_wave newcomer;
+@@ -343,10 +366,17 @@
      int      younger_first;
      int      tie_older_first;
      int      most_beats;
 +    int      write_met_stall [2];
 +    int      enable_met_stall [2];
 +    int      write_lost_turn;
-+    int      enable_met_wave;
++    int      enable_met_conflict [2];
++    int      write_met_conflict;
++    int      write_met_rise;
++    int      rise_uncounted;
  
      // Register history, one entry per edge
      longint      history_edge [HISTORY];
--    logic [31:0] history_value [HISTORY][13];
+-    logic [31:0] history_value [HISTORY][11];
 +    logic [31:0] history_value [HISTORY][COLUMNS];
      longint      last_edge;
  
      function new(int num_eval);
-@@ -364,6 +398,13 @@
+@@ -367,6 +397,17 @@
        younger_first             = 0;
        tie_older_first           = 0;
        most_beats                = 0;
@@ -103,33 +102,35 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +      enable_met_stall[0]       = 0;
 +      enable_met_stall[1]       = 0;
 +      write_lost_turn           = 0;
-+      enable_met_wave           = 0;
++      enable_met_conflict[0]    = 0;
++      enable_met_conflict[1]    = 0;
++      write_met_conflict        = 0;
++      write_met_rise            = 0;
++      rise_uncounted            = 0;
 +      timed_late                = 0;
        last_edge                 = 0;
        core_reset(0);
      endfunction
-@@ -391,10 +432,19 @@
+@@ -394,10 +435,17 @@
  
        ctrl               = CTRL_RESET;
        credit_init        = CREDIT_INIT_RESET;
 -      for (int i = 0; i < 8; i++)
 +      for (int i = 0; i < COUNTERS; i++)
          counter[i] = '0;
-       conflict_at_accept = '0;
-       high_water_always  = '0;
-+      conflict_unknown   = 0;
+       conflict_edge.delete();
+       conflict_amount.delete();
 +      for (int i = 0; i < COUNTERS; i++) begin
 +        due_next[i]  = 0;
 +        due_later[i] = 0;
 +      end
-+      conflict_at_accept_due = 0;
 +      request_stalled        = 0;
 +      write_stalled          = 0;
 +      stalls_armed           = 0;
  
        progress.delete();
        newcomer       = null;
-@@ -420,7 +470,7 @@
+@@ -423,7 +471,7 @@
          ADDR_CTRL:        return {30'd0, ctrl};
          ADDR_CREDIT_INIT: return {25'd0, credit_init};
          default:
@@ -138,34 +139,22 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
              return counter[addr - ADDR_WAVES];
            else
              return '0;
-@@ -436,10 +486,13 @@
-           high_water_always          = data[6:0];
-         end
+@@ -436,7 +484,7 @@
+         ADDR_CREDIT_INIT: credit_init = data[6:0];
+         ADDR_RB_HIGH_WATER: counter[CNT_RB_HIGH_WATER] = {25'd0, data[6:0]};
          default:
--          if (addr >= ADDR_WAVES && addr < ADDR_RB_HIGH_WATER) begin
-+          if (addr >= ADDR_WAVES && addr <= ADDR_WR_STALLS) begin
+-          if (addr >= ADDR_WAVES && addr < ADDR_RB_HIGH_WATER)
++          if (addr >= ADDR_WAVES && addr <= ADDR_WR_STALLS)
              counter[addr - ADDR_WAVES] = data;
--            if (addr == ADDR_CONFLICT_BEATS)
-+            if (addr == ADDR_CONFLICT_BEATS) begin
-               conflict_at_accept = data;
-+              if (quiet())
-+                conflict_unknown = 0;
-+            end
-           end
        endcase
      endfunction
-@@ -450,15 +503,37 @@
+@@ -447,11 +495,30 @@
        history_value[slot][0] = register_value(ADDR_ID);
        history_value[slot][1] = register_value(ADDR_CTRL);
        history_value[slot][2] = register_value(ADDR_CREDIT_INIT);
 -      for (int i = 0; i < 8; i++)
 +      for (int i = 0; i < COUNTERS; i++)
          history_value[slot][3 + i] = counter[i];
--      history_value[slot][11] = conflict_at_accept;
--      history_value[slot][12] = {25'd0, high_water_always};
-+      history_value[slot][COLUMN_CONFLICT_AT_ACCEPT] = conflict_at_accept;
-+      history_value[slot][COLUMN_HIGH_WATER_ALWAYS]  = {25'd0, high_water_always};
-+      history_value[slot][COLUMN_CONFLICT_UNKNOWN]   = {31'd0, conflict_unknown};
        last_edge = clock_edge;
      endfunction
  
@@ -188,72 +177,32 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +      timed_data.push_back(data);
 +    endfunction
 +
-     // A read may be performed at any core edge between first and last. CONFLICT_BEATS
-     // may count per beat or at acceptance, and RB_HIGH_WATER with or without COUNT_EN.
-+    // CONFLICT_BEATS may hold any value after COUNT_EN changed in mid-wave,
-+    // until it is written while the core is quiet.
+     // A read may be performed at any core edge between first and last, and
+     // returns the value that the register held after that edge.
      function bit read_possible(logic [7:0] addr, logic [31:0] value, longint first, longint last);
-       int          slot;
-       logic [31:0] low;
-@@ -475,12 +550,14 @@
-         if (history_edge[slot] != clock_edge)
-           continue;
-         if (addr == ADDR_CONFLICT_BEATS) begin
-+          if (history_value[slot][COLUMN_CONFLICT_UNKNOWN][0])
-+            return 1;
-           low  = history_value[slot][3 + CNT_CONFLICT_BEATS];
--          high = history_value[slot][11];
-+          high = history_value[slot][COLUMN_CONFLICT_AT_ACCEPT];
-           if (value - low <= high - low)
-             return 1;
-         end else if (addr == ADDR_RB_HIGH_WATER) begin
--          if (value == history_value[slot][3 + CNT_RB_HIGH_WATER] || value == history_value[slot][12])
-+          if (value == history_value[slot][3 + CNT_RB_HIGH_WATER] || value == history_value[slot][COLUMN_HIGH_WATER_ALWAYS])
-             return 1;
-         end else if (addr <= ADDR_CREDIT_INIT) begin
-           if (value == history_value[slot][addr])
-@@ -602,6 +679,16 @@
-       return total;
-     endfunction
+@@ -594,8 +661,7 @@
  
-+    // A wave is in progress from its acceptance edge to its last beat
-+    function bit wave_in_progress(longint clock_edge);
-+      if (progress.size() > 0)
-+        return 1;
-+      foreach (finishing[i])
-+        if (finishing[i].last_beat_edge == clock_edge)
-+          return 1;
-+      return 0;
-+    endfunction
-+
-     function bit quiet();
-       return progress.size() == 0 && newcomer == null && !write_waiting && finishing.size() == 0 &&
-              in_flight == 0 && buffer.size() == 0 && reads.size() == 0;
-@@ -610,11 +697,9 @@
      function void issue_beat(dsr_wave w, longint clock_edge);
-       int beat_index = w.beats - w.remaining;
        w.remaining--;
--      if (ctrl[0]) begin
+-      if (ctrl[0])
 -        counter[CNT_BEATS]++;
--        if (beat_index >= w.minimum)
--          counter[CNT_CONFLICT_BEATS]++;
--      end
 +      due_next[CNT_BEATS]++;
-+      if (beat_index >= w.minimum)
-+        due_next[CNT_CONFLICT_BEATS]++;
        if (w.remaining == 0) begin
          foreach (progress[i])
            if (progress[i] == w) begin
-@@ -641,6 +726,8 @@
+@@ -622,6 +688,11 @@
        bit      rule_c;
        bit      rule_d;
        bit      presenting;
 +      bit      request_counted;
 +      bit      write_counted;
++      bit      high_water_rose;
++      bit      conflict_now;
++      bit      conflict_next;
        int      entries_before;
        int      reads_before;
        longint  newest_read;
-@@ -648,6 +735,37 @@
+@@ -629,19 +700,52 @@
        presented       = null;
        newest_read     = reads.size() > 0 ? reads[reads.size() - 1].present_edge : 0;
  
@@ -264,19 +213,38 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +      if (ctrl[0]) begin
 +        for (int i = 0; i < COUNTERS; i++)
 +          counter[i] += 32'(due_next[i]);
-+        conflict_at_accept += 32'(conflict_at_accept_due);
 +      end
 +      for (int i = 0; i < COUNTERS; i++) begin
 +        due_next[i]  = due_later[i];
 +        due_later[i] = 0;
 +      end
-+      conflict_at_accept_due = 0;
 +
-+      // Buffer occupancy of the cycle that ends here
-+      if (buffer.size() > high_water_always)
-+        high_water_always = 7'(buffer.size());
-+      if (ctrl[0] && buffer.size() > counter[CNT_RB_HIGH_WATER])
-+        counter[CNT_RB_HIGH_WATER] = 32'(buffer.size());
+       // RB_HIGH_WATER takes the occupancy after the previous edge, whatever
+       // COUNT_EN holds (interface specification, section 8)
+-      if (buffer.size() > counter[CNT_RB_HIGH_WATER])
++      high_water_rose = buffer.size() > counter[CNT_RB_HIGH_WATER];
++      if (high_water_rose)
+         counter[CNT_RB_HIGH_WATER] = 32'(buffer.size());
++      if (high_water_rose && !ctrl[0])
++        rise_uncounted++;
+ 
+       // CONFLICT_BEATS adds all conflict beats of a wave accepted at edge e at
+       // edge e + 3, under COUNT_EN of the cycle that ends there
++      conflict_now  = 0;
++      conflict_next = 0;
+       while (conflict_edge.size() > 0 && conflict_edge[0] <= clock_edge) begin
+-        if (conflict_edge[0] == clock_edge && ctrl[0])
+-          counter[CNT_CONFLICT_BEATS] += 32'(conflict_amount[0]);
++        if (conflict_edge[0] == clock_edge) begin
++          conflict_now = conflict_amount[0] > 0;
++          if (ctrl[0])
++            counter[CNT_CONFLICT_BEATS] += 32'(conflict_amount[0]);
++        end
+         void'(conflict_edge.pop_front());
+         void'(conflict_amount.pop_front());
+       end
++      if (conflict_edge.size() > 0 && conflict_edge[0] == clock_edge + 1)
++        conflict_next = conflict_amount[0] > 0;
 +
 +      // Stalls of the cycle that ends here. At the first edge out of reset
 +      // that cycle is still in the reset, so its stall is dropped.
@@ -287,11 +255,10 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +        due_next[CNT_REQ_STALLS]++;
 +      if (write_stalled)
 +        due_next[CNT_WR_STALLS]++;
-+
+ 
        // Beat or write slot
        if (newcomer != null) begin
-         issue_beat(newcomer, clock_edge);
-@@ -663,8 +781,7 @@
+@@ -658,8 +762,7 @@
          issue_beat(chosen, clock_edge);
        end else if (write_waiting) begin
          write_waiting = 0;
@@ -301,7 +268,7 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
        end
        newcomer = null;
  
-@@ -676,8 +793,8 @@
+@@ -671,8 +774,8 @@
        if (finishing.size() > 0 && finishing[0].finish_edge == clock_edge)
          fin = finishing.pop_front();
  
@@ -312,19 +279,7 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
  
        if (reads.size() > 0 && reads[0].present_edge == clock_edge)
          presented = reads.pop_front();
-@@ -705,11 +822,6 @@
-       if (presenting)
-         outstanding++;
- 
--      if (buffer.size() > high_water_always)
--        high_water_always = 7'(buffer.size());
--      if (ctrl[0] && buffer.size() > counter[CNT_RB_HIGH_WATER])
--        counter[CNT_RB_HIGH_WATER] = 32'(buffer.size());
--
-       // Acceptances
-       if (req_fire && accepted != null) begin
-         evaluate(accepted);
-@@ -724,14 +836,15 @@
+@@ -714,13 +817,14 @@
          newcomer       = accepted;
          in_flight++;
          last_was_write = 0;
@@ -334,7 +289,6 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 -            counter[CNT_PLANE_WAVES]++;
 -          if (mode_is_none(accepted.mode))
 -            counter[CNT_NONE_READS]++;
--          conflict_at_accept += 32'(accepted.conflict_beats());
 -        end
 +
 +        // WAVES counts at the next edge, PLANE_WAVES and NONE_READS at the
@@ -344,11 +298,10 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +          due_later[CNT_PLANE_WAVES]++;
 +        if (mode_is_none(accepted.mode))
 +          due_later[CNT_NONE_READS]++;
-+        conflict_at_accept_due += accepted.conflict_beats();
+         conflict_edge.push_back(clock_edge + CONFLICT_EDGES);
+         conflict_amount.push_back(accepted.conflict_beats());
        end
-       if (wr_fire) begin
-         tile_write(wr_bank, wr_row, wr_data, clock_edge);
-@@ -754,8 +867,36 @@
+@@ -745,8 +849,42 @@
        drain_open = !((buffer.size() + reads.size()) > 0 && credit_held);
        can_request   = rule_a && rule_c && rule_d && active;
        ready_write   = active && !write_waiting && wr_valid && !(req_valid && can_request && last_was_write);
@@ -357,8 +310,10 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
        ready_request = can_request && !write_waiting && !ready_write;
  
 +      // Ring writes performed in the cycle that ends at this edge. A change
-+      // of COUNT_EN acts on the stalls of that cycle, and leaves
-+      // CONFLICT_BEATS unspecified while a wave is in progress.
++      // of COUNT_EN acts from the next cycle on, so the stalls and the
++      // conflict beats counted at this edge follow the old value and those
++      // counted at the next edge the new one. A counter's write wins over
++      // its event at this edge.
 +      while (timed_edge.size() > 0 && timed_edge[0] <= clock_edge) begin
 +        if (timed_edge[0] < clock_edge)
 +          timed_late++;
@@ -371,11 +326,15 @@ diff -ruN a/model/dsr_model_pkg.sv b/model/dsr_model_pkg.sv
 +            enable_met_stall[0]++;
 +          if (write_stalled)
 +            enable_met_stall[1]++;
-+          if (wave_in_progress(clock_edge)) begin
-+            conflict_unknown = 1;
-+            enable_met_wave++;
-+          end
++          if (conflict_now)
++            enable_met_conflict[0]++;
++          if (conflict_next)
++            enable_met_conflict[1]++;
 +        end
++        if (timed_addr[0] == ADDR_CONFLICT_BEATS && conflict_now && ctrl[0])
++          write_met_conflict++;
++        if (timed_addr[0] == ADDR_RB_HIGH_WATER && high_water_rose)
++          write_met_rise++;
 +        register_write(timed_addr[0], timed_data[0]);
 +        void'(timed_edge.pop_front());
 +        void'(timed_addr.pop_front());
@@ -407,7 +366,7 @@ diff -ruN a/tb/dsr_stim_pkg.sv b/tb/dsr_stim_pkg.sv
 diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
 --- a/tb/tb_sueca_dsr.sv
 +++ b/tb/tb_sueca_dsr.sv
-@@ -527,6 +527,14 @@
+@@ -546,6 +546,14 @@
    always @(posedge ring_clk)
      last_ring_edge = $realtime;
  
@@ -422,7 +381,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
    always @(req_ready or wr_ready or res_valid or res_wave or res_depth or res_stencil)
      if (core_checks_on && $realtime != last_core_edge)
        report.fail("a core output changed away from a core_clk edge");
-@@ -550,6 +558,7 @@
+@@ -569,6 +577,7 @@
    logic [47:0] access_word         = '0;
    longint      access_core_first   = 0;
    longint      access_ring_first   = 0;
@@ -430,7 +389,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
    int          response_count      = 0;
    logic [47:0] response_word       = '0;
    longint      response_core_cycle = 0;
-@@ -640,6 +649,7 @@
+@@ -659,6 +668,7 @@
          access_word       = s_in_data;
          access_core_first = cycle;
          access_ring_first = ring_cycle;
@@ -438,7 +397,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
        end else begin
          pass_pending = 1;
          pass_word    = s_in_data[47] ? s_in_data : {s_in_data[47], s_in_data[46:41] - 6'd1, s_in_data[40:0]};
-@@ -713,13 +723,18 @@
+@@ -732,13 +742,18 @@
      end
    end
  
@@ -460,7 +419,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
      wait (agent_idle);
      value    = agent_value;
      answered = agent_answered;
-@@ -845,7 +860,7 @@
+@@ -864,7 +879,7 @@
    task automatic check_counters();
      logic [31:0] value;
      wait_quiet();
@@ -469,21 +428,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
        ring_read(8'(addr), value);
    endtask
  
-@@ -883,9 +898,11 @@
-     wait_core(hold_cycles);
- 
-     // Each wave in flight takes the buffer port as it finishes and costs a
--    // write cycle and a read cycle
--    backlog       = model.buffer.size() + model.reads.size() + 2 * model.in_flight;
-+    // write cycle and a read cycle. The backlog is taken at the falling edge,
-+    // because at the rising edge the monitor may not have stepped the model.
-     credit_policy = CREDIT_AT_ONCE;
-+    @(negedge core_clk);
-+    backlog       = model.buffer.size() + model.reads.size() + 2 * model.in_flight;
-     start         = cycle;
-     wait_core(2);
-     while (model.buffer.size() + model.reads.size() > 0 && cycle - start < 200)
-@@ -1085,6 +1102,7 @@
+@@ -1106,6 +1121,7 @@
        report.fail("a request was accepted with the return buffer full");
      ring_read(ADDR_RB_HIGH_WATER, value);
      ring_read(ADDR_CREDIT_STALLS, value);
@@ -491,7 +436,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
      backlog       = model.buffer.size();
      credit_policy = CREDIT_AT_ONCE;
      start         = cycle;
-@@ -1226,8 +1244,8 @@
+@@ -1247,8 +1263,8 @@
    task automatic test_ring();
      logic [7:0]  mapped [$] = '{ADDR_ID, ADDR_CTRL, ADDR_CREDIT_INIT, ADDR_WAVES, ADDR_BEATS, ADDR_CONFLICT_BEATS,
                                  ADDR_WRITE_SLOTS, ADDR_CREDIT_STALLS, ADDR_PLANE_WAVES, ADDR_NONE_READS,
@@ -502,7 +447,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
                                    8'h7F, 8'h80, 8'h90, 8'hC3, 8'hFE, 8'hFF};
      logic [31:0] value;
      logic [47:0] word;
-@@ -1293,8 +1311,9 @@
+@@ -1314,8 +1330,9 @@
        report.fail($sformatf("WAVES did not wrap, reads %08h", value));
  
      // Every counter across its wrap
@@ -514,7 +459,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
      credit_policy  = CREDIT_RANDOM;
      credit_percent = 30;
      for (int i = 0; i < 100; i++)
-@@ -1419,7 +1438,11 @@
+@@ -1440,7 +1457,11 @@
        access_done = 0;
        fork
          begin
@@ -527,7 +472,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
            access_done = 1;
          end
        join_none
-@@ -1508,6 +1531,8 @@
+@@ -1529,6 +1550,8 @@
        ring_read(ADDR_ID, value);
        ring_read(ADDR_CREDIT_INIT, value);
        ring_read(ADDR_CTRL, value);
@@ -536,7 +481,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
        ring_pass({1'b0, 6'd2, 1'b0, ADDR_ID, rng.next()});
        wait_quiet();
        check_counters();
-@@ -1624,6 +1649,338 @@
+@@ -1645,6 +1668,404 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -552,6 +497,10 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
 +
 +  int ring_delay [int];
 +  int timed_accesses = 0;
++
++  // Timed reads performed in the cycle right after the register changed, by
++  // address: a count one edge late would return the earlier value
++  int read_after_change [int];
 +
 +  function automatic int edge_phase(longint ring_edge);
 +    return core_phase(last_ring_edge + real'(ring_edge - ring_cycle) * ring_period);
@@ -651,7 +600,13 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
 +    else if (!write && agent_value !== expected)
 +      report.fail($sformatf("ring read %02h in the cycle after core edge %0d returned %08h, model has %08h",
 +                            addr, access_edge, agent_value, expected));
++    if (!write && expected !== model.value_at(addr, access_edge - 1))
++      read_after_change[int'(addr)] = read_after_change.exists(int'(addr)) ? read_after_change[int'(addr)] + 1 : 1;
 +  endtask
++
++  function automatic int reads_after_change(logic [7:0] addr);
++    return read_after_change.exists(int'(addr)) ? read_after_change[int'(addr)] : 0;
++  endfunction
 +
 +  task automatic timed_read(input logic [7:0] addr);
 +    timed_access(1'b0, addr, 32'd0, RING_GAP);
@@ -725,14 +680,33 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
 +  endtask
 +
 +  task automatic test_stalls();
-+    logic [7:0] event_counters [$] = '{ADDR_WAVES, ADDR_BEATS, ADDR_WRITE_SLOTS, ADDR_CREDIT_STALLS, ADDR_PLANE_WAVES,
-+                                       ADDR_NONE_READS, ADDR_REQ_STALLS, ADDR_WR_STALLS};
++    logic [7:0] event_counters [$] = '{ADDR_WAVES, ADDR_BEATS, ADDR_CONFLICT_BEATS, ADDR_WRITE_SLOTS,
++                                       ADDR_CREDIT_STALLS, ADDR_PLANE_WAVES, ADDR_NONE_READS, ADDR_RB_HIGH_WATER,
++                                       ADDR_REQ_STALLS, ADDR_WR_STALLS};
 +    int probes;
 +
 +    stim.add_standard_tiles();
 +    wait_quiet();
 +    calibrate_ring();
 +    check_counters();
++
++    // RB_HIGH_WATER while it rises. With credits withheld, a stream of
++    // one-beat waves fills the return buffer by one entry a cycle, and the
++    // register takes each occupancy one edge after it. It is read in the fill,
++    // or written there in the cycle of a rise, and the third fill runs with
++    // COUNT_EN at 0, which does not stop the register.
++    for (int round = 0; round < 4; round++) begin
++      config_write(ADDR_RB_HIGH_WATER, 32'd0);
++      config_write(ADDR_CTRL, round == 2 ? 32'h2 : 32'h3);
++      credit_policy = CREDIT_HOLD;
++      stim.queue_stream(80, MODE_DELTA, MODE_RAW);
++      while (model.buffer.size() == 0)
++        @(posedge core_clk);
++      timed_access(round % 2 == 1, ADDR_RB_HIGH_WATER, 32'(rng.below(8)), 2);
++      credit_policy = CREDIT_AT_ONCE;
++      wait_quiet();
++      check_counters();
++    end
 +
 +    // Credits withheld and the return buffer full. Requests stall in every
 +    // cycle, and tile writes, which then always have the turn, in every
@@ -832,9 +806,28 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
 +        timed_write(ADDR_CTRL, 32'h3);
 +      wait_quiet();
 +      check_counters();
-+      if (model.conflict_unknown)
-+        config_write(ADDR_CONFLICT_BEATS, rng.next());
 +    end
++
++    // CONFLICT_BEATS in a stream of two-lane waves in one bank, which take one
++    // or two beats, so that most edges add a wave's conflict beat, three
++    // edges after its acceptance. It is read and written in turn, and
++    // COUNT_EN is changed beside the additions.
++    credit_policy = CREDIT_AT_ONCE;
++    for (int i = 0; i < 3000; i++)
++      stim.queue_request(stim.pick_tile(rng.chance(50) ? MODE_DELTA : MODE_RAW), LANES_ONE_BANK, 16'h0003);
++    wait_core(20);
++    while (stim.request_queue.size() > 8) begin
++      case (probes % 4)
++        0:       timed_write(ADDR_CONFLICT_BEATS, rng.next());
++        2:       timed_write(ADDR_CTRL, model.ctrl[0] ? 32'h2 : 32'h3);
++        default: timed_read(ADDR_CONFLICT_BEATS);
++      endcase
++      probes++;
++    end
++    if (!model.ctrl[0])
++      timed_write(ADDR_CTRL, 32'h3);
++    wait_quiet();
++    check_counters();
 +
 +    // Core reset alone in mid-traffic
 +    credit_policy  = CREDIT_RANDOM;
@@ -857,10 +850,28 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
 +    wait_quiet();
 +    check_counters();
 +
-+    report.note($sformatf("%0d timed ring accesses. Counter writes met a stall of their counter %0d times (REQ_STALLS) and %0d times (WR_STALLS), COUNT_EN changed beside a stall %0d and %0d times and while a wave was in progress %0d times, a write lost its turn %0d times",
++    report.note($sformatf("%0d timed ring accesses. Counter writes met a stall of their counter %0d times (REQ_STALLS) and %0d times (WR_STALLS), COUNT_EN changed beside a stall %0d and %0d times, a write lost its turn %0d times",
 +                          timed_accesses, model.write_met_stall[0], model.write_met_stall[1],
-+                          model.enable_met_stall[0], model.enable_met_stall[1], model.enable_met_wave,
-+                          model.write_lost_turn));
++                          model.enable_met_stall[0], model.enable_met_stall[1], model.write_lost_turn));
++    report.note($sformatf("CONFLICT_BEATS: COUNT_EN changed in the cycle of an addition %0d times and in the cycle before it %0d times, a write met an addition %0d times; RB_HIGH_WATER: a write met a rise %0d times, it rose with COUNT_EN at 0 %0d times",
++                          model.enable_met_conflict[0], model.enable_met_conflict[1], model.write_met_conflict,
++                          model.write_met_rise, model.rise_uncounted));
++    report.note($sformatf("timed reads in the cycle right after a change: CONFLICT_BEATS %0d, RB_HIGH_WATER %0d, REQ_STALLS %0d, WR_STALLS %0d, other counters %0d",
++                          reads_after_change(ADDR_CONFLICT_BEATS), reads_after_change(ADDR_RB_HIGH_WATER),
++                          reads_after_change(ADDR_REQ_STALLS), reads_after_change(ADDR_WR_STALLS),
++                          reads_after_change(ADDR_WAVES) + reads_after_change(ADDR_BEATS) +
++                          reads_after_change(ADDR_WRITE_SLOTS) + reads_after_change(ADDR_CREDIT_STALLS) +
++                          reads_after_change(ADDR_PLANE_WAVES) + reads_after_change(ADDR_NONE_READS)));
++    if (model.enable_met_conflict[0] == 0 || model.enable_met_conflict[1] == 0)
++      report.fail("COUNT_EN must change in the cycle of a CONFLICT_BEATS addition and in the cycle before it");
++    if (model.write_met_conflict == 0)
++      report.fail("a write of CONFLICT_BEATS must meet an addition");
++    if (model.write_met_rise == 0)
++      report.fail("a write of RB_HIGH_WATER must meet a rise");
++    if (model.rise_uncounted == 0)
++      report.fail("RB_HIGH_WATER must rise while COUNT_EN is 0");
++    if (reads_after_change(ADDR_CONFLICT_BEATS) == 0 || reads_after_change(ADDR_RB_HIGH_WATER) == 0)
++      report.fail("CONFLICT_BEATS and RB_HIGH_WATER must each be read in the cycle right after a change");
 +    if (model.write_met_stall[0] == 0 || model.write_met_stall[1] == 0)
 +      report.fail("a write of each stall counter must meet a stall of that counter");
 +    if (model.enable_met_stall[0] == 0 || model.enable_met_stall[1] == 0)
@@ -875,7 +886,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
    // Random mix
    // ---------------------------------------------------------------------------
  
-@@ -1656,7 +2013,7 @@
+@@ -1677,7 +2098,7 @@
          end
          5: begin
            repeat (rng.range(1, 6))
@@ -884,7 +895,7 @@ diff -ruN a/tb/tb_sueca_dsr.sv b/tb/tb_sueca_dsr.sv
            ring_pass({1'b0, 6'(rng.range(1, 63)), 41'({rng.next(), rng.next()})});
            ring_pass({1'b1, 6'(rng.below(64)), 41'({rng.next(), rng.next()})});
          end
-@@ -1767,6 +2124,7 @@
+@@ -1806,6 +2227,7 @@
        "ring_reset":  test_ring_reset();
        "reset_sweep": test_reset_sweep();
        "random":      test_random();

@@ -12,6 +12,7 @@ package dsr_model_pkg;
   localparam int RB_ENTRIES   = 64;
   localparam int FINISH_EDGES = 7;
   localparam int READ_EDGES   = 2;
+  localparam int CONFLICT_EDGES = 3;
   localparam int HISTORY      = 2048;
 
   localparam logic [2:0] MODE_NONE    = 3'd0;
@@ -308,8 +309,10 @@ package dsr_model_pkg;
     logic [1:0]  ctrl;
     logic [6:0]  credit_init;
     logic [31:0] counter [8];
-    logic [31:0] conflict_at_accept;
-    logic [6:0]  high_water_always;
+
+    // Conflict beats of each accepted wave, added at edge e + 3
+    longint      conflict_edge [$];
+    int          conflict_amount [$];
 
     // Intake
     dsr_wave progress [$];
@@ -343,7 +346,7 @@ package dsr_model_pkg;
 
     // Register history, one entry per edge
     longint      history_edge [HISTORY];
-    logic [31:0] history_value [HISTORY][13];
+    logic [31:0] history_value [HISTORY][11];
     longint      last_edge;
 
     function new(int num_eval);
@@ -393,8 +396,8 @@ package dsr_model_pkg;
       credit_init        = CREDIT_INIT_RESET;
       for (int i = 0; i < 8; i++)
         counter[i] = '0;
-      conflict_at_accept = '0;
-      high_water_always  = '0;
+      conflict_edge.delete();
+      conflict_amount.delete();
 
       progress.delete();
       newcomer       = null;
@@ -431,16 +434,10 @@ package dsr_model_pkg;
       case (addr)
         ADDR_CTRL:        ctrl = data[1:0];
         ADDR_CREDIT_INIT: credit_init = data[6:0];
-        ADDR_RB_HIGH_WATER: begin
-          counter[CNT_RB_HIGH_WATER] = {25'd0, data[6:0]};
-          high_water_always          = data[6:0];
-        end
+        ADDR_RB_HIGH_WATER: counter[CNT_RB_HIGH_WATER] = {25'd0, data[6:0]};
         default:
-          if (addr >= ADDR_WAVES && addr < ADDR_RB_HIGH_WATER) begin
+          if (addr >= ADDR_WAVES && addr < ADDR_RB_HIGH_WATER)
             counter[addr - ADDR_WAVES] = data;
-            if (addr == ADDR_CONFLICT_BEATS)
-              conflict_at_accept = data;
-          end
       endcase
     endfunction
 
@@ -452,17 +449,13 @@ package dsr_model_pkg;
       history_value[slot][2] = register_value(ADDR_CREDIT_INIT);
       for (int i = 0; i < 8; i++)
         history_value[slot][3 + i] = counter[i];
-      history_value[slot][11] = conflict_at_accept;
-      history_value[slot][12] = {25'd0, high_water_always};
       last_edge = clock_edge;
     endfunction
 
-    // A read may be performed at any core edge between first and last. CONFLICT_BEATS
-    // may count per beat or at acceptance, and RB_HIGH_WATER with or without COUNT_EN.
+    // A read may be performed at any core edge between first and last, and
+    // returns the value that the register held after that edge.
     function bit read_possible(logic [7:0] addr, logic [31:0] value, longint first, longint last);
       int          slot;
-      logic [31:0] low;
-      logic [31:0] high;
 
       if (!is_mapped(addr))
         return value == 0;
@@ -474,15 +467,7 @@ package dsr_model_pkg;
         slot = int'(clock_edge % HISTORY);
         if (history_edge[slot] != clock_edge)
           continue;
-        if (addr == ADDR_CONFLICT_BEATS) begin
-          low  = history_value[slot][3 + CNT_CONFLICT_BEATS];
-          high = history_value[slot][11];
-          if (value - low <= high - low)
-            return 1;
-        end else if (addr == ADDR_RB_HIGH_WATER) begin
-          if (value == history_value[slot][3 + CNT_RB_HIGH_WATER] || value == history_value[slot][12])
-            return 1;
-        end else if (addr <= ADDR_CREDIT_INIT) begin
+        if (addr <= ADDR_CREDIT_INIT) begin
           if (value == history_value[slot][addr])
             return 1;
         end else if (value == history_value[slot][3 + addr - ADDR_WAVES]) begin
@@ -608,13 +593,9 @@ package dsr_model_pkg;
     endfunction
 
     function void issue_beat(dsr_wave w, longint clock_edge);
-      int beat_index = w.beats - w.remaining;
       w.remaining--;
-      if (ctrl[0]) begin
+      if (ctrl[0])
         counter[CNT_BEATS]++;
-        if (beat_index >= w.minimum)
-          counter[CNT_CONFLICT_BEATS]++;
-      end
       if (w.remaining == 0) begin
         foreach (progress[i])
           if (progress[i] == w) begin
@@ -647,6 +628,20 @@ package dsr_model_pkg;
 
       presented       = null;
       newest_read     = reads.size() > 0 ? reads[reads.size() - 1].present_edge : 0;
+
+      // RB_HIGH_WATER takes the occupancy after the previous edge, whatever
+      // COUNT_EN holds (interface specification, section 8)
+      if (buffer.size() > counter[CNT_RB_HIGH_WATER])
+        counter[CNT_RB_HIGH_WATER] = 32'(buffer.size());
+
+      // CONFLICT_BEATS adds all conflict beats of a wave accepted at edge e at
+      // edge e + 3, under COUNT_EN of the cycle that ends there
+      while (conflict_edge.size() > 0 && conflict_edge[0] <= clock_edge) begin
+        if (conflict_edge[0] == clock_edge && ctrl[0])
+          counter[CNT_CONFLICT_BEATS] += 32'(conflict_amount[0]);
+        void'(conflict_edge.pop_front());
+        void'(conflict_amount.pop_front());
+      end
 
       // Beat or write slot
       if (newcomer != null) begin
@@ -705,11 +700,6 @@ package dsr_model_pkg;
       if (presenting)
         outstanding++;
 
-      if (buffer.size() > high_water_always)
-        high_water_always = 7'(buffer.size());
-      if (ctrl[0] && buffer.size() > counter[CNT_RB_HIGH_WATER])
-        counter[CNT_RB_HIGH_WATER] = 32'(buffer.size());
-
       // Acceptances
       if (req_fire && accepted != null) begin
         evaluate(accepted);
@@ -730,8 +720,9 @@ package dsr_model_pkg;
             counter[CNT_PLANE_WAVES]++;
           if (mode_is_none(accepted.mode))
             counter[CNT_NONE_READS]++;
-          conflict_at_accept += 32'(accepted.conflict_beats());
         end
+        conflict_edge.push_back(clock_edge + CONFLICT_EDGES);
+        conflict_amount.push_back(accepted.conflict_beats());
       end
       if (wr_fire) begin
         tile_write(wr_bank, wr_row, wr_data, clock_edge);

@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/100fs
 // =============================================================================
 // tb_sueca_dsr.sv    Self-checking testbench of sueca_dsr
 // =============================================================================
@@ -17,9 +17,9 @@ module tb_sueca_dsr;
   string       test_name      = "workload";
   int          seed           = 1;
   real         core_period    = 1.0;
-  real         ring_period    = 5.03;
-  real         ring_offset    = 0.333;
-  real         reset_length   = 40.24;
+  real         ring_period    = 5.04;
+  real         ring_offset    = 0.31;
+  real         reset_length   = 40.32;
   longint      watchdog_limit = 300000;
   int          error_limit    = 200;
   int          error_printed  = 40;
@@ -66,37 +66,8 @@ module tb_sueca_dsr;
   logic         scan_en;
   logic         test_mode;
 
-  sueca_dsr dut (
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .ring_clk        (ring_clk),
-    .ring_rst_n      (ring_rst_n),
-    .req_valid       (req_valid),
-    .req_ready       (req_ready),
-    .req_wave        (req_wave),
-    .req_tile        (req_tile),
-    .req_lane_mask   (req_lane_mask),
-    .req_lane_pixel  (req_lane_pixel),
-    .req_lane_sample (req_lane_sample),
-    .res_valid       (res_valid),
-    .res_wave        (res_wave),
-    .res_depth       (res_depth),
-    .res_stencil     (res_stencil),
-    .res_credit      (res_credit),
-    .wr_valid        (wr_valid),
-    .wr_ready        (wr_ready),
-    .wr_bank         (wr_bank),
-    .wr_row          (wr_row),
-    .wr_data         (wr_data),
-    .ring_in_valid   (ring_in_valid),
-    .ring_in_data    (ring_in_data),
-    .ring_out_valid  (ring_out_valid),
-    .ring_out_data   (ring_out_data),
-    .scan_in         (scan_in),
-    .scan_out        (scan_out),
-    .scan_en         (scan_en),
-    .test_mode       (test_mode)
-  );
+  // Every port connects to the signal of its own name above
+  sueca_dsr dut (.*);
 
   // Defined inputs from time 0
   initial begin : inputs
@@ -126,12 +97,20 @@ module tb_sueca_dsr;
   // Clocks
   // ---------------------------------------------------------------------------
 
-  // Ring edges fall on picoseconds that are never a multiple of 5 and core
-  // edges on half nanoseconds. The two clocks never share an edge, which keeps
-  // the order of sampling at the ports well defined.
+  // Each clock has a period of its own, and every edge falls on a whole step
+  // of the time precision, 0.1 ps, so that each clock runs at exactly its
+  // period: 909 ps is two half periods of 4,545 steps. The ring clock starts
+  // half a lattice step away from the edges that the two clocks could share,
+  // so no ring edge ever meets a core edge, which keeps the order of sampling
+  // at the ports well defined.
+  localparam real STEP_NS = 0.0001;
+
+  longint core_half_steps = 5000;
+  longint ring_half_steps = 25200;
+
   initial begin : core_clock
     wait (options_ready);
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever #(real'(core_half_steps) * STEP_NS) core_clk = ~core_clk;
   end
 
   initial begin : ring_clock
@@ -139,11 +118,51 @@ module tb_sueca_dsr;
     #(ring_offset);
     forever begin
       ring_clk = 1;
-      #(ring_period / 2.0);
+      #(real'(ring_half_steps) * STEP_NS);
       ring_clk = 0;
-      #(ring_period / 2.0);
+      #(real'(ring_half_steps) * STEP_NS);
     end
   end
+
+  // Every rising edge of each clock comes exactly one period after the last
+  realtime core_rise = -1.0;
+  realtime ring_rise = -1.0;
+
+  function automatic void check_period(string name, realtime last, longint half_steps, real period);
+    if (last >= 0.0 && longint'(($realtime - last) / STEP_NS) != 2 * half_steps)
+      report.fail($sformatf("testbench: %s rose %0.4f ns after its last edge, period %0.4f ns",
+                            name, $realtime - last, period));
+  endfunction
+
+  always @(posedge core_clk) begin
+    check_period("core_clk", core_rise, core_half_steps, core_period);
+    core_rise = $realtime;
+  end
+
+  always @(posedge ring_clk) begin
+    check_period("ring_clk", ring_rise, ring_half_steps, ring_period);
+    ring_rise = $realtime;
+  end
+
+  // Half a period in steps of the time precision, 0 if it is not a whole
+  // number of them
+  function automatic longint half_period_steps(real period);
+    longint steps = longint'(period / STEP_NS / 2.0);
+    if (steps <= 0 || (real'(2 * steps) * STEP_NS - period) > 1.0e-9 ||
+        (period - real'(2 * steps) * STEP_NS) > 1.0e-9)
+      return 0;
+    return steps;
+  endfunction
+
+  function automatic longint common_divisor(longint a, longint b);
+    longint rest;
+    while (b != 0) begin
+      rest = a % b;
+      a    = b;
+      b    = rest;
+    end
+    return a;
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Run state
@@ -883,9 +902,11 @@ module tb_sueca_dsr;
     wait_core(hold_cycles);
 
     // Each wave in flight takes the buffer port as it finishes and costs a
-    // write cycle and a read cycle
-    backlog       = model.buffer.size() + model.reads.size() + 2 * model.in_flight;
+    // write cycle and a read cycle. The backlog is taken at the falling edge,
+    // because at the rising edge the monitor may not have stepped the model.
     credit_policy = CREDIT_AT_ONCE;
+    @(negedge core_clk);
+    backlog       = model.buffer.size() + model.reads.size() + 2 * model.in_flight;
     start         = cycle;
     wait_core(2);
     while (model.buffer.size() + model.reads.size() > 0 && cycle - start < 200)
@@ -1589,7 +1610,7 @@ module tb_sueca_dsr;
     ring_span = int'(ring_cycle - sent);
     report.note($sformatf("a ring access takes %0d ring cycles", ring_span));
 
-    for (int offset = 0; offset <= 5 * ring_span + 5; offset++)
+    for (int offset = 0; offset <= int'($ceil(real'(ring_span) * ring_period / core_period)) + 5; offset++)
       sweep_access(0, offset, offset);
     for (int offset = 0; offset <= ring_span + 2; offset++)
       sweep_access(1, offset, offset);
@@ -1711,12 +1732,14 @@ module tb_sueca_dsr;
   // ---------------------------------------------------------------------------
 
   initial begin : run
-    int   offset_ps;
+    longint lattice;
+    longint offset_steps;
     logic [31:0] value;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("ring_period_ns=%f", ring_period));
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("error_printed=%d", error_printed));
     void'($value$plusargs("trace_first=%d", trace_first));
@@ -1726,17 +1749,33 @@ module tb_sueca_dsr;
     report       = new(error_printed);
     model        = new(NUM_EVAL);
     stim         = new(rng, model);
-    offset_ps    = 5 * rng.range(20, 400) + 3;
-    ring_period  = 5.03 * core_period;
-    ring_offset  = real'(offset_ps) / 1000.0 * core_period;
-    reset_length = 8.0 * ring_period;
+
+    // The ring clock starts at 2% to 40% of its own period, half a step of
+    // the lattice of edges that both clocks could share away from it. Both
+    // resets last the specification's minimum of 8 ring cycles and 16 core
+    // cycles.
+    core_half_steps = half_period_steps(core_period);
+    ring_half_steps = half_period_steps(ring_period);
+    if (core_half_steps == 0 || ring_half_steps == 0) begin
+      report.fail($sformatf("testbench: the periods %0.6f and %0.6f ns are not whole numbers of %0.1f ps steps",
+                            core_period, ring_period, 2000.0 * STEP_NS));
+      core_half_steps = 5000;
+      ring_half_steps = 25200;
+    end
+    lattice = common_divisor(core_half_steps, ring_half_steps);
+    if (lattice < 2)
+      report.fail("testbench: the clocks share an edge at every step of the time precision");
+    offset_steps = lattice * longint'(rng.range(int'(2 * ring_half_steps / 50 / lattice) + 1,
+                                                int'(2 * ring_half_steps * 2 / 5 / lattice))) + lattice / 2;
+    ring_offset  = real'(offset_steps) * STEP_NS;
+    reset_length = 8.0 * ring_period > 16.0 * core_period ? 8.0 * ring_period : 16.0 * core_period;
     for (int i = 0; i < 64; i++)
       id_users[i] = 0;
     for (int i = 0; i < 32; i++)
       latency_histogram[i] = 0;
     $timeformat(-9, 3, "", 0);
-    $display("NOTE  test %s seed %0d core period %0.3f ns ring period %0.3f ns evaluators %0d",
-             test_name, seed, core_period, ring_period, NUM_EVAL);
+    $display("NOTE  test %s seed %0d core period %0.4f ns ring period %0.4f ns ring offset %0.4f ns evaluators %0d",
+             test_name, seed, core_period, ring_period, ring_offset, NUM_EVAL);
     if (model.self_check() != 0)
       report.fail("reference model self-check failed");
     options_ready = 1;
