@@ -166,7 +166,7 @@ define grade_classes
 	    --slack-max $(4) --label "$(5)" --out $(1)/classes.txt
 endef
 
-.PHONY: grade-baseline grade-classes grade-power grade-ir-estimate grade-power-selftest
+.PHONY: grade-baseline grade-classes grade-power grade-power-selftest
 
 grade-baseline:
 	$(call grade_classes,$(GRADE_DIR)/baseline,$(ECO_LAYOUT)/final.def,$(ECO_SIGNOFF_OUT)/parasitics/SS.spef,0,release 1.1 at 909 ps)
@@ -174,10 +174,11 @@ grade-baseline:
 grade-classes:
 	$(call grade_classes,$(GRADE_DIR)/classes,$(GRADE_LAYOUT)/final.def,$(GRADE_SIGNOFF_OUT)/parasitics/SS.spef,30,the grade)
 
-# The sign-off takes no power of the grade, whose workload runs ring_clk
-# faster than signed off (signoff/pending). The instance powers of that run
-# are read as they stand, beside those of release 1.1, and the drop is
-# estimated from them.
+# The sign-off gives each run's total power and drop. The instance powers of
+# the two workload runs, which have the same waves and ring period, are read
+# beside each other for what the totals do not show: the power of the SRAMs,
+# the clock tree and each kind of cell, the leakage by threshold voltage and
+# the energy per wave. Each sum must equal the sign-off's own total.
 GRADE_POWER_DIR  := $(GRADE_DIR)/power
 GRADE_POWER      = $(PYTHON) -B scripts/power_split.py \
                        --run "1.1=$(ECO_SIGNOFF_OUT)=signoff/sueca_dsr.limits.toml" \
@@ -187,20 +188,11 @@ grade-power:
 	@mkdir -p $(GRADE_POWER_DIR)
 	$(GRADE_POWER) --out $(GRADE_POWER_DIR)/power.txt --json $(GRADE_POWER_DIR)/power.json
 
-grade-ir-estimate: grade-power
-	$(PYTHON) -B scripts/ir_estimate.py --reference $(ECO_SIGNOFF_OUT)/report.json --powers $(GRADE_POWER_DIR)/power.json \
-	    --reference-label 1.1 --label grade --limit-pct 3
-
 # Release 1.1 read with the grade's stated SRAM power no longer sums to the
-# sign-off's own total, and a drop limit of 0.1% is not met.
+# sign-off's own total.
 grade-power-selftest: grade-power
 	@if $(PYTHON) -B scripts/power_split.py --run "1.1=$(ECO_SIGNOFF_OUT)=signoff/$(GRADE_NAME).limits.toml" \
 	        --out $(GRADE_POWER_DIR)/selftest.txt > $(GRADE_POWER_DIR)/selftest_sum.log 2>&1; then \
 	    echo "$@: a wrong SRAM power passed"; exit 1; \
 	fi
 	@grep "FAIL .* differs from the sign-off's" $(GRADE_POWER_DIR)/selftest_sum.log
-	@if $(PYTHON) -B scripts/ir_estimate.py --reference $(ECO_SIGNOFF_OUT)/report.json --powers $(GRADE_POWER_DIR)/power.json \
-	        --reference-label 1.1 --label grade --limit-pct 0.1 > $(GRADE_POWER_DIR)/selftest_drop.log 2>&1; then \
-	    echo "$@: a drop limit of 0.1% passed"; exit 1; \
-	fi
-	@grep -m 1 "FAIL VDD" $(GRADE_POWER_DIR)/selftest_drop.log

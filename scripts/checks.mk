@@ -55,13 +55,13 @@ ci-early: $(LAYOUT_DIR)/placed.def
 # The 1.1 GHz grade
 # ------------------------------------------------------------------------------
 
-# The bench of the patched copy runs once for release 1.1 and the grade, in
-# the ECO's step. The grade adds its lock and design description, its flow
-# through placement with the checks of that stage, equivalence and the early
-# sign-off of its constraints. The grade's names come from flow/grade.mk,
-# which scripts/signoff.mk includes after this file.
+# The grade runs the bench of the patched copy at its own core period, 909
+# ps, beside its lock and design description, then its flow through
+# placement with the checks of that stage, equivalence and the early sign-off
+# of its constraints. The grade's names come from flow/grade.mk, which
+# scripts/signoff.mk includes after this file.
 CI_GRADE_SIGNOFF   = signoff run $(GRADE_SIGNOFF_CONFIG) -j 8
-CI_GRADE_FUNCTION := lock,design
+CI_GRADE_FUNCTION := lock,design,bench
 
 .PHONY: ci-grade-function ci-grade-synth ci-grade-layout ci-grade-equivalence ci-grade-early
 

@@ -7,7 +7,7 @@
 # step runs, whatever the others give, and the run fails if any step failed.
 #
 #   signoff              make signoff: all three releases through the flow, the sign-off and the own checks
-#   release-bars         the sign-off command with --release, on the 1.1 GHz grade of release 1.2
+#   release-bars         the sign-off command with --release, on each of the three configurations
 #   handoff              make handoff: every view of release 1.0 into one folder, with a manifest
 #   check-handoff        the views read back and compared with the committed manifest
 #   handoff-selftest     each hand-off check seen to fail on a bad copy
@@ -19,18 +19,23 @@
 
 RELEASE_DIR     := build/release
 RELEASE_OUT     := build/signoff/release
-RELEASE_CONFIG  := $(GRADE_SIGNOFF_CONFIG)
+RELEASE_CONFIGS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG)
 RELEASE_STEPS   := signoff release-bars handoff check-handoff handoff-selftest eco-handoff eco-check-handoff \
                    grade-handoff grade-check-handoff grade-selftest
 
 # Verdict lines that a step must give: one for each configuration it judges
 RELEASE_VERDICTS_signoff      := 3
-RELEASE_VERDICTS_release-bars := 1
+RELEASE_VERDICTS_release-bars := 3
 
 .PHONY: release release-bars
 
+# One configuration at a time, each judged whatever the others give
 release-bars:
-	signoff run $(RELEASE_CONFIG) --release -j 8 --out $(RELEASE_OUT)
+	@status=0; \
+	for config in $(RELEASE_CONFIGS); do \
+	    signoff run $$config --release -j 8 --out $(RELEASE_OUT)/$$(basename $$config .toml) || status=1; \
+	done; \
+	exit $$status
 
 # The step "handoff-selftest" is check-handoff-selftest, and "grade-selftest"
 # grade-check-handoff-selftest. The sign-off exits
