@@ -270,13 +270,16 @@ The findings, their fixes and the runs that cover them are listed below.
        1 ps time step, so the ring delay calibration of ``+test=stalls``
        never sees every phase and the run fails.
      - medium
-     - None in this release: the testbench is frozen with the release 1.1
-       function. A later functional release gives the bench a ring period
-       of its own that stays at 5.0 ns. Until then the grade's sign-off
-       lists the affected items as open, and its power and drop are
-       estimates.
+     - Closed in release 1.2.1, a change of the bench alone. ring_clk has a
+       period of its own, 5.04 ns by default (``+ring_period_ns``), and the
+       bench's time step is 0.1 ps, so both clocks run at exactly their
+       periods. The ring offset and the reset lengths derive from the ring's
+       own period, and the ring calibration sees every phase: 25 at 1.0 ns
+       and 101 at 909 ps (testbench plan, section 2). Release 1.2's runs had
+       core_clk at 910 ps and ring_clk at 4.572 ns.
      - the grade's sign-off (bench, coverage, mutants, gatesim, power and
-       drop, all listed as open)
+       drop), SIGNOFF PASS in the release run of release 1.2.1
+       (``runs/release_1_2_1.rst``)
    * - G2
      - The interface specification gave no counting edge for RB_HIGH_WATER
        and did not say when a wave is in progress for CONFLICT_BEATS, so the
@@ -287,5 +290,8 @@ The findings, their fixes and the runs that cover them are listed below.
        edge e + 3 of its acceptance, and an occupancy reached at edge k is
        taken at edge k + 1. The outcome table states a write during the
        wave.
-     - a simulation probe of the released RTL; the frozen testbench still
-       accepts either reading (open)
+     - ``+test=stalls`` (timed reads and writes of both registers), in
+       release 1.2.1: the bench compares both by these rules alone, and
+       scratch RTL that counts either one cycle late fails it
+       (``runs/bench_1_2_1.rst``); release 1.0's bench compares them within
+       the read window only (testbench plan, section 4.3)

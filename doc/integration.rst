@@ -464,18 +464,18 @@ Mean core_clk arrival, func SS (3.2)    271.2 ps                    289.2 ps
 Early and late, func SS (3.2)           251.1 ps, 291.4 ps          267.5 ps, 310.8 ps
 Mean core_clk arrival, func FF (3.2)    158.3 ps                    169.7 ps
 Output pessimism, func SS and FF (3.2)  9.4 to 17.7, 5.2 to 10.6    9.0 to 13.7, 5.3 to 10.1
-Static drop, VDD and VSS (8)            0.600%, 0.591%              0.656%, 0.646% (estimate)
-Left to the GPU grid (8)                2.40%, 2.41%                2.34%, 2.35%
-Power on the workload (8)               64.93 mW                    70.99 mW (estimate)
+Static drop, VDD and VSS (8)            0.600%, 0.590%              0.600%, 0.499%
+Left to the GPU grid (8)                2.40%, 2.41%                2.40%, 2.50%
+Power on the workload (8)               64.92 mW                    70.90 mW
 Longest scan chain (10)                 1,158 flops, 11.58 us       1,135 flops, 11.35 us
 ======================================  ==========================  ==========================
 
-The grade's sign-off took no power and no drop, because the testbench ran
-its ring clock at 4.572 ns at that period (release notes, section 2.5). The
-power is read from the same workload run and the drop is scaled from release
-1.1, so leave room beside both. The SRAMs are counted at 3.3 mW for each
-256 x 128 and 2.2 mW for each 64 x 256, their stated power scaled to the
-clock.
+The power and drop of both columns are those of the sign-off with the
+testbench of release 1.2.1, whose workload runs ring_clk at 5.04 ns at both
+core periods (release notes, section 2.3). Release 1.2 gave the grade's
+power and drop as estimates, 70.99 mW and 0.656% and 0.646%; use the figures
+above. The SRAMs are counted at 3.3 mW for each 256 x 128 and 2.2 mW for
+each 64 x 256, their stated power scaled to the clock.
 
 =====  =======  ===========  ============
 Chain  Flops    Input        Output

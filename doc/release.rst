@@ -16,12 +16,117 @@ own 200 MHz clock. It is one flat hard block in ASAP7 at 1.0 GHz, 248.238 x
 166.320 um, with 42,083 synthesized cells (50,771 placed with buffers and
 hold cells in release 1.0, 51,171 in release 1.1) and eight SRAM macros, five
 256 x 128 and three 64 x 256. Release 1.2 adds a 1.1 GHz grade of release
-1.1 in the same outline, with 51,551 placed cells.
+1.1 in the same outline, with 51,551 placed cells. Release 1.2.1 changes the
+testbench alone, and with it the grade is signed off.
 
-2 Release 1.2
-=============
+2 Release 1.2.1
+===============
 
 2.1 Change
+----------
+
+Release 1.2.1 is a change of the testbench that closes the two items that
+release 1.2 left to it (section 3.5). The design, its layouts, netlists and
+hand-off views do not change. Three files change, and are frozen again as
+this release ships them: ``tb/tb_sueca_dsr.sv``, ``model/dsr_model_pkg.sv``
+and ``eco/stall_counters_bench.patch``. The bench's time precision in
+``design.json`` goes from 1 ps to 0.1 ps.
+
+* ring_clk has a period of its own, 5.04 ns by default and set by
+  ``+ring_period_ns``, and the core period is the sign-off's. Both clocks
+  run at exactly their periods at the 0.1 ps time step; release 1.2's runs
+  had core_clk at 910 ps and ring_clk at 4.572 ns. The ring offset and the
+  reset lengths follow from the ring's own period, and the ring delay
+  calibration of ``+test=stalls`` sees all 25 phases at 1.0 ns and all 101
+  at 909 ps. The testbench plan (``doc/test_plan.rst``), section 2, gives
+  the phase step and count that ensure this.
+* The model and the bench check CONFLICT_BEATS and RB_HIGH_WATER by the
+  rules of the interface specification, section 8, alone, and
+  ``+test=stalls`` reads and writes both at known edges. A copy of the RTL
+  that counts either one cycle late fails the bench.
+
+The run record "Release 1.2.1: a bench with clocks of their own"
+(``runs/bench_1_2_1.rst``) lists every check that changed. The sign-off of
+the grade now takes its power and drop, which replace the estimates of
+release 1.2, and ``make grade-ir-estimate`` is removed.
+
+2.2 Release
+-----------
+
+Release 1.2.1 is commit 065331e. The commits after it add the testbench
+plan, these notes and the run records, and change no file that a layout,
+its views or the bench is built from. The release run takes a fresh clone of
+that commit, with an empty home folder and no build folder, through ``make
+release``: ``make signoff`` on the three configurations, the sign-off command
+with ``--release`` on each of them, and the hand-off of the three releases
+with its checks. Its durations and verdicts are in the run record "Release
+1.2.1" (``runs/release_1_2_1.rst``).
+
+2.3 Results
+-----------
+
+The figures come from the sign-off of the three configurations with this
+release's bench (``runs/bench_1_2_1.rst``), whose records in
+``runs/signoff.csv`` were taken again where the bench moved a figure. Every
+figure of the layouts is that of release 1.2 (section 3.3) and of release
+1.1 (section 4.3).
+
+=================================  ====================  ====================
+Figure                             Release 1.1           Release 1.2 (grade)
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Bench runs, core and ring clock    12, 1.0 and 5.04 ns   12, 0.909 and 5.04 ns
+Ring phases calibrated             25                    101
+Lines and branches covered         628 of 628, 200       628 of 628, 200
+Mutants caught, all and control    30 of 30, 20 of 20    30 of 30, 20 of 20
+Power on the workload              64.92 mW              70.90 mW
+Leakage at TT, of it SLVT          1.072 mW, 27.8 uW     1.081 mW, 35.4 uW
+Energy per wave                    121.7 pJ              121.7 pJ
+Static drop, VDD and VSS           0.600%, 0.590%        0.600%, 0.499%
+=================================  ====================  ====================
+
+Release 1.0 gives SIGNOFF PASS as well, with 610 of 610 lines, 193 of 193
+branches, 30 of 30 mutants and 19 of 20 control mutants (the survivor of
+release 1.0, which a proof shows changes no output), 65.07 mW and a drop of
+0.605% and 0.595%.
+
+The grade's sign-off now takes its power and drop. Release 1.2 gave them as
+estimates from the ring clock at 4.572 ns: 70.99 mW, 0.12% above the sign-off's
+70.90 mW, and a drop of 0.656% and 0.646%, 9% and 30% above the sign-off's
+0.600% and 0.499%, since scaling release 1.1's drop by the power took no
+account of where the grade's current flows. The leakage by threshold voltage
+and the energy per wave come from ``make grade-power``, which reads the
+instance powers of both sign-off runs; both workloads run the ring clock at
+5.04 ns and carry the same 3,464 waves in the same core cycles. The grade's
+run is 46 core cycles (0.7%) longer, in the reset from power-up and the ring
+accesses, which the core period does not scale, and that idle time, about 2
+nJ of SRAM, clock and leakage power, is in its energy per wave.
+
+2.4 Views delivered
+-------------------
+
+The views of the three releases do not change. Their manifests
+(``runs/handoff_manifest.txt``, ``runs/handoff_manifest_1_1.txt`` and
+``runs/handoff_manifest_1_2.txt``) match hash for hash; the grade's commit
+lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
+
+2.5 Known and open
+------------------
+
+* Release 1.0's function has no ``+test=stalls``, so its bench compares
+  CONFLICT_BEATS and RB_HIGH_WATER exactly but within the read window, and a
+  count one cycle late passes there. The bench of releases 1.1 and 1.2
+  checks each at its edge (testbench plan, section 4.3).
+* The workload of the grade is 46 core cycles longer than that of release
+  1.1 (section 2.3).
+* The items of release 1.2 (section 3.5) stand, but for the two that this
+  release closes: the grade is signed off, with its power and drop, and the
+  bench reads CONFLICT_BEATS and RB_HIGH_WATER by one rule each.
+
+3 Release 1.2
+=============
+
+3.1 Change
 ----------
 
 Release 1.2 is a 1.1 GHz speed grade of release 1.1 for the shader core's
@@ -51,7 +156,7 @@ released RTL behaves. A picture of release 1.1 that marks the ECO's 400
 cells, its taps and the 572 nets routed again is
 ``doc/layout_eco_changes.png``.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 1.2 is commit 62f1b7f. The commits after it add the record of the
@@ -63,11 +168,11 @@ through ``make release``: ``make signoff`` (release 1.0, the ECO of release
 sign-off command with ``--release`` on the grade's configuration, and the
 hand-off of all three releases with its checks, in 81 min 34 s. Release 1.0
 and 1.1 gave SIGNOFF PASS and rebuilt byte for byte; the grade gave SIGNOFF
-OPEN, and the release bars refused its open items (section 2.5). Every
+OPEN, and the release bars refused its open items (section 3.5). Every
 hand-off and its checks passed. The durations and verdict lines are in the
 run record "Release 1.2" (``runs/release_1_2.rst``).
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -96,7 +201,7 @@ Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
 (1) Read from the instance powers of the grade's workload run, whose ring
 clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
 (``make grade-power``). The sign-off itself takes no power of the grade
-(section 2.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
+(section 3.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
 since the grid, its sources and the macros are the same
 (``make grade-ir-estimate``).
 
@@ -106,7 +211,7 @@ wires are its own. Both netlists of the grade are proved equal to the
 patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
 random cycles).
 
-2.4 Views delivered
+3.4 Views delivered
 -------------------
 
 ``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
@@ -116,7 +221,7 @@ hand-off check on them and finds the LEF pins and the pin order equal to
 those of release 1.0. The integration notes, section 13, say what differs
 for the top.
 
-2.5 Known and open
+3.5 Known and open
 ------------------
 
 * The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
@@ -128,18 +233,18 @@ for the top.
   check passes. The items are listed in ``signoff/pending`` (design review
   G1) until a functional release gives the testbench a ring period of its
   own.
-* The grade's power and drop are estimates (section 2.3).
+* The grade's power and drop are estimates (section 3.3).
 * The request inputs keep 14.3 ps at SS, the least of any path class.
 * The testbench still accepts either reading of RB_HIGH_WATER and
   CONFLICT_BEATS, which the interface specification now fixes.
-* The items of release 1.1 (section 3.5) stand for the grade too, with 7
+* The items of release 1.1 (section 4.5) stand for the grade too, with 7
   compare points settled by random cycles and outputs of the hand-off
   constraints 9.0 to 13.7 ps pessimistic at SS.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.1 adds two event counters to the register map, REQ_STALLS (0x18)
@@ -158,7 +263,7 @@ any of them. The run record "Release 1.1: stall counter ECO"
 (``runs/eco_release_1_1.rst``) describes the stages, what was rewired and
 why, and the figures.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 1.1 is commit 1bf54c1. The commits after it install ``patch`` in CI,
@@ -173,7 +278,7 @@ ECO configuration, ``make handoff`` and ``make check-handoff`` of release 1.0,
 eco-check-handoff``. Its durations and verdict lines are in the run record
 "Release 1.1" (``runs/release_1_1.rst``).
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -207,7 +312,7 @@ and 572 nets routed again, within the ECO's own bounds of 480 cells and 673
 nets. The ECO netlist is proved equal to the patched copy synthesized whole
 (equiv) and compared with the patched RTL (rtl).
 
-3.4 Views delivered
+4.4 Views delivered
 -------------------
 
 ``make eco-handoff`` writes the same 15 views as release 1.0 from the ECO
@@ -217,10 +322,10 @@ The LEF abstract and the pin order are unchanged from release 1.0; the GDS,
 netlist, SPEF, models and constraints are new. The integration notes, section
 12, list the figures that changed.
 
-3.5 Known and open
+4.5 Known and open
 ------------------
 
-The items of release 1.0 (section 4.4) stand, with these changes:
+The items of release 1.0 (section 5.4) stand, with these changes:
 
 * The control mutant in the lane decode is proved equivalent by an unbounded
   proof (``make check-older-slot``), so it is no longer open.
@@ -233,10 +338,10 @@ The items of release 1.0 (section 4.4) stand, with these changes:
 * The sign-off's comparison with the RTL settles 13 of 29,413 compare points
   of the ECO netlist by random cycles (bits of u_lane_decode.fresh_raw_count).
 
-4 Release 1.0
+5 Release 1.0
 =============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
@@ -253,7 +358,7 @@ the sign-off command with ``--release``, ``make handoff``, ``make
 check-handoff`` and ``make check-handoff-selftest``. Its durations and the
 lines of both verdicts are in the run record "Release 1.0" (``runs/release.rst``).
 
-4.2 Targets and results
+5.2 Targets and results
 -----------------------
 
 The figures come from the whole sign-off of the release run, which equal
@@ -283,7 +388,7 @@ Coverage and mutants                                           90%, 85% and 70% 
 Power on the workload                                          reported                                    65.08 mW (43.68 mW SRAMs)
 =============================================================  ==========================================  ======================================
 
-4.3 Views delivered
+5.3 Views delivered
 -------------------
 
 ``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF
@@ -296,7 +401,7 @@ with it. No view carries a write date. The Sueca-DSR Integration Notes say
 how each view is used, which model serves which check, and how the top times
 the crossings and the resets.
 
-4.4 Known and open at release 1.0
+5.4 Known and open at release 1.0
 ---------------------------------
 
 * The SRAMs have a typical-only Liberty and no layout. Every timing and power

@@ -188,6 +188,13 @@ netlists pass every other run, the netlists are proved equal to the patched
 RTL, and that RTL passes ``+test=stalls`` at 1.0 ns in the sign-off of
 release 1.1.
 
+Release 1.2.1 gave the testbench a ring period of its own, 5.04 ns, and a
+0.1 ps time step (``runs/bench_1_2_1.rst``). With it every item above
+passes on the same layout: the bench at 909 ps with the calibration of
+``+test=stalls`` over all 101 phases, coverage of 628 of 628 lines and 200
+of 200 branches, 30 of 30 and 20 of 20 mutants, the gate simulations of both
+netlists, the power and the drop. ``signoff/pending`` is empty.
+
 The own checks on the grade's layout all pass (``make grade-checks``):
 
 .. code-block:: text
@@ -205,21 +212,23 @@ The own checks on the grade's layout all pass (``make grade-checks``):
 6 Power
 =======
 
-The sign-off took no power of the grade (section 5), but its power step
-wrote each instance's power from the workload run at 909 ps. ``make
-grade-power`` sums those, adds the SRAMs' stated power (3.3 and 2.2 mW), and
-sets them beside release 1.1, whose sum equals the sign-off's own total. The
-grade's figures are estimates: its ring domain, a few hundred flops, ran 9%
-fast.
+Release 1.2's sign-off took no power of the grade (section 5), and its
+figures were estimates read from a workload whose ring clock ran at 4.572
+ns. With the bench of release 1.2.1 the sign-off takes the grade's power and
+drop, on a workload with ring_clk at 5.04 ns, the same as release 1.1's. The
+figures below are those of ``make signoff`` with that bench (commit
+2ddd399). ``make grade-power`` reads the instance powers of both runs, adds
+the SRAMs' stated power (3.3 and 2.2 mW for the grade) and checks that each
+sum equals the sign-off's own total.
 
 .. code-block:: text
 
    Figure                                 1.1         grade
-   Core and ring clock (ns)       1.000/5.030   0.909/4.572
-   Total power (mW)                     64.93         70.99
-     as the sign-off gave it            64.93          none
-   SRAM estimate (mW)                   43.68         47.95
-   Clock tree and gates (mW)             3.86          4.18
+   Core and ring clock (ns)       1.000/5.040   0.909/5.040
+   Total power (mW)                     64.92         70.90
+     as the sign-off gave it            64.92         70.90
+   SRAM estimate (mW)                   43.68         47.97
+   Clock tree and gates (mW)             3.86          4.17
    Leakage at TT (mW)                   1.072         1.081
      of it RVT (uW)                       5.5           5.1
      of it LVT (uW)                       7.2           9.2
@@ -228,10 +237,10 @@ fast.
    RVT cells                            41848         39428
    LVT cells                             6594          9022
    SLVT cells                            2729          3101
-   Workload (ns)                       6491.5        5910.0
-   Workload energy (nJ)                 421.5         419.5
+   Workload (ns)                       6494.5        5945.3
+   Workload energy (nJ)                 421.6         421.5
    Waves returned                        3464          3464
-   Energy per wave (pJ)                 121.7         121.1
+   Energy per wave (pJ)                 121.7         121.7
 
    SLVT cells and their leakage at TT by what made them
    Kind                             1.1 cells   grade cells        1.1 uW      grade uW
@@ -241,20 +250,48 @@ fast.
    port buffers                            17           132           0.2           1.0
    hold repair                              2             0           0.1           0.0
 
-The grade draws 9.3% more power for 10% more waves per second, so the energy
-per wave stays at 121 pJ. The grade has 372 more SLVT cells than release
-1.1: 207 more flops and clock gates, 115 more port buffers and 153 more
-repair cells, while synthesis itself used 101 fewer. They cost 7.6 uW of
-leakage at TT, 0.7% of the block's leakage, which the SRAMs dominate. ``make grade-ir-estimate`` scales the signed-off
-drop of release 1.1 by the power ratio, since the grid, its sources and the
-macros are the same: 0.656% on VDD and 0.646% on VSS against 3%. How the
-current spreads over the grid is not estimated.
+   Static drop (sign-off)          VDD            VSS
+   release 1.1                     0.59957 %      0.59029 %
+   grade                           0.59971 %      0.49857 %, limit 3 %
+
+Both workloads carry the same 3,464 waves, with the core traffic in the same
+cycles. The grade's run has 6,540 cycles against 6,494: the reset from
+power-up (40.32 ns) and the ring accesses at the start and the end take a
+fixed time, which is more cycles at 909 ps. Those 46 cycles, 41.8 ns with
+the SRAMs' stated power, the clock and the leakage, about 2 nJ, are in the
+grade's energy per wave; without them it would be about 0.6 pJ lower.
+
+The grade draws 9.2% more power for 10% more waves per second. It has 372
+more SLVT cells than release 1.1: 207 more flops and clock gates, 115 more
+port buffers and 153 more repair cells, while synthesis itself used 101
+fewer. They cost 7.6 uW of leakage at TT, 0.7% of the block's leakage,
+which the SRAMs dominate.
+
+The estimates of release 1.2 against the sign-off:
+
+.. code-block:: text
+
+   Figure               estimate (1.2)   sign-off (1.2.1)   estimate off by
+   Total power          70.99 mW         70.90 mW           +0.12%
+   Energy per wave      121.1 pJ         121.7 pJ           -0.5%
+   Drop, VDD            0.656 %          0.600 %            +9%
+   Drop, VSS            0.646 %          0.499 %            +30%
+
+The power estimate summed the same instance powers of a run whose ring
+domain ran 9% fast, so it came within 0.12%. Its energy per wave took a
+workload of 6,494 cycles, with the ring accesses scaled by the core period,
+so it was lower by the idle time above. The drop estimate scaled release
+1.1's drop by the power, but the grade's cells and current lie elsewhere:
+its worst VDD point moved from (92.3, 96.4) to (92.5, 81.3) um and its
+worst VSS point from a clock buffer at (164.5, 129.6) um to a cell at
+(70.5, 101.5) um. Why the VSS drop fell was not analysed. ``make
+grade-ir-estimate`` is removed, since the sign-off gives the drop. ``make
+grade-power`` stays, because the sign-off gives no split by threshold
+voltage or kind of cell and no energy per wave.
 
 7 Open
 ======
 
-* The grade is not signed off: the sign-off is OPEN on the items of section
-  5, which need a testbench with a ring clock period of its own.
-* Power and drop of the grade are estimates, read from a run whose ring
-  clock was 9% fast and scaled from release 1.1.
+* The grade's workload is 46 core cycles longer than release 1.1's
+  (section 6).
 * The request inputs keep 14.3 ps at SS, the least margin of any class.

@@ -106,7 +106,7 @@ and left the layout as it was at d9d72cb.
 The N/A checks have nothing to judge: no frozen start, no committed views to
 rebuild, no antenna rules in the kit, no hardened block and no project fault
 list. The sign-off's notes that bound what it judged are listed in the
-release notes, section 5: the SRAMs' typical-only views, DRC on a fifth of
-the die's windows, and 10 compare points of the RTL comparison settled by
-random cycles. No top level was built, so the views were read back only by
+release notes, in the section on release 1.0 that lists what is known and
+open: the SRAMs' typical-only views, DRC on a fifth of the die's windows, and
+10 compare points of the RTL comparison settled by random cycles. No top level was built, so the views were read back only by
 the block's own checks.

@@ -45,6 +45,9 @@ grade_1100.rst           (9)         grade, run 2      +19.5 (6)  0       +0.7 (
 grade_1100.rst           a04b840     grade, run 3      +16.5 (6)  0       +8.5 (6)     0           0      ECO hold margin 5 ps, 51,551 cells
 signoff.csv              a04b840     grade sign-off    +14.3      0       +8.2         0           0      7,678 um2, 48.4%, OPEN (8)
 release_1_2.rst          62f1b7f     release 1.2       +14.3      0       +8.2         0           0      7,678 um2, 48.4%, OPEN (8)
+bench_1_2_1.rst          2ddd399     sign-off, 1.0     +45.2      0       +11.0        0           0      bench of release 1.2.1 (10)
+bench_1_2_1.rst          2ddd399     sign-off, ECO     +45.2      0       +11.0        0           0      bench of release 1.2.1 (10)
+bench_1_2_1.rst          2ddd399     grade sign-off    +14.3      0       +8.2         0           0      bench of release 1.2.1 (10)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -67,6 +70,10 @@ The marks in the table are explained below.
 * (9) Uncommitted steps toward a04b840: run 1 without the pins of release
   1.0 and with no hold margin in the ECO stage, run 2 with the pins and no
   hold margin.
+* (10) ``make signoff`` with the testbench of release 1.2.1 on the layouts
+  above: SIGNOFF PASS for release 1.0 and 1.1, and every check of the grade
+  passed but the record, which held no power until the bench and power
+  figures were recorded again (``--only bench,power --record``).
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -81,7 +88,10 @@ its layout at commit cc82eb4, and the row of release_1_1.rst is ``make
 release`` from a clean checkout of release 1.1, which matched both records.
 The record of the 1.1 GHz grade (name ``sueca_dsr_1100``) was taken on its
 layout at commit a04b840, and the row of release_1_2.rst is ``make release``
-from a clean checkout of release 1.2, which matched all three records.
+from a clean checkout of release 1.2, which matched all three records. With
+the testbench of release 1.2.1 the bench and power figures of all three
+records were taken again at commit 2ddd399, the grade's power for the first
+time.
 
 2 RTL freeze
 ============

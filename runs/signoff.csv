@@ -1,5 +1,5 @@
 name,figure,value
-sueca_dsr,bench_cycles,6421
+sueca_dsr,bench_cycles,6424
 sueca_dsr,bench_delta_waves_per_cycle,1
 sueca_dsr,bench_latency_cycles,10
 sueca_dsr,bench_plane_evaluators,8
@@ -14,12 +14,12 @@ sueca_dsr,hold_slack_ns,0.010965
 sueca_dsr,max_delays_ns,1
 sueca_dsr,period_ns,1
 sueca_dsr,plane_rate_vs_evaluators,1.005
-sueca_dsr,power_mw,65.0805
+sueca_dsr,power_mw,65.0721
 sueca_dsr,setup_slack_ns,0.045238
 sueca_dsr,synth_cells,42083
 sueca_dsr,timed_endpoints,49427
 sueca_dsr,wire_length_um,612874
-sueca_dsr_1100,bench_cycles,6494
+sueca_dsr_1100,bench_cycles,6540
 sueca_dsr_1100,bench_delta_waves_per_cycle,1
 sueca_dsr_1100,bench_latency_cycles,10
 sueca_dsr_1100,bench_plane_evaluators,8
@@ -34,11 +34,12 @@ sueca_dsr_1100,hold_slack_ns,0.008163
 sueca_dsr_1100,max_delays_ns,0.909
 sueca_dsr_1100,period_ns,0.909
 sueca_dsr_1100,plane_rate_vs_evaluators,1.005
+sueca_dsr_1100,power_mw,70.9027
 sueca_dsr_1100,setup_slack_ns,0.014281
 sueca_dsr_1100,synth_cells,43564
 sueca_dsr_1100,timed_endpoints,49763
 sueca_dsr_1100,wire_length_um,603441
-sueca_dsr_eco,bench_cycles,6491
+sueca_dsr_eco,bench_cycles,6494
 sueca_dsr_eco,bench_delta_waves_per_cycle,1
 sueca_dsr_eco,bench_latency_cycles,10
 sueca_dsr_eco,bench_plane_evaluators,8
@@ -53,7 +54,7 @@ sueca_dsr_eco,hold_slack_ns,0.010965
 sueca_dsr_eco,max_delays_ns,1
 sueca_dsr_eco,period_ns,1
 sueca_dsr_eco,plane_rate_vs_evaluators,1.005
-sueca_dsr_eco,power_mw,64.9322
+sueca_dsr_eco,power_mw,64.924
 sueca_dsr_eco,setup_slack_ns,0.045238
 sueca_dsr_eco,synth_cells,41944
 sueca_dsr_eco,timed_endpoints,49763

@@ -1,0 +1,226 @@
+==============================
+Sueca-DSR Testbench Plan
+==============================
+
+This plan describes the self-checking testbench of Sueca-DSR: what each run
+drives and checks, how its two clocks are made, and how the register counters
+are compared with the reference model. The architecture and the interfaces
+are those of the Sueca-DSR specification and the Sueca-DSR interface
+specification, which this plan cites by section number.
+
+1 Parts
+=======
+
+==================================  ===============================================================
+File                                Content
+==================================  ===============================================================
+``tb/tb_sueca_dsr.sv``              bench top: clocks, resets, drivers, monitors, ring master, runs
+``model/dsr_model_pkg.sv``          reference model, stepped once per core_clk rising edge
+``tb/dsr_stim_pkg.sv``              stimulus: tiles, waves, tile writes and the random generator
+``eco/stall_counters_bench.patch``  releases 1.1 and 1.2: REQ_STALLS, WR_STALLS, the ring timing
+                                    and ``+test=stalls``
+==================================  ===============================================================
+
+The design stands once, as ``dut``, and every port connects to the bench
+signal of its own name. The sign-off runs the bench from each entry of the
+design description's plusargs on the RTL, on the synthesized and on the routed
+netlist, with line and branch coverage and with drawn mutants. Release 1.0 has
+eleven runs; releases 1.1 and 1.2 add ``+test=stalls``, twelve in all. A run
+passes when its last line is ``BENCH PASS``. Every run has a watchdog of
+300,000 core cycles.
+
+2 Clocks and resets
+===================
+
+2.1 Periods
+-----------
+
+The core period comes from ``+period_ns``, which the sign-off passes as the
+period of the configuration's core_clk: 1.0 ns for releases 1.0 and 1.1 and
+0.909 ns for the 1.1 GHz grade. The ring period has a plusarg of its own,
+``+ring_period_ns``, and its default is 5.04 ns, 0.8% above the 5.0 ns of the
+specification, section 2.1. Neither period depends on the other.
+
+The bench's time precision is 0.1 ps, and each clock's half period is a whole
+number of steps: 5,000 steps at 1.0 ns, 4,545 at 909 ps and 25,200 for the
+ring. Each clock therefore runs at exactly its period. The bench fails a
+period that is not a whole number of 0.2 ps, and checks every rising edge of
+each clock against its period.
+
+Release 1.2's runs had a 1 ps precision, and the bench then derived the ring
+period from the core period (5.03 core periods). The half period of 454.5 ps
+was rounded to 455 ps, so core_clk ran at 910 ps (the sign-off's probe read
+0.910000 ns), and ring_clk at 4.572 ns.
+
+2.2 Ring offset
+---------------
+
+Edges of the two clocks could meet only on the lattice of the greatest common
+divisor of the two half periods: 200 steps (20 ps) at 1.0 ns and 45 steps
+(4.5 ps) at 909 ps. The ring clock starts at a random multiple of that lattice
+step between 2% and 40% of the ring period, plus half a step. No ring edge
+then meets a core edge: each lies at least 10 ps (1.0 ns) or 2.2 ps (909 ps)
+from the nearest one, which keeps the order of sampling at the ports well
+defined. The offset changes with the seed, and the bench fails if the two
+periods leave no lattice.
+
+2.3 Phase step and count
+------------------------
+
+The phase of a ring edge is its distance from the last core_clk rising edge.
+From one ring edge to the next it moves by the ring period modulo the core
+period, and it takes (core period) / gcd(ring period, core period) distinct
+values before the pattern repeats.
+
+==========  ===========  ==========  ===============  ==========  ===========================
+Core        Ring         Phase step  gcd              Phases      Pattern repeats after
+==========  ===========  ==========  ===============  ==========  ===========================
+1000 ps     5040 ps      40 ps       40 ps            25          25 ring cycles, 126 core
+909 ps      5040 ps      495 ps      9 ps             101         101 ring cycles, 560 core
+==========  ===========  ==========  ===============  ==========  ===========================
+
+The ring period is no whole multiple of either core period, and the phase
+walks through the whole core cycle, 40 ps or 9 ps apart.
+
+``+test=stalls`` measures, for each phase, the delay from the ring edge that
+brings a word to the core cycle in which the node performs it (section 4.2).
+It measures one phase that has no delay yet per read, up to 300 reads, and is
+complete when the phases of the next 198 ring edges all have one. The
+phases repeat every 25 or 101 ring edges, so any 198 consecutive edges hold
+every phase, and the calibration ends once all 25 or 101 are measured,
+within its 300 reads. A timed access is sent only on an edge whose phase is
+measured. The runs of this release measured 25 phases at 1.0 ns and 101 at
+909 ps, with delays of 8 to 9 core cycles at both.
+
+With a core period of 909 ps, a phase count of at most 101 needs a ring
+period that is a multiple of 9 ps, since 909 = 9 x 101; 5.04 ns is 560 x 9 ps
+and 126 x 40 ps. On the 0.2 ps grid within 1% of 5.0 ns, only 4.95 ns, at
+the 1% bound, gives as few phases at both core periods. Release 1.2's 4.572
+ns against 910 ps gave a step of 22 ps and 455 phases, more than the 300
+reads, and the calibration failed.
+
+2.4 Resets
+----------
+
+The specification, section 2.3, asks for at least 16 core_clk cycles and at
+least 8 ring_clk cycles on each reset pin. A core reset and the reset from
+power-up last the longer of 8 ring periods and 16 core periods, 40.32 ns at
+both core periods (16 core periods are 16 or 14.5 ns). A ring reset alone,
+and both together, last 8 ring cycles counted on the ring clock.
+
+3 Runs
+======
+
+=====================  ==========================================================================
+Run                    Drives and checks
+=====================  ==========================================================================
+``test=workload``      sustained streams of each tile mode, throughput and latency figures,
+                       light waves behind plane, RAW_S and conflict waves, credit gaps
+``test=conflict``      bank conflicts and the issue order of two waves in progress
+``test=writes``        tile writes interleaved with requests on the same tiles, both interfaces
+                       loaded so that requests and writes alternate
+``test=credits``       credit gaps, a full return buffer and its drain, spurious credits, small
+                       credit counts, bypass disabled, a consumer larger than the buffer
+``test=modes``         every tile mode, inactive lanes, plane arithmetic, reserved modes,
+                       every mode table entry
+``test=ring``          reset values, every register written and read back, words for other
+                       nodes, counting disabled and enabled in traffic, every counter's wrap
+``test=core_reset``    core reset alone, tile writes caught by it
+``test=ring_reset``    ring reset alone
+``test=reset_sweep``   each reset at its minimum length in every cycle of a ring access, and
+                       test_mode holding both resets inactive
+``test=random``        random mix of requests, writes, credits, ring words and resets, seeds 1
+                       and 2
+``test=stalls``        releases 1.1 and 1.2: ring calibration, timed register accesses,
+                       REQ_STALLS and WR_STALLS, CONFLICT_BEATS and RB_HIGH_WATER at their
+                       edges
+=====================  ==========================================================================
+
+Every run compares each result lane with the model, the ready outputs with the
+model in every cycle, and every register read with the model. The sweep of a
+core reset over a ring access spans the access's ring cycles converted to core
+cycles with the two periods, plus five.
+
+4 Register checks
+=================
+
+4.1 The model's registers
+-------------------------
+
+The model keeps the value of every register after each of the last 2,048
+core edges. CONFLICT_BEATS and RB_HIGH_WATER follow the interface
+specification, section 8, with no alternative:
+
+* CONFLICT_BEATS adds all conflict beats of a wave accepted at edge e at edge
+  e + 3, if COUNT_EN is 1 in the cycle that ends there. A write of
+  CONFLICT_BEATS performed in that cycle wins over the addition.
+* RB_HIGH_WATER takes the return buffer occupancy after edge k at edge k + 1
+  when it is above the register's value after edge k, whatever COUNT_EN
+  holds. A write performed in the cycle that ends at edge c loads at edge c
+  and wins over the occupancy after edge c - 1.
+
+In release 1.0's model the other event counters count at the event's edge,
+which the read window below covers. The model of releases 1.1 and 1.2 counts
+every counter at the edge that the interface specification, section 8, gives.
+
+4.2 Reads in a window and timed accesses
+----------------------------------------
+
+The core cycle in which a ring access is performed depends on the phase of
+the two clocks. A plain read passes when the value equals the model's value
+after some core edge from the one before the word entered the node to the
+one at which the answer left it.
+
+``+test=stalls`` first calibrates that delay for every phase on reads of
+WAVES under a stream of one-beat waves, where WAVES changes at every edge
+(section 2.3). A timed access is then performed in a known cycle: a timed
+read must return exactly the model's value after the edge before that cycle,
+and a timed write is placed in the model at the edge that ends it. Timed
+accesses read and write REQ_STALLS, WR_STALLS, CONFLICT_BEATS, RB_HIGH_WATER
+and every other event counter in traffic, and change COUNT_EN there.
+
+The run fails unless each of these cases occurs at least once:
+
+* a write of each stall counter meets a stall of that counter, and COUNT_EN
+  changes beside a stall of each;
+* COUNT_EN changes in the cycle of a CONFLICT_BEATS addition and in the cycle
+  before one, and a write of CONFLICT_BEATS meets an addition;
+* a write of RB_HIGH_WATER meets a rise, and RB_HIGH_WATER rises while
+  COUNT_EN is 0 (one of four buffer fills runs with COUNT_EN at 0);
+* CONFLICT_BEATS and RB_HIGH_WATER are each read in the cycle right after
+  they changed, so that a count one edge late returns the earlier value;
+* a tile write loses its turn to a request.
+
+A scratch copy of the RTL whose CONFLICT_BEATS counts one cycle late, one
+whose RB_HIGH_WATER takes the occupancy one cycle late, and one whose
+RB_HIGH_WATER stops while COUNT_EN is 0 each fail ``+test=stalls`` at 1.0 ns
+and at 909 ps (``runs/bench_1_2_1.rst``).
+
+4.3 Known weakness
+------------------
+
+Release 1.0's function has no ``+test=stalls`` and so no timed access. Its
+bench compares CONFLICT_BEATS and RB_HIGH_WATER exactly, but at an edge
+within the read window, so a count one cycle late passes there: the scratch
+copies above pass all eleven runs of release 1.0's bench at both periods. The
+edge of each counter is checked by the bench of releases 1.1 and 1.2.
+
+5 Figures
+=========
+
+The sign-off's bench, coverage and mutant checks of this release's run give
+the figures below (``runs/bench_1_2_1.rst``).
+
+======================  ==================  ==================  ====================
+Figure                  Release 1.0         Release 1.1         1.1 GHz grade
+======================  ==================  ==================  ====================
+Runs                    11, all pass        12, all pass        12, all pass
+Lines covered           610 of 610          628 of 628          628 of 628
+Branches covered        193 of 193          200 of 200          200 of 200
+Mutants, all            30 of 30            30 of 30            30 of 30
+Mutants, control        19 of 20            20 of 20            20 of 20
+======================  ==================  ==================  ====================
+
+The surviving control mutant of release 1.0 holds older_slot at 0 in the lane
+decode. A formal proof shows that it changes no output (``make
+check-older-slot``, ``runs/formal_older_slot.rst``).

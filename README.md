@@ -16,12 +16,15 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.2 is commit 62f1b7f, a 1.1 GHz grade of release 1.1: the same
-function built anew from synthesis to GDS with core_clk at 909 ps, in the
-outline and with the pins of release 1.0
-([doc/layout_grade.png](doc/layout_grade.png) is its routed layout). It is not
-signed off: its sign-off is OPEN on the frozen testbench, which runs the ring
-clock faster than specified at that period (see Status). Release 1.1 is commit
+Release 1.2.1 is commit 065331e, a change of the testbench alone: its ring
+clock has a period of its own, both clocks run at exactly their periods, and
+CONFLICT_BEATS and RB_HIGH_WATER are checked by one rule each. With it the
+1.1 GHz grade of release 1.2 gives SIGNOFF PASS, and so do releases 1.0 and
+1.1; no layout, netlist or view changes. The testbench is described in
+`doc/test_plan.rst`. Release 1.2 is commit 62f1b7f, a 1.1 GHz grade of
+release 1.1: the same function built anew from synthesis to GDS with
+core_clk at 909 ps, in the outline and with the pins of release 1.0
+([doc/layout_grade.png](doc/layout_grade.png) is its routed layout). Release 1.1 is commit
 1bf54c1, an ECO on the routed layout of release 1.0 that adds two back-pressure
 counters, REQ_STALLS and WR_STALLS, to the register map
 ([doc/layout_eco.png](doc/layout_eco.png) is its routed layout,
@@ -30,6 +33,12 @@ nets). Release 1.0 is commit 7887cb6. All three are described in the release
 notes, `doc/release.rst`.
 
 ## Targets and results
+
+The bench figures below (coverage, mutants, power and drop, the workload
+figures) are those of the sign-off with the bench of release 1.2.1, commit
+2ddd399, run by `make signoff` on the three configurations and recorded in
+`runs/signoff.csv` (`runs/bench_1_2_1.rst`). Every figure of the layouts is
+that of the release runs below, since no layout changed.
 
 The figures below come from the release run of release 1.1, commit 1bf54c1
 (`runs/release_1_1.rst`): a clean checkout taken through `make release`, which
@@ -50,7 +59,7 @@ Liberty and are estimates.
 |---|---|---|---|---|
 | core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) |
-| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed; the bench runs ring_clk at 4.572 ns (open) |
+| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed |
 | Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps |
 | Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS |
 | Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same |
@@ -59,20 +68,20 @@ Liberty and are estimates.
 | SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% |
 | Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed |
 | Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.66% VDD, 0.65% VSS, an estimate (open) |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs) |
 | Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same |
 | Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes |
 | Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed: 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed |
 | DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same |
-| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | not run at 909 ps (open); the same bench and RTL as release 1.1 |
-| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 71.0 mW, 48.0 mW and 4.2 mW, an estimate (open); 121.1 pJ per wave against 121.7 pJ |
+| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | 100%, 100% and 100%, at 909 ps |
+| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 70.9 mW, 48.0 mW and 4.2 mW; 121.7 pJ per wave, as release 1.1 |
 
 The hold cells of release 1.0 number 1,683, down from 2,300 on the first
 signed-off layout, and the clock latency of every register group is printed by
 `make report-clock-groups` (and by `make signoff`). The ECO adds 4 hold cells.
-The grade's power and drop are read from the instance powers of its
-workload run and scaled from release 1.1 (`make grade-power`, `make
-grade-ir-estimate`), because its sign-off takes neither.
+The grade's power and drop are the sign-off's, on a workload with the ring
+clock at 5.04 ns as for release 1.1; `make grade-power` splits both runs'
+power by cell kind and threshold voltage and gives the energy per wave.
 
 ## Status
 
@@ -82,18 +91,34 @@ routed release 1.0 database, with their RTL change as a patch in `eco/`.
 
 Closed:
 
+- Release 1.2.1, the testbench (`runs/bench_1_2_1.rst`, `doc/test_plan.rst`):
+  ring_clk has a period of its own (5.04 ns, `+ring_period_ns`), the time
+  step is 0.1 ps so that 909 ps runs at 909 ps (release 1.2's runs had
+  910 ps), the ring offset and resets follow from the ring's period, and the
+  ring calibration of `+test=stalls` sees all 25 phases at 1.0 ns and all
+  101 at 909 ps. CONFLICT_BEATS and RB_HIGH_WATER are compared by the rules
+  of the interface specification, section 8, alone, and `+test=stalls`
+  reads and writes both at known edges; scratch RTL that counts either one
+  cycle late, or stops RB_HIGH_WATER with COUNT_EN, fails it. `make signoff`
+  with this bench gave SIGNOFF PASS for release 1.0 and 1.1 and passed every
+  check of the grade, its bench, coverage (100%), mutants (30 of 30, 20 of
+  20), gate simulations, power and drop included; its record lacked the
+  power, which was then recorded with the figures that the bench moved.
+  `signoff/pending` is empty. The release run of commit 065331e repeats the
+  three sign-offs with `--release` (`runs/release_1_2_1.rst`).
 - Release 1.2: a clean checkout of commit 62f1b7f with an empty home folder
   went through `make release` in 81 min 34 s (`runs/release_1_2.rst`).
   `make signoff` gave SIGNOFF PASS for release 1.0 and 1.1, both rebuilt byte
   for byte, with every own check passing, and SIGNOFF OPEN for the grade,
   whose own checks all passed; the release bars on the grade refused its
-  open items (see Open). The hand-off of all three releases and every
+  open items, which release 1.2.1 closed. The hand-off of all three releases and every
   hand-off check passed, each against its own manifest.
 - The 1.1 GHz grade (`make grade-layout`, `runs/grade_1100.rst`): the
   patched copy of release 1.1 synthesized at 909 ps and laid out by the flow
   of release 1.0 with the grade's constraints and settings, in the outline
   and with the pins of release 1.0. Its whole sign-off
-  (`signoff/sueca_dsr_1100.toml`) passes every check of the layout: setup
+  (`signoff/sueca_dsr_1100.toml`) passes with the bench of release 1.2.1,
+  and every check of the layout: setup
   +14.3 ps and hold +8.2 ps at 909 ps, clocks, crossings, equivalence of both
   netlists with the patched RTL, the frozen ports, pins, pin order and
   outline, DRC, LVS and routing. Every own check passes on its layout, its
@@ -105,7 +130,8 @@ Closed:
   1.0 GHz block in the specification, section 14.2.
 - The interface specification, section 8, states the counting edge of
   RB_HIGH_WATER and when a wave is in progress for CONFLICT_BEATS, as the
-  released RTL behaves.
+  released RTL behaves, and the bench of release 1.2.1 checks both by those
+  rules alone.
 - Release 1.1: a clean checkout of commit 1bf54c1 with an empty home folder
   went through `make release`: `make signoff` gave SIGNOFF PASS for release
   1.0 and for the ECO, with every own check of both passing, the sign-off
@@ -180,15 +206,14 @@ Closed:
 
 Open:
 
-- The 1.1 GHz grade is not signed off. Its sign-off is OPEN on the frozen
-  testbench, which runs ring_clk at 5.03 core periods: 4.572 ns at 909 ps,
-  faster than its 5.0 ns, and its ring delay calibration fails in
-  `+test=stalls` there, on the RTL and both netlists. Coverage and mutants
-  cannot run while that run fails, and power and drop take no workload with
-  a ring clock faster than signed off. The items stand in `signoff/pending`;
-  the grade's power and drop are estimates, read from the workload run's
-  instance powers and scaled from release 1.1. A functional release that
-  gives the testbench a ring period of its own closes them.
+- Release 1.0's function has no `+test=stalls`, so its bench compares
+  CONFLICT_BEATS and RB_HIGH_WATER exactly but at some edge within the read
+  window: a count one cycle late passes the eleven runs of release 1.0
+  (seen on scratch RTL). The bench of release 1.1 and the grade checks each
+  at its edge.
+- The grade's workload is 46 core cycles longer than release 1.1's, in the
+  reset from power-up and the ring accesses, which the core period does not
+  scale; that idle time (about 2 nJ) is in its energy per wave.
 - The SRAMs have a typical-only Liberty, so every timing and power figure
   that contains an SRAM is an estimate, derated by 10%.
 - The hand-off constraints carry the clock arrival as numbers, which loses
@@ -210,16 +235,14 @@ Open:
   bank branches) is not what ships; the comparison that decided it was not
   taken through the whole sign-off.
 - The bench finds the core cycle of a register access from reads of WAVES
-  during a stream, because no port shows it, and checks the stall counters
-  against that. The interface specification now fixes the counting edge of
-  RB_HIGH_WATER and when a wave is in progress for CONFLICT_BEATS, but the
-  frozen bench still accepts either reading there, until a later functional
-  release tightens it.
+  during a stream, because no port shows it, and checks the counters at
+  their edges against that.
 - The ECO's taps and chain links are found by query each time it runs; it
   was run on the one release 1.0 layout that ships. Its comparison with the
   patched RTL settles 13 of 29,413 compare points by random cycles.
-- Duplicated text remains between the three testbench tops and the formal
-  harness (the design instance's port map), between
+- Duplicated text remains between the reset and scan shift testbench tops
+  and between the formal harness and the RTL (the design instance's port
+  map; the main bench top now connects its ports by name), between
   `scripts/check_floorplan.py` and `scripts/layout_reader.py`, between the
   LEF readers of `scripts/unit_map.py` and `scripts/check_floorplan.py`, and
   between the ECO's route stage and the release 1.0 ECO script (the record
@@ -235,11 +258,10 @@ design and bench checks of the release 1.1 configuration on the patched copy,
 the older_slot proof and its self-test, synthesis, the layout through
 detailed placement with its own checks, equivalence of the placed netlist
 with the RTL and the early sign-off of the placed design. For the 1.1 GHz
-grade it adds the lock and design checks of its configuration, its synthesis,
-its layout through detailed placement with the checks of that stage,
-equivalence of its placed netlist with the patched RTL and its early
-sign-off. The bench of the patched copy runs once, in the release 1.1 step,
-for both release 1.1 and the grade.
+grade it adds the lock, design and bench checks of its configuration, the
+bench running at the grade's 909 ps, its synthesis, its layout through
+detailed placement with the checks of that stage, equivalence of its placed
+netlist with the patched RTL and its early sign-off.
 
 | Target | Result |
 |---|---|
@@ -263,9 +285,9 @@ for both release 1.1 and the grade.
 | `make grade-signoff`, `make grade-checks` | the grade's whole sign-off and its own checks |
 | `make grade-handoff`, `make grade-check-handoff` | the grade's views and their checks, with the pins of release 1.0 (`make grade-handoff-record` copies the manifest) |
 | `make grade-baseline`, `make grade-classes` | setup endpoints by path class at 909 ps, of release 1.1 and of the grade |
-| `make grade-power`, `make grade-ir-estimate` | the grade's workload power beside release 1.1, and its drop scaled from release 1.1 |
+| `make grade-power` | the grade's workload power beside release 1.1, split by kind of cell and threshold voltage, with the energy per wave |
 | `make eco-picture` | `doc/layout_eco_changes.png`, the ECO's cells and nets marked |
-| `make release` | sign-off of all three releases, the release bars of the grade, every hand-off and its checks, timed |
+| `make release` | sign-off of all three releases, the release bars of each, every hand-off and its checks, timed |
 | `make ci` | the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
@@ -280,7 +302,9 @@ their versions and the steps they run, are listed in `tools/README.rst`.
 - `doc/plan.rst`: the specification, with floorplan and clocking
 - `doc/interface.rst`: ports, registers and the outcome where requests meet
 - `doc/design_review.rst`: review findings with their fixes and tests
+- `doc/test_plan.rst`: the testbench plan: runs, clocks, register checks
 - `doc/integration.rst`: integration notes for the shader core
-- `doc/release.rst`: release notes of releases 1.2, 1.1 and 1.0
+- `doc/release.rst`: release notes of releases 1.2.1, 1.2, 1.1 and 1.0
 - `eco/`: the RTL, model and testbench changes of release 1.1, as patches
+  (the testbench patch as release 1.2.1 amends it)
 - `runs/`: the run table and a record of each run that decided something
