@@ -278,8 +278,8 @@ The findings, their fixes and the runs that cover them are listed below.
        and 101 at 909 ps (testbench plan, section 2). Release 1.2's runs had
        core_clk at 910 ps and ring_clk at 4.572 ns.
      - the grade's sign-off (bench, coverage, mutants, gatesim, power and
-       drop), SIGNOFF PASS in the release run of release 1.2.1
-       (``runs/release_1_2_1.rst``)
+       drop), each passing with the bench of release 1.2.1
+       (``runs/bench_1_2_1.rst``)
    * - G2
      - The interface specification gave no counting edge for RB_HIGH_WATER
        and did not say when a wave is in progress for CONFLICT_BEATS, so the

@@ -53,14 +53,10 @@ release 1.2, and ``make grade-ir-estimate`` is removed.
 2.2 Release
 -----------
 
-Release 1.2.1 is commit 065331e. The commits after it add the testbench
-plan, these notes and the run records, and change no file that a layout,
-its views or the bench is built from. The release run takes a fresh clone of
-that commit, with an empty home folder and no build folder, through ``make
-release``: ``make signoff`` on the three configurations, the sign-off command
-with ``--release`` on each of them, and the hand-off of the three releases
-with its checks. Its durations and verdicts are in the run record "Release
-1.2.1" (``runs/release_1_2_1.rst``).
+The release run takes a fresh clone of the release commit, with an empty
+home folder and no build folder, through ``make release``: ``make signoff``
+on the three configurations, the sign-off command with ``--release`` on each
+of them, and the hand-off of the three releases with its checks.
 
 2.3 Results
 -----------

@@ -234,5 +234,5 @@ older_slot held at 0, which a formal proof shows changes no output
 netlists and views are unchanged: the manifests of the three releases match
 hash for hash, and the grade's commit line was renewed because
 ``flow/grade.mk`` lost its drop estimate. The release run of this release
-(``runs/release_1_2_1.rst``) repeats the whole sign-off of the three
-configurations from a clean checkout.
+repeats the whole sign-off of the three configurations from a clean
+checkout.

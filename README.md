@@ -16,7 +16,7 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.2.1 is commit 065331e, a change of the testbench alone: its ring
+Release 1.2.1 is a change of the testbench alone: its ring
 clock has a period of its own, both clocks run at exactly their periods, and
 CONFLICT_BEATS and RB_HIGH_WATER are checked by one rule each. With it the
 1.1 GHz grade of release 1.2 gives SIGNOFF PASS, and so do releases 1.0 and
@@ -104,8 +104,7 @@ Closed:
   check of the grade, its bench, coverage (100%), mutants (30 of 30, 20 of
   20), gate simulations, power and drop included; its record lacked the
   power, which was then recorded with the figures that the bench moved.
-  `signoff/pending` is empty. The release run of commit 065331e repeats the
-  three sign-offs with `--release` (`runs/release_1_2_1.rst`).
+  `signoff/pending` is empty.
 - Release 1.2: a clean checkout of commit 62f1b7f with an empty home folder
   went through `make release` in 81 min 34 s (`runs/release_1_2.rst`).
   `make signoff` gave SIGNOFF PASS for release 1.0 and 1.1, both rebuilt byte
