@@ -279,7 +279,8 @@ The findings, their fixes and the runs that cover them are listed below.
        core_clk at 910 ps and ring_clk at 4.572 ns.
      - the grade's sign-off (bench, coverage, mutants, gatesim, power and
        drop), each passing with the bench of release 1.2.1
-       (``runs/bench_1_2_1.rst``)
+       (``runs/bench_1_2_1.rst``); SIGNOFF PASS with ``--release`` in the
+       release run of release 1.2.1 (``runs/release_1_2_1.rst``)
    * - G2
      - The interface specification gave no counting edge for RB_HIGH_WATER
        and did not say when a wave is in progress for CONFLICT_BEATS, so the

@@ -53,10 +53,17 @@ release 1.2, and ``make grade-ir-estimate`` is removed.
 2.2 Release
 -----------
 
-The release run takes a fresh clone of the release commit, with an empty
-home folder and no build folder, through ``make release``: ``make signoff``
-on the three configurations, the sign-off command with ``--release`` on each
-of them, and the hand-off of the three releases with its checks.
+Release 1.2.1 is commit a39cefd. The commits after it add the record of the
+release run and point these notes and the README at it; none changes a file
+that a layout, its views or the bench is built from. The release run took a
+fresh clone of that commit, with an empty home folder and no build folder,
+through ``make release``: ``make signoff`` on the three configurations, the
+sign-off command with ``--release`` on each of them, and the hand-off of the
+three releases with its checks, in 94 min 36 s with no step failing. Each
+configuration gave SIGNOFF PASS in both steps, every own check passed, the
+three layouts rebuilt byte for byte and every hand-off matched its manifest.
+The durations and verdict lines are in the run record "Release 1.2.1"
+(``runs/release_1_2_1.rst``).
 
 2.3 Results
 -----------

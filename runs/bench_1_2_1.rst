@@ -233,6 +233,7 @@ older_slot held at 0, which a formal proof shows changes no output
 (``runs/formal_older_slot.rst``). No new survivor appeared. The layouts,
 netlists and views are unchanged: the manifests of the three releases match
 hash for hash, and the grade's commit line was renewed because
-``flow/grade.mk`` lost its drop estimate. The release run of this release
-repeats the whole sign-off of the three configurations from a clean
-checkout.
+``flow/grade.mk`` lost its drop estimate. The release run of this release,
+commit a39cefd, repeated the whole sign-off of the three configurations from
+a clean checkout, with the release bars, and each gave SIGNOFF PASS
+(``runs/release_1_2_1.rst``).

@@ -48,6 +48,7 @@ release_1_2.rst          62f1b7f     release 1.2       +14.3      0       +8.2  
 bench_1_2_1.rst          2ddd399     sign-off, 1.0     +45.2      0       +11.0        0           0      bench of release 1.2.1 (10)
 bench_1_2_1.rst          2ddd399     sign-off, ECO     +45.2      0       +11.0        0           0      bench of release 1.2.1 (10)
 bench_1_2_1.rst          2ddd399     grade sign-off    +14.3      0       +8.2         0           0      bench of release 1.2.1 (10)
+release_1_2_1.rst        a39cefd     release 1.2.1     +14.3      0       +8.2         0           0      7,678 um2, 48.4%, all three PASS (11)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -74,6 +75,9 @@ The marks in the table are explained below.
   above: SIGNOFF PASS for release 1.0 and 1.1, and every check of the grade
   passed but the record, which held no power until the bench and power
   figures were recorded again (``--only bench,power --record``).
+* (11) ``make release`` from a clean checkout: SIGNOFF PASS for release 1.0,
+  1.1 and the grade, with and without the release bars; the row gives the
+  grade.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off

@@ -16,7 +16,7 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.2.1 is a change of the testbench alone: its ring
+Release 1.2.1 is commit a39cefd, a change of the testbench alone: its ring
 clock has a period of its own, both clocks run at exactly their periods, and
 CONFLICT_BEATS and RB_HIGH_WATER are checked by one rule each. With it the
 1.1 GHz grade of release 1.2 gives SIGNOFF PASS, and so do releases 1.0 and
@@ -35,10 +35,11 @@ notes, `doc/release.rst`.
 ## Targets and results
 
 The bench figures below (coverage, mutants, power and drop, the workload
-figures) are those of the sign-off with the bench of release 1.2.1, commit
-2ddd399, run by `make signoff` on the three configurations and recorded in
-`runs/signoff.csv` (`runs/bench_1_2_1.rst`). Every figure of the layouts is
-that of the release runs below, since no layout changed.
+figures) are those of the release run of release 1.2.1, commit a39cefd
+(`runs/release_1_2_1.rst`), which equal the records in `runs/signoff.csv`,
+taken with that bench at commit 2ddd399 (`runs/bench_1_2_1.rst`). Every
+figure of the layouts is that of the release runs below, since no layout
+changed, and the release run of release 1.2.1 gave each of them again.
 
 The figures below come from the release run of release 1.1, commit 1bf54c1
 (`runs/release_1_1.rst`): a clean checkout taken through `make release`, which
@@ -91,6 +92,13 @@ routed release 1.0 database, with their RTL change as a patch in `eco/`.
 
 Closed:
 
+- Release 1.2.1: a clean checkout of commit a39cefd with an empty home
+  folder went through `make release` in 94 min 36 s with no step failing
+  (`runs/release_1_2_1.rst`). `make signoff` and the release bars
+  (`--release`) each gave SIGNOFF PASS for release 1.0, release 1.1 and the
+  1.1 GHz grade, every own check of the three passed, the three layouts
+  rebuilt byte for byte, and every hand-off matched its manifest hash for
+  hash and passed its checks.
 - Release 1.2.1, the testbench (`runs/bench_1_2_1.rst`, `doc/test_plan.rst`):
   ring_clk has a period of its own (5.04 ns, `+ring_period_ns`), the time
   step is 0.1 ps so that 909 ps runs at 909 ps (release 1.2's runs had
