@@ -9,7 +9,7 @@
 ECO_DIR        := build/eco
 ECO_SRC        := $(ECO_DIR)/src
 ECO_DESIGN     := $(ECO_DIR)/design.json
-ECO_PATCHES    := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES    := eco/stall_counters_bench.patch eco/stall_counters_rtl.patch
 ECO_COPIED     := design.json rtl model tb sim
 ECO_SYNTH_DIR  := $(ECO_DIR)/synth
 ECO_NETLIST    := $(ECO_SYNTH_DIR)/sueca_dsr.v
@@ -27,19 +27,25 @@ PYTHON         ?= python3
 # that a file whose content is unchanged keeps its date and reruns nothing.
 ECO_SOURCES    := $(shell git ls-files $(ECO_COPIED) 2>/dev/null)
 
-$(ECO_DIR)/src.md5: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
-	rm -rf $(ECO_DIR)/src.new
-	@mkdir -p $(ECO_DIR)/src.new
-	cp -r $(ECO_COPIED) $(ECO_DIR)/src.new/
-	for patch in $(ECO_PATCHES); do \
-	    patch -p1 -s --no-backup-if-mismatch -d $(ECO_DIR)/src.new < $$patch || exit 1; \
+# $(call patched_copy,FOLDER,PATCHES,DESIGN) writes FOLDER/src and its
+# description DESIGN, in the recipe of FOLDER/src.md5.
+define patched_copy
+	rm -rf $(1)/src.new
+	@mkdir -p $(1)/src.new
+	cp -r $(ECO_COPIED) $(1)/src.new/
+	for patch in $(2); do \
+	    patch -p1 -s --no-backup-if-mismatch -d $(1)/src.new < $$patch || exit 1; \
 	done
-	@mkdir -p $(ECO_SRC)
-	rsync -rc --delete $(ECO_DIR)/src.new/ $(ECO_SRC)/
-	rm -rf $(ECO_DIR)/src.new
-	$(PYTHON) -B scripts/eco_design.py --design $(ECO_SRC)/design.json --prefix $(ECO_SRC) --out $(ECO_DESIGN)
-	@find $(ECO_SRC) -type f | sort | xargs md5sum > $@.new
+	@mkdir -p $(1)/src
+	rsync -rc --delete $(1)/src.new/ $(1)/src/
+	rm -rf $(1)/src.new
+	$(PYTHON) -B scripts/eco_design.py --design $(1)/src/design.json --prefix $(1)/src --out $(3)
+	@find $(1)/src -type f | sort | xargs md5sum > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+$(ECO_DIR)/src.md5: $(ECO_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
+	$(call patched_copy,$(ECO_DIR),$(ECO_PATCHES),$(ECO_DESIGN))
 
 $(ECO_DESIGN): $(ECO_DIR)/src.md5 ;
 
@@ -169,13 +175,18 @@ eco-checks:
 eco-signoff-selftest:
 	@$(ECO_CHECK_MAKE) signoff-selftest
 
+# $(call signoff_and_checks,NAME,CONFIG,OUT,OWN_DIR) judges a configuration,
+# keeps the status and log in OWN_DIR, and runs the own checks of NAME-checks.
+define signoff_and_checks
+	@mkdir -p $(4)
+	@rm -f $(4)/signoff.status
+	@{ signoff run $(2) -j 8 --out $(3); echo $$? > $(4)/signoff.status; } 2>&1 | tee $(4)/signoff.log
+	@$(MAKE) --no-print-directory $(1)-checks VERDICT_ROW=yes
+endef
+
 # The ECO is rebuilt as far as anything has changed, then judged.
 eco-signoff: eco-layout
-	@mkdir -p $(ECO_OWN_DIR)
-	@rm -f $(ECO_OWN_DIR)/signoff.status
-	@{ signoff run $(ECO_SIGNOFF_CONFIG) -j 8 --out $(ECO_SIGNOFF_OUT); echo $$? > $(ECO_OWN_DIR)/signoff.status; } 2>&1 \
-	    | tee $(ECO_OWN_DIR)/signoff.log
-	@$(MAKE) --no-print-directory eco-checks VERDICT_ROW=yes
+	$(call signoff_and_checks,eco,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_OWN_DIR))
 
 # ------------------------------------------------------------------------------
 # Hand-off of release 1.1
