@@ -9,8 +9,8 @@ KLAYOUT          ?= klayout
 BACKEND_THREADS  := 8
 BACKEND_RUN       = $(PNR) -threads $(BACKEND_THREADS) -exit
 
-BACKEND_SCRIPTS  := clock_tree clock_plan scan_order tree_repair global_route detail_route eco report_final \
-                    picture_routed
+BACKEND_SCRIPTS  := clock_tree clock_plan macro_gates scan_order tree_repair global_route detail_route eco \
+                    report_final picture_routed
 CLOCK_SLEW_RUNS  := $(foreach corner,slow typical fast,$(foreach mode,func shift,$(corner)_$(mode)))
 
 .PHONY: backend layout-tree layout-route layout-eco layout-gds layout-reports \
@@ -46,8 +46,19 @@ define backend_stage
 	echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(LAYOUT_LOGS)/times.txt
 endef
 
-$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/7_place_detail.odb $(call layout_stamps,clock_tree clock_plan sdc)
+# A design whose SRAM wrappers hold clock gates (make's LAYOUT_MACRO_GATES = 1)
+# gets them between the taps and the macros once the tree stands. The tree's
+# own database is kept apart, and the gated one takes the tree's name, which
+# the stages after it read.
+LAYOUT_MACRO_GATES ?=
+
+$(LAYOUT_DIR)/8_clock_tree.odb: $(LAYOUT_DIR)/7_place_detail.odb \
+                                 $(call layout_stamps,clock_tree clock_plan sdc $(if $(LAYOUT_MACRO_GATES),macro_gates))
 	$(call backend_stage,clock_tree)
+ifneq ($(LAYOUT_MACRO_GATES),)
+	mv $@ $(LAYOUT_DIR)/8_clock_tree_ungated.odb
+	$(call backend_stage,macro_gates)
+endif
 
 $(LAYOUT_DIR)/9_scan_order.odb: $(LAYOUT_DIR)/8_clock_tree.odb $(call layout_stamps,scan_order)
 	$(call backend_stage,scan_order)

@@ -94,11 +94,7 @@ grade-signoff-selftest:
 
 # The grade is rebuilt as far as anything has changed, then judged.
 grade-signoff: grade-layout $(GRADE_DESIGN)
-	@mkdir -p $(GRADE_OWN_DIR)
-	@rm -f $(GRADE_OWN_DIR)/signoff.status
-	@{ signoff run $(GRADE_SIGNOFF_CONFIG) -j 8 --out $(GRADE_SIGNOFF_OUT); echo $$? > $(GRADE_OWN_DIR)/signoff.status; } 2>&1 \
-	    | tee $(GRADE_OWN_DIR)/signoff.log
-	@$(MAKE) --no-print-directory grade-checks VERDICT_ROW=yes
+	$(call signoff_and_checks,grade,$(GRADE_SIGNOFF_CONFIG),$(GRADE_SIGNOFF_OUT),$(GRADE_OWN_DIR))
 
 # ------------------------------------------------------------------------------
 # Hand-off
@@ -117,8 +113,10 @@ GRADE_HANDOFF_MAKE    = $(GRADE_MAKE) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_W
 
 # The grade replaces the 1.0 GHz block without change at the top, so its
 # abstract's pins and its pin order must equal those of release 1.0.
-GRADE_SAME_PINS = $(PYTHON) -B scripts/check_same_pins.py --reference-lef $(HANDOFF_NAME).lef \
-                      --reference-pins $(HANDOFF_NAME)_pins.txt --pins $(GRADE_HANDOFF_DIR)/sueca_dsr_pins.txt
+# $(call same_pins,HANDOFF_FOLDER) compares a build's pin order with release
+# 1.0's; the abstract to compare follows as --lef.
+same_pins = $(PYTHON) -B scripts/check_same_pins.py --reference-lef $(HANDOFF_NAME).lef \
+                --reference-pins $(HANDOFF_NAME)_pins.txt --pins $(1)/sueca_dsr_pins.txt
 
 .PHONY: grade-handoff grade-handoff-record grade-check-handoff grade-check-handoff-selftest
 
@@ -130,22 +128,25 @@ grade-handoff-record:
 
 grade-check-handoff:
 	@$(GRADE_HANDOFF_MAKE) check-handoff
-	$(GRADE_SAME_PINS) --lef $(GRADE_HANDOFF_DIR)/sueca_dsr.lef
+	$(call same_pins,$(GRADE_HANDOFF_DIR)) --lef $(GRADE_HANDOFF_DIR)/sueca_dsr.lef
 
 # The hand-off checks' own faults, and an abstract whose res_credit pin is
 # moved by one track, which the pin comparison must refuse.
-GRADE_PINS_SELFTEST := $(GRADE_DIR)/handoff_work/selftest_pins
+# $(call same_pins_selftest,HANDOFF_FOLDER,WORK_FOLDER)
+define same_pins_selftest
+	@mkdir -p $(2)
+	awk '/^ *PIN res_credit$$/ { pin = 1 } pin && /RECT/ && !done { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144); done = 1 } \
+	     { print } /^ *END res_credit$$/ { pin = 0 }' $(1)/sueca_dsr.lef > $(2)/moved_pin.lef
+	@! cmp -s $(1)/sueca_dsr.lef $(2)/moved_pin.lef
+	@if $(call same_pins,$(1)) --lef $(2)/moved_pin.lef > $(2)/moved_pin.log 2>&1; then \
+	    cat $(2)/moved_pin.log; echo "$@: a moved pin passed"; exit 1; \
+	fi
+	@grep "FAIL pin res_credit differs" $(2)/moved_pin.log
+endef
 
 grade-check-handoff-selftest:
 	@$(GRADE_HANDOFF_MAKE) check-handoff-selftest
-	@mkdir -p $(GRADE_PINS_SELFTEST)
-	awk '/^ *PIN res_credit$$/ { pin = 1 } pin && /RECT/ && !done { $$2 = sprintf("%.3f", $$2 + 0.144); $$4 = sprintf("%.3f", $$4 + 0.144); done = 1 } \
-	     { print } /^ *END res_credit$$/ { pin = 0 }' $(GRADE_HANDOFF_DIR)/sueca_dsr.lef > $(GRADE_PINS_SELFTEST)/moved_pin.lef
-	@! cmp -s $(GRADE_HANDOFF_DIR)/sueca_dsr.lef $(GRADE_PINS_SELFTEST)/moved_pin.lef
-	@if $(GRADE_SAME_PINS) --lef $(GRADE_PINS_SELFTEST)/moved_pin.lef > $(GRADE_PINS_SELFTEST)/moved_pin.log 2>&1; then \
-	    cat $(GRADE_PINS_SELFTEST)/moved_pin.log; echo "$@: a moved pin passed"; exit 1; \
-	fi
-	@grep "FAIL pin res_credit differs" $(GRADE_PINS_SELFTEST)/moved_pin.log
+	$(call same_pins_selftest,$(GRADE_HANDOFF_DIR),$(GRADE_DIR)/handoff_work/selftest_pins)
 
 # ------------------------------------------------------------------------------
 # Timing classes, power and drop

@@ -7,6 +7,7 @@
 # hand-off manifest names the last commit that changed them.
 include flow/stall_eco.mk
 include flow/grade.mk
+include flow/lp.mk
 include flow/eco_picture.mk
 
 SIGNOFF_CONFIG        := signoff/sueca_dsr.toml
@@ -214,7 +215,7 @@ signoff-checks:
 
 # The flow is rebuilt as far as anything has changed, then judged: release
 # 1.0 first, then the ECO of release 1.1 on its database, then the 1.1 GHz
-# grade. Each is judged whatever the others give.
+# grade and the low-power build. Each is judged whatever the others give.
 signoff:
 	@mkdir -p $(OWN_DIR)
 	$(MAKE) --no-print-directory synth
@@ -230,4 +231,6 @@ signoff:
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	echo "signoff: release 1.2, the 1.1 GHz grade"; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
+	echo "signoff: release 1.3, the low-power build"; \
+	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	exit $$status

@@ -1,0 +1,26 @@
+# ==============================================================================
+# grade_lp.tcl    Layout settings of the low-power build
+# ==============================================================================
+
+# Read at the end of settings.tcl when make names the low-power build
+# (LAYOUT_GRADE = lp). The build is the release 1.1 function with a clock
+# gate in front of each SRAM macro, laid out anew at 1.0 GHz by the flow and
+# settings of release 1.0. Only its folders and its pins are set here. The
+# gates themselves are placed by flow/macro_gates.tcl, which make runs after
+# the tree for this build alone.
+
+# ------------------------------------------------------------------------------
+# Folders
+# ------------------------------------------------------------------------------
+
+set layout_dir           build/lp/layout
+set report_dir           build/lp/layout/reports
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# The north and east pins are those of release 1.0, as its placed layout
+# holds them, so that the build replaces release 1.0 without change at the
+# top.
+set pin_reference_def    build/layout/placed.def
