@@ -8,7 +8,8 @@ CI_FUNCTION     := lock,design,bench,coverage,mutants
 CI_ECO_SIGNOFF  := signoff run signoff/sueca_dsr_eco.toml -j 8
 CI_ECO_FUNCTION := lock,design,bench
 CI_STEPS        := function eco-function formal synth layout equivalence early \
-                   grade-function grade-synth grade-layout grade-equivalence grade-early
+                   grade-function grade-synth grade-layout grade-equivalence grade-early \
+                   lp-function lp-synth lp-layout lp-equivalence lp-early
 
 .PHONY: ci ci-function ci-eco-function ci-formal ci-synth ci-layout ci-equivalence ci-early
 
@@ -52,30 +53,36 @@ ci-early: $(LAYOUT_DIR)/placed.def
 	$(call ci_signoff,--early $(LAYOUT_DIR)/placed.def --out build/signoff/ci_early)
 
 # ------------------------------------------------------------------------------
-# The 1.1 GHz grade
+# Builds of release 1.1's function
 # ------------------------------------------------------------------------------
 
-# The grade runs the bench of the patched copy at its own core period, 909
-# ps, beside its lock and design description, then its flow through
-# placement with the checks of that stage, equivalence and the early sign-off
-# of its constraints. The grade's names come from flow/grade.mk, which
-# scripts/signoff.mk includes after this file.
-CI_GRADE_SIGNOFF   = signoff run $(GRADE_SIGNOFF_CONFIG) -j 8
-CI_GRADE_FUNCTION := lock,design,bench
+# The 1.1 GHz grade and the low-power build each run their bench on the
+# patched copy, beside their lock and design description, then their flow
+# through placement with the checks of that stage, equivalence and the early
+# sign-off of their constraints. Their names come from flow/grade.mk and
+# flow/lp.mk, which scripts/signoff.mk includes after this file, so the
+# rules name their variables.
+CI_BUILD_FUNCTION := lock,design,bench
 
-.PHONY: ci-grade-function ci-grade-synth ci-grade-layout ci-grade-equivalence ci-grade-early
+# $(call ci_build_steps,BUILD,DESCRIPTION,CONFIG_VARIABLE,LAYOUT_VARIABLE)
+define ci_build_steps
+.PHONY: ci-$(1)-function ci-$(1)-synth ci-$(1)-layout ci-$(1)-equivalence ci-$(1)-early
 
-ci-grade-function: grade-design
-	$(call ci_signoff,--only $(CI_GRADE_FUNCTION) --out build/signoff/ci_grade_function,$(CI_GRADE_SIGNOFF))
+ci-$(1)-function: $(2)
+	$$(call ci_signoff,--only $$(CI_BUILD_FUNCTION) --out build/signoff/ci_$(1)_function,signoff run $$($(3)) -j 8)
 
-ci-grade-synth: grade-synth
+ci-$(1)-synth: $(1)-synth
 
-ci-grade-layout: grade-place
+ci-$(1)-layout: $(1)-place
 
-ci-grade-equivalence: grade-equivalence
+ci-$(1)-equivalence: $(1)-equivalence
 
-ci-grade-early: grade-place
-	$(call ci_signoff,--early $(GRADE_LAYOUT)/placed.def --out build/signoff/ci_grade_early,$(CI_GRADE_SIGNOFF))
+ci-$(1)-early: $(1)-place
+	$$(call ci_signoff,--early $$($(4))/placed.def --out build/signoff/ci_$(1)_early,signoff run $$($(3)) -j 8)
+endef
+
+$(eval $(call ci_build_steps,grade,grade-design,GRADE_SIGNOFF_CONFIG,GRADE_LAYOUT))
+$(eval $(call ci_build_steps,lp,lp-src,LP_SIGNOFF_CONFIG,LP_LAYOUT))
 
 # ------------------------------------------------------------------------------
 # Continuous integration
