@@ -94,25 +94,48 @@ foreach inst [$block getInsts] {
 puts "SRAM clock gates hung between tap and macro: [expr {[llength $gates] / 2}]"
 
 # A tree buffer that fed a gate alone is left driving nothing, and goes with
-# its net.
+# its net, and so on up the tree.
 set removed 0
-foreach net [lsort -unique $emptied] {
+while {[llength $emptied] > 0} {
+    set net [lindex $emptied 0]
+    set emptied [lrange $emptied 1 end]
     if {[llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
         continue
     }
     foreach term [$net getITerms] {
         set driver [$term getInst]
         if {[$term isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+            set input "NULL"
+            foreach other [$driver getITerms] {
+                if {[$other isInputSignal]} {
+                    set input [$other getNet]
+                }
+            }
             odb::dbInst_destroy $driver
             incr removed
+            if {$input ne "NULL"} {
+                lappend emptied $input
+            }
         }
     }
     odb::dbNet_destroy $net
 }
 puts $report "Tree buffers left without a load and removed: $removed"
 
+# The gates are legalized once and then fixed, so that the later repairs
+# cannot move them away from their pins.
 detailed_placement -max_displacement $detail_displacement
 check_placement -verbose
+foreach {gate inst} $gates {
+    set pin [$inst findITerm $sram_clock_pin]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr {double(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}]
+    if {$distance > $macro_gate_reach} {
+        error "macro_gates: [$gate getName] stands [format %.1f $distance] um from its pin"
+    }
+    $gate setPlacementStatus FIRM
+}
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -134,6 +157,7 @@ foreach {gate inst} $gates {
     lassign [$pin getAvgXY] found pin_x pin_y
     lassign [$gate getLocation] gate_x gate_y
     set distance [expr {double(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}]
+
     set sta_pin [get_pins [string map {\\ ""} [$inst getName]]/$sram_clock_pin]
     set slew [get_property $sta_pin slew_max]
     set arrival [get_property $sta_pin arrival_max_rise]

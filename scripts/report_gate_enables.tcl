@@ -20,8 +20,10 @@ open_final_corner $corner $func_sdc_file
 
 set out [open $table_file w]
 puts $out [format "# corner %s, constraints %s, times in ps" $corner $func_sdc_file]
-puts $out [format "%-24s %10s %10s %10s %10s %10s %10s %10s %-40s" macro gate_clock macro_clock \
-    enable_setup ce_setup enable_hold ce_hold clock_slew start_of_enable]
+puts $out [format "%-24s %10s %10s %10s %10s %10s %10s %10s %10s %-40s" macro gate_clock macro_clock \
+    enable_setup ce_setup enable_hold ce_hold clock_slew gate_um start_of_enable]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 set count 0
 foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
     set name [get_full_name $macro]
@@ -38,12 +40,20 @@ foreach macro [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] {
         error "gate enables: no setup path to $gate_name/ENA"
     }
     set start [get_full_name [get_property $path startpoint]]
-    puts $out [format "%-24s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %-40s" \
+
+    # Distance from the gate's origin to the macro's clock pin
+    set macro_inst [$block findInst $name]
+    set gate_inst  [$block findInst $gate_name]
+    lassign [[$macro_inst findITerm clk] getAvgXY] found pin_x pin_y
+    lassign [$gate_inst getLocation] gate_x gate_y
+    set distance [expr {double(abs($gate_x - $pin_x) + abs($gate_y - $pin_y)) / $dbu}]
+
+    puts $out [format "%-24s %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %10.1f %-40s" \
         [string map {.u_macro ""} $name] \
         [get_property [get_pins $gate_name/CLK] arrival_max_rise] [get_property $clock_pin arrival_max_rise] \
         [get_property $enable slack_max] [get_property $chip slack_max] \
         [get_property $enable slack_min] [get_property $chip slack_min] \
-        [get_property $clock_pin slew_max] $start]
+        [get_property $clock_pin slew_max] $distance $start]
     incr count
 }
 close $out
