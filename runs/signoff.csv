@@ -59,3 +59,23 @@ sueca_dsr_eco,setup_slack_ns,0.045238
 sueca_dsr_eco,synth_cells,41944
 sueca_dsr_eco,timed_endpoints,49763
 sueca_dsr_eco,wire_length_um,617801
+sueca_dsr_lp,bench_cycles,6494
+sueca_dsr_lp,bench_delta_waves_per_cycle,1
+sueca_dsr_lp,bench_latency_cycles,10
+sueca_dsr_lp,bench_plane_evaluators,8
+sueca_dsr_lp,bench_plane_waves_per_cycle,0.5025
+sueca_dsr_lp,bench_raw_waves_per_cycle,1
+sueca_dsr_lp,cell_area_um2,7553.72
+sueca_dsr_lp,core_area_um2,40396.2
+sueca_dsr_lp,die_area_um2,41286.9
+sueca_dsr_lp,excepted_endpoints,162
+sueca_dsr_lp,exceptions,11
+sueca_dsr_lp,hold_slack_ns,0.007977
+sueca_dsr_lp,max_delays_ns,1
+sueca_dsr_lp,period_ns,1
+sueca_dsr_lp,plane_rate_vs_evaluators,1.005
+sueca_dsr_lp,power_mw,51.5297
+sueca_dsr_lp,setup_slack_ns,0.051991
+sueca_dsr_lp,synth_cells,40948
+sueca_dsr_lp,timed_endpoints,49787
+sueca_dsr_lp,wire_length_um,597365
