@@ -796,3 +796,92 @@ lower than the plan's 250 x 167 um, because the design has 42,000 cells
 rather than the planned 52,000. The macro positions of section 10 are
 unchanged, and the header bank ends 9.4 um from the east edge of the core.
 The routed layout fills it to 48.0% (``make signoff-checks``).
+
+15 Workload power
+=================
+
+15.1 Where the power goes
+-------------------------
+
+Release 1.1 takes 64.92 mW over the whole workload run of the release 1.2.1
+testbench (6,494.5 ns at 1.0 GHz, the first 40.32 ns in reset). The split
+below comes from the instance powers of its sign-off run at TT, which the
+run record of release 1.2.1's bench recorded (``make lp-power``). The SRAM
+figures are estimates, because the kit's SRAM Liberty is typical only and
+its clock energy does not depend on the chip enable.
+
+========================================  =========  =======
+Part                                      mW         Cells
+========================================  =========  =======
+SRAMs, stated power (3 and 2 mW each)     21.000     8
+SRAMs, clock energy                       21.520
+SRAMs, leakage                            1.031
+SRAMs, data, address and enable pins      0.129
+Clock tree, SRAM tap buffers included     3.569      883
+Register clock gates                      0.291      112
+Registers                                 8.022      9,075
+Hold cells                                0.201      1,687
+Port buffers                              0.311      1,065
+Repair cells                              3.523      5,520
+Synthesized logic                         5.326      32,829
+Total                                     64.924
+========================================  =========  =======
+
+The synthesized logic is led by the crossbar (2.07 mW), the plane
+evaluators (1.43 mW) and the return path (0.78 mW). The SRAM clock energy
+is 1.345 pJ on each edge of each macro's clock pin, 2.69 mW a macro at
+1.0 GHz, whether or not the macro is enabled. The stated power is added by
+the sign-off to each macro whatever it does, so 43.9 mW of the total can
+change, and 58.0 mW needs 6.9 mW of it, 16%.
+
+15.2 Enable duty
+----------------
+
+The duty of each macro is the share of the workload run in which its chip
+enable is high, from the activity that the sign-off took from the final
+netlist of release 1.1.
+
+=================================  ===============  =================================
+Macro                              Duty             Clock energy while disabled (mW)
+=================================  ===============  =================================
+Header bank                        73.9%            0.70
+Payload banks 0 to 3               55.3% to 58.0%   1.13 to 1.20 each, 4.64 in all
+Return buffer, three macros        4.2%             2.58 each, 7.73 in all
+=================================  ===============  =================================
+
+The header bank is read on every beat, and the return buffer is written only
+while a credit is missing, so it is idle in 96% of the cycles. Together the
+macros spend 13.08 mW of clock energy in cycles in which they do nothing.
+
+15.3 Levers
+-----------
+
+The levers and the saving expected of each are given below, taken from the
+split above.
+
+==========================================  ===============  =====================================================
+Lever                                       Expected (mW)    Decision
+==========================================  ===============  =====================================================
+A clock gate in front of each macro,        13.08, less      Taken. The gate's enable is the macro's chip enable,
+enabled by its chip enable                  the 8 gates      so the macro sees an edge exactly where it acts
+Fewer hold cells                            at most 0.20     Dropped: all 1,687 together take 0.20 mW
+Holding the macro inputs while disabled     at most 0.13     Dropped: the pins of all eight macros take 0.13 mW
+Less clock tree                             part of 3.57     Dropped: the gates remove no tree buffer, and the
+                                                             registers are already gated by 112 gates
+==========================================  ===============  =====================================================
+
+The gates alone are expected to bring the workload to about 51.9 mW, 6 mW
+under the goal, so no other RTL change is made. Each gate is ICGx8DC (LVT),
+the kit's strongest, because ICGx1 would give 357 ps of slew at a macro's
+25 fF clock pin at the slow corner. It stands beside the pin and is clocked
+from the macro's tap on the register tree (section 11). The gate adds its
+delay, about 36 ps at SS, to the macro's clock, which moves the hold at the
+macro inputs and costs the enables of the header bank and the return buffer
+the gate's setup against an earlier clock. Both are timed on the routed
+layout (``make lp-gate-enables``).
+
+A compiled SRAM whose clock tree is gated inside by its chip enable spends
+only its input clock buffer on a disabled edge. Release 1.1 would then have
+shown about 8.4 mW of SRAM clock energy rather than 21.5 mW, and the gates
+would save little more than that input buffer's energy. The saving found
+here therefore rests on the kit's Liberty and is an estimate.
