@@ -9,7 +9,11 @@ review of the plan with those fixes in, and C1 from a change made while the
 RTL was written. V1 comes from the mutant check of release 1.0. E1 to E6 come
 from the review of release 1.1, the two stall counters, worked through the
 specification and the interface specification before the ECO was signed off.
-G1 and G2 come from release 1.2, the 1.1 GHz grade.
+G1 and G2 come from release 1.2, the 1.1 GHz grade. L1 to L5 come from the
+review of the plan of release 1.3, the low-power build, and M1 to M6 from a
+further review of its SRAM clock gates, their clock plan and their layout,
+worked through the RTL patch, the Liberty and the first layout before the
+build was signed off.
 Every fix below is part of the specification. Bench runs are selected with
 ``+test=NAME``.
 
@@ -296,3 +300,111 @@ The findings, their fixes and the runs that cover them are listed below.
        scratch RTL that counts either one cycle late fails it
        (``runs/bench_1_2_1.rst``); release 1.0's bench compares them within
        the read window only (testbench plan, section 4.3)
+   * - L1
+     - The die area goal alone passes a die turned by 90 degrees and any pin
+       moved along its edge, so a layout built anew from synthesis could no
+       longer replace release 1.0 in the shader core.
+     - high
+     - The build's configuration holds ports, pins, pin order and outline in
+       a [frozen] table against the release 1.0 layout, as the grade's does.
+     - the sign-off's frozen check (4 of 4), and ``make lp-check-handoff``:
+       the 1,071 LEF pins and the pin order equal release 1.0's, and the
+       abstract is release 1.0's byte for byte (``runs/lp_1_3.rst``)
+   * - L2
+     - power_mw averages the window that the configuration sets. With gated
+       macro clocks an idle cycle costs about 21.5 mW less, so a window
+       narrowed onto idle traffic would pass the goal with no real saving.
+     - high
+     - The limits require at least 6,450 ns of workload_ns, and the
+       configuration sets no window. Each lever's saving is taken from the
+       instance powers of one run of each release.
+     - the sign-off's goals (workload_ns 6,494.5), the table of savings by
+       part in ``runs/lp_1_3.rst``, section 5 (``make lp-power``)
+   * - L3
+     - The sign-off adds the stated 21.0 mW to the macros whatever they do,
+       and holding their inputs while disabled saves at most 0.2 mW, so the
+       goal rests on the gates stopping at least 37% of the cycles of the
+       seven macros other than the header bank.
+     - medium
+     - The input-hold lever is dropped. The enable duties were measured on
+       release 1.1 first: header bank 73.9%, payload banks 55.3% to 58.0%,
+       return buffer 4.2%.
+     - the plan, section 15, and the duty table of ``make lp-power``
+   * - L4
+     - The header bank's and the return buffer's enables must reach the gate
+       ahead of the macro's clock and with the gate's setup, and ICGx1 would
+       give about 357 ps of slew into a 25 fF macro clock pin at SS, over the
+       60 ps limit.
+     - medium
+     - Each macro has an ICGx8DC (LVT) beside its clock pin, fixed there once
+       legalized. The enables of all eight gates are timed against the gate.
+     - ``make lp-gate-enables`` on the routed layout at SS: header bank
+       +181.8 ps, return buffer +139.2 to +174.1 ps, payload banks +220.0 to
+       +259.6 ps; 32.5 to 32.8 ps of slew at every macro clock pin at SS and
+       ``check-clock-tree-slew`` in every corner and mode
+   * - L5
+     - A macro gate enabled by ``ce | rst``, or a separate input-hold enable,
+       can be mutated to always on without changing any port, and a locked
+       testbench cannot gain a test for it.
+     - medium
+     - Each gate is enabled by the net that drives its macro's chip enable,
+       with no term of its own.
+     - the mutant run of the build: 30 of 30, no survivor in the new logic;
+       see M3 for the mutants at the gate's own pins
+   * - M1
+     - The plan put the gate's enable setup at 60 to 67 ps, which is the
+       table of a falling enable. A rising enable needs 85 to 92 ps at SS.
+       Bank 1's enable comes from the stage 1 bank field through a decode,
+       so not every payload enable keeps its slack.
+     - low
+     - The figure is corrected in the run record, and all eight enables are
+       timed, not only those of the header bank and the return buffer.
+     - ``make lp-gate-enables``: bank 1 keeps +220.0 ps at SS
+   * - M2
+     - The gate adds 35 to 37 ps at SS to the macro's clock. With the taps
+       of release 1.0, banks 0 and 3 and the third return buffer macro were
+       clocked as late as their launching registers, the layout took 2,137
+       hold cells against 1,683, and the FF hold of bank 0's write data fell
+       to 7.7 ps.
+     - low
+     - The build takes its SRAM taps one buffer stage higher
+       (``sram_tap_level`` 4 in its settings).
+     - ``make lp-hold-classes``: 1,724 hold cells; the table of both layouts
+       in ``runs/lp_1_3.rst``, section 2
+   * - M3
+     - The sign-off mutates the gate's own pins too. ENA or SE stuck at 1
+       clocks the macro every cycle and changes no port, so such a mutant is
+       not excluded by the shared enable. Only the sign-off's rule for a
+       RAM's idle pins sets it aside, and that analysis may not finish.
+     - low
+     - No RTL change. The run record says so, and every mutant at a gate pin
+       must read caught or set aside.
+     - the mutant run of the build: mutant 7 (SE of bank 2's gate stuck at
+       0) set aside and redrawn
+   * - M4
+     - The sign-off prices a gate's output stage by its output's
+       transitions, so the energy that the Liberty gives it on each clock
+       fall while disabled, about 0.015 mW for the eight gates at these
+       duties, is not counted.
+     - low
+     - Stated beside the SRAM estimate.
+     - ``runs/lp_1_3.rst``, section 5
+   * - M5
+     - Nothing held a gate beside its pin after the gate stage, and three
+       later stages legalize with up to 40 um of movement, so a gate could
+       drift and lengthen the wire into a 25 fF pin.
+     - low
+     - Each gate is FIRM once legalized, and the stage stops if a gate
+       stands more than 10 um from its pin.
+     - ``make lp-gate-enables`` gives each gate's distance on the routed
+       layout: 2.4 to 5.2 um
+   * - M6
+     - The tree builder balances the gates as leaf sinks before the gate
+       stage moves them onto the taps, so seven leaves stay balanced for a
+       load that is gone.
+     - low
+     - Left as it is, because the tree stage of release 1.0, which releases
+       1.0 and 1.2 rebuild byte for byte from, stays unchanged. A tree
+       buffer left without a load is removed, up the tree.
+     - ``macro_gates.rpt`` (one buffer removed), the sign-off's clock and
+       skew checks

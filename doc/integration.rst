@@ -472,10 +472,67 @@ Longest scan chain (10)                 1,158 flops, 11.58 us       1,135 flops,
 
 The power and drop of both columns are those of the sign-off with the
 testbench of release 1.2.1, whose workload runs ring_clk at 5.04 ns at both
-core periods (release notes, section 2.3). Release 1.2 gave the grade's
+core periods (release notes, section 3.3). Release 1.2 gave the grade's
 power and drop as estimates, 70.99 mW and 0.656% and 0.646%; use the figures
 above. The SRAMs are counted at 3.3 mW for each 256 x 128 and 2.2 mW for
 each 64 x 256, their stated power scaled to the clock.
+
+=====  =======  ===========  ============
+Chain  Flops    Input        Output
+=====  =======  ===========  ============
+0      1,135    scan_in[0]   scan_out[0]
+1      1,135    scan_in[1]   scan_out[1]
+2      1,135    scan_in[2]   scan_out[2]
+3      1,134    scan_in[3]   scan_out[3]
+4      1,134    scan_in[4]   scan_out[4]
+5      1,134    scan_in[5]   scan_out[5]
+6      1,134    scan_in[6]   scan_out[6]
+7      1,134    scan_in[7]   scan_out[7]
+=====  =======  ===========  ============
+
+14 Release 1.3, the low-power build
+===================================
+
+Release 1.3 is release 1.1 at 1.0 GHz with a clock gate in front of each
+SRAM macro, built anew from synthesis. Its function, register map and the
+cycle timing at every port are those of release 1.1. Its pins, pin order,
+outline and supply pins are those of release 1.0, and its LEF abstract
+equals release 1.0's byte for byte (``make lp-check-handoff`` compares the
+pins and the pin order), so a floorplan made for release 1.0 takes it
+unchanged. Its cells, wires, clock tree and scan chains are its own.
+
+* The timing models and constraints are the build's own, written by ``make
+  lp-handoff`` into ``build/lp/handoff`` and checked against
+  ``runs/handoff_manifest_1_3.txt``. The views of release 1.0 or 1.1 must
+  not be used with it.
+* The SRAM clock gates are held open by scan_en, as every other clock gate
+  is, so scan shift is unchanged. The scan chains are stitched anew (table
+  below); test patterns of earlier releases do not apply.
+* The gates change nothing that the top sees but the power.
+
+The figures that changed are below, from ``make lp-handoff``, its checks
+and the build's sign-off run. Every other figure of these notes stands.
+
+======================================  ==========================  ==========================
+Figure (section)                        Release 1.1                 Release 1.3
+======================================  ==========================  ==========================
+Registers with a clock arrival (3.2)    8,937 func, 9,083 shift     8,937 func, 9,083 shift
+Mean core_clk arrival, func SS (3.2)    271.2 ps                    278.8 ps
+Early and late, func SS (3.2)           251.1 ps, 291.4 ps          257.8 ps, 299.7 ps
+Mean core_clk arrival, func FF (3.2)    158.3 ps                    162.0 ps
+Output pessimism, func SS and FF (3.2)  9.4 to 17.7, 5.2 to 10.6    8.1 to 22.3, 4.6 to 11.9
+Static drop, VDD and VSS (8)            0.600%, 0.590%              0.659%, 0.496%
+Left to the GPU grid (8)                2.40%, 2.41%                2.34%, 2.50%
+Power on the workload (8)               64.92 mW                    51.53 mW
+Longest scan chain (10)                 1,158 flops, 11.58 us       1,135 flops, 11.35 us
+======================================  ==========================  ==========================
+
+The power of both columns is that of the sign-off with the testbench of
+release 1.2.1, over the whole workload run. The SRAMs are counted at their
+stated 3 and 2 mW for the drop, as before, and their clock energy rests on
+their typical-only Liberty, which charges every edge of a macro's clock
+whether or not it is enabled; the saving of release 1.3 is therefore an
+estimate (release notes, section 2.3).
 
 =====  =======  ===========  ============
 Chain  Flops    Input        Output

@@ -561,6 +561,15 @@ and 42 ps of setup slack, so the tree builder's tree ships. The figures of
 that comparison come from the SRAM taps of commit c35e540; the table above is
 from the layout that ships.
 
+In release 1.3 each SRAM macro has a clock gate (ICGx8DC, LVT) beside its
+clock pin, between its tap and the pin. The tree is built as above, a stage
+after it puts each gate on its macro's tap, and the taps are taken one
+buffer stage higher than in release 1.0, because the gate adds about 36 ps
+at SS, about one stage. The gate's enable is the macro's chip enable, which
+must now meet the gate's setup of 85 to 92 ps at SS against a clock 36 ps
+earlier than the macro's. On the routed layout every enable keeps at least
+139 ps (run record "Release 1.3: low-power build", section 3).
+
 12 Power grid
 =============
 

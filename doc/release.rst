@@ -17,16 +17,116 @@ own 200 MHz clock. It is one flat hard block in ASAP7 at 1.0 GHz, 248.238 x
 hold cells in release 1.0, 51,171 in release 1.1) and eight SRAM macros, five
 256 x 128 and three 64 x 256. Release 1.2 adds a 1.1 GHz grade of release
 1.1 in the same outline, with 51,551 placed cells. Release 1.2.1 changes the
-testbench alone, and with it the grade is signed off.
+testbench alone, and with it the grade is signed off. Release 1.3 is a
+low-power build of release 1.1 at 1.0 GHz in the same outline, with a clock
+gate in front of each SRAM macro and 49,069 placed cells.
 
-2 Release 1.2.1
-===============
+2 Release 1.3
+=============
 
 2.1 Change
 ----------
 
+Release 1.3 (sign-off name sueca_dsr_lp) builds the function of release 1.1
+anew at 1.0 GHz, from synthesis to GDS, in the outline and with the ports,
+pins and pin order of release 1.0, and brings the workload power from
+64.92 mW to 51.53 mW against a goal of 58.0 mW. The function and the cycle
+timing at every port are those of release 1.1, and the testbench, model and
+stimulus are those of release 1.2.1, unchanged.
+
+* One RTL patch on release 1.1, ``eco/macro_clock_gates_rtl.patch``, puts a
+  clock gate (ICGx8DC, LVT) in each SRAM wrapper in front of its macro. Its
+  enable is the net that drives the macro's chip enable, and scan_en holds
+  it open in scan shift, as it does every other clock gate. No other RTL
+  changes.
+* The layout is that of release 1.0 with two changes for this build alone.
+  A stage after the clock tree puts each gate between the macro's tap on the
+  register tree and the macro's clock pin, beside the pin. The taps are taken
+  one buffer stage higher, which gives back the gate's delay of about 36 ps
+  at SS.
+
+Where the power of release 1.1 goes, each macro's enable duty and the
+levers are given in the plan, section 15. The run record "Release 1.3:
+low-power build" (``runs/lp_1_3.rst``) gives the two layouts that were
+built, the gates' timing, the hold cells and the power by part.
+
+2.2 Release
+-----------
+
+The release run is recorded in the run record "Release 1.3"
+(``runs/release_1_3.rst``).
+
+2.3 Results
+-----------
+
+The figures of release 1.3 come from its sign-off at commit a12227a, which
+is its record in ``runs/signoff.csv``. Those of release 1.1 come from its
+sign-off with the testbench of release 1.2.1.
+
+=================================  ====================  ====================
+Figure                             Release 1.1           Release 1.3
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Setup at SS, mode func             +45.2 ps              +52.0 ps
+Hold, worst corner                 +11.0 ps (FF)         +8.0 ps (FF)
+Port register skew                 22.1 ps               22.9 ps
+Placed cells                       51,171                49,069
+Hold cells                         1,687                 1,724
+Power on the workload              64.92 mW              51.53 mW
+  of it SRAM clock energy          21.52 mW              8.44 mW
+  of it clock tree and gates       3.86 mW               3.77 mW
+Energy per wave                    121.7 pJ              96.6 pJ
+Leakage at TT, of it SLVT          1.072 mW, 27.8 uW     1.071 mW, 27.4 uW
+Static drop, VDD and VSS           0.600%, 0.590%        0.659%, 0.496%
+SLVT share of cells                5.3%                  4.9%
+Mutants caught, all and control    30 of 30, 20 of 20    30 of 30, 19 of 20
+Lines and branches covered         100%                  100%
+=================================  ====================  ====================
+
+The SRAM clock energy is an estimate. The kit's Liberty charges it on every
+edge of a macro's clock pin whether or not the macro is enabled, so the
+gates save what the disabled cycles cost, 13.08 mW. A compiled SRAM that
+gates its own clock by its chip enable would have spent about 8.4 mW there
+in release 1.1 already, and the gates would then save little. The clock
+tree and gates figure is the sign-off's own clock group.
+
+2.4 Views delivered
+-------------------
+
+The views of release 1.3 are those of release 1.0's list, written by the
+same rules from the build's layout: GDS, LEF, netlist, SPEF, the pin order,
+and Liberty and constraints for both modes at SS, TT and FF. Their manifest
+is ``runs/handoff_manifest_1_3.txt``. The LEF equals release 1.0's byte for
+byte, and its pins and pin order are compared with release 1.0's by ``make
+lp-check-handoff``. The views of releases 1.0, 1.1 and 1.2 do not change;
+their manifests match hash for hash and name new commits, since the flow's
+make files and the new stage are among the files that their layouts are
+built from.
+
+2.5 Known and open
+------------------
+
+* Control mutants are 19 of 20, one fewer than release 1.1's. The survivor
+  is release 1.0's mutant 98 in the lane decode, which the sign-off proved
+  on release 1.1 but leaves undecided on this build. The project's own
+  proof covers it (run record "Mutant 98 of the older-slot choice"), because
+  the lane decode is that of release 1.0. The testbench is locked, so no
+  test was added.
+* The mutants at a macro gate's own pins (ENA or SE stuck at 1) change no
+  port. The sign-off sets them aside by its rule for a RAM's idle pins.
+* The static drop on VDD rose from 0.600% to 0.659% while the power fell;
+  its worst point moved to a clock leaf buffer of the new placement, and the
+  cause was not analysed further.
+* The items of release 1.1 (section 5.5) stand for this build too.
+
+3 Release 1.2.1
+===============
+
+3.1 Change
+----------
+
 Release 1.2.1 is a change of the testbench that closes the two items that
-release 1.2 left to it (section 3.5). The design, its layouts, netlists and
+release 1.2 left to it (section 4.5). The design, its layouts, netlists and
 hand-off views do not change. Three files change, and are frozen again as
 this release ships them: ``tb/tb_sueca_dsr.sv``, ``model/dsr_model_pkg.sv``
 and ``eco/stall_counters_bench.patch``. The bench's time precision in
@@ -50,7 +150,7 @@ The run record "Release 1.2.1: a bench with clocks of their own"
 the grade now takes its power and drop, which replace the estimates of
 release 1.2, and ``make grade-ir-estimate`` is removed.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 1.2.1 is commit a39cefd. The commits after it add the record of the
@@ -65,14 +165,14 @@ three layouts rebuilt byte for byte and every hand-off matched its manifest.
 The durations and verdict lines are in the run record "Release 1.2.1"
 (``runs/release_1_2_1.rst``).
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures come from the sign-off of the three configurations with this
 release's bench (``runs/bench_1_2_1.rst``), whose records in
 ``runs/signoff.csv`` were taken again where the bench moved a figure. Every
-figure of the layouts is that of release 1.2 (section 3.3) and of release
-1.1 (section 4.3).
+figure of the layouts is that of release 1.2 (section 4.3) and of release
+1.1 (section 5.3).
 
 =================================  ====================  ====================
 Figure                             Release 1.1           Release 1.2 (grade)
@@ -105,7 +205,7 @@ run is 46 core cycles (0.7%) longer, in the reset from power-up and the ring
 accesses, which the core period does not scale, and that idle time, about 2
 nJ of SRAM, clock and leakage power, is in its energy per wave.
 
-2.4 Views delivered
+3.4 Views delivered
 -------------------
 
 The views of the three releases do not change. Their manifests
@@ -113,7 +213,7 @@ The views of the three releases do not change. Their manifests
 ``runs/handoff_manifest_1_2.txt``) match hash for hash; the grade's commit
 lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
 
-2.5 Known and open
+3.5 Known and open
 ------------------
 
 * Release 1.0's function has no ``+test=stalls``, so its bench compares
@@ -121,15 +221,15 @@ lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
   count one cycle late passes there. The bench of releases 1.1 and 1.2
   checks each at its edge (testbench plan, section 4.3).
 * The workload of the grade is 46 core cycles longer than that of release
-  1.1 (section 2.3).
-* The items of release 1.2 (section 3.5) stand, but for the two that this
+  1.1 (section 3.3).
+* The items of release 1.2 (section 4.5) stand, but for the two that this
   release closes: the grade is signed off, with its power and drop, and the
   bench reads CONFLICT_BEATS and RB_HIGH_WATER by one rule each.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2 is a 1.1 GHz speed grade of release 1.1 for the shader core's
@@ -159,7 +259,7 @@ released RTL behaves. A picture of release 1.1 that marks the ECO's 400
 cells, its taps and the 572 nets routed again is
 ``doc/layout_eco_changes.png``.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 1.2 is commit 62f1b7f. The commits after it add the record of the
@@ -171,11 +271,11 @@ through ``make release``: ``make signoff`` (release 1.0, the ECO of release
 sign-off command with ``--release`` on the grade's configuration, and the
 hand-off of all three releases with its checks, in 81 min 34 s. Release 1.0
 and 1.1 gave SIGNOFF PASS and rebuilt byte for byte; the grade gave SIGNOFF
-OPEN, and the release bars refused its open items (section 3.5). Every
+OPEN, and the release bars refused its open items (section 4.5). Every
 hand-off and its checks passed. The durations and verdict lines are in the
 run record "Release 1.2" (``runs/release_1_2.rst``).
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -204,7 +304,7 @@ Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
 (1) Read from the instance powers of the grade's workload run, whose ring
 clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
 (``make grade-power``). The sign-off itself takes no power of the grade
-(section 3.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
+(section 4.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
 since the grid, its sources and the macros are the same
 (``make grade-ir-estimate``).
 
@@ -214,7 +314,7 @@ wires are its own. Both netlists of the grade are proved equal to the
 patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
 random cycles).
 
-3.4 Views delivered
+4.4 Views delivered
 -------------------
 
 ``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
@@ -224,7 +324,7 @@ hand-off check on them and finds the LEF pins and the pin order equal to
 those of release 1.0. The integration notes, section 13, say what differs
 for the top.
 
-3.5 Known and open
+4.5 Known and open
 ------------------
 
 * The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
@@ -236,18 +336,18 @@ for the top.
   check passes. The items are listed in ``signoff/pending`` (design review
   G1) until a functional release gives the testbench a ring period of its
   own.
-* The grade's power and drop are estimates (section 3.3).
+* The grade's power and drop are estimates (section 4.3).
 * The request inputs keep 14.3 ps at SS, the least of any path class.
 * The testbench still accepts either reading of RB_HIGH_WATER and
   CONFLICT_BEATS, which the interface specification now fixes.
-* The items of release 1.1 (section 4.5) stand for the grade too, with 7
+* The items of release 1.1 (section 5.5) stand for the grade too, with 7
   compare points settled by random cycles and outputs of the hand-off
   constraints 9.0 to 13.7 ps pessimistic at SS.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.1 adds two event counters to the register map, REQ_STALLS (0x18)
@@ -266,7 +366,7 @@ any of them. The run record "Release 1.1: stall counter ECO"
 (``runs/eco_release_1_1.rst``) describes the stages, what was rewired and
 why, and the figures.
 
-4.2 Release
+5.2 Release
 -----------
 
 Release 1.1 is commit 1bf54c1. The commits after it install ``patch`` in CI,
@@ -281,7 +381,7 @@ ECO configuration, ``make handoff`` and ``make check-handoff`` of release 1.0,
 eco-check-handoff``. Its durations and verdict lines are in the run record
 "Release 1.1" (``runs/release_1_1.rst``).
 
-4.3 Results
+5.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -315,7 +415,7 @@ and 572 nets routed again, within the ECO's own bounds of 480 cells and 673
 nets. The ECO netlist is proved equal to the patched copy synthesized whole
 (equiv) and compared with the patched RTL (rtl).
 
-4.4 Views delivered
+5.4 Views delivered
 -------------------
 
 ``make eco-handoff`` writes the same 15 views as release 1.0 from the ECO
@@ -325,10 +425,10 @@ The LEF abstract and the pin order are unchanged from release 1.0; the GDS,
 netlist, SPEF, models and constraints are new. The integration notes, section
 12, list the figures that changed.
 
-4.5 Known and open
+5.5 Known and open
 ------------------
 
-The items of release 1.0 (section 5.4) stand, with these changes:
+The items of release 1.0 (section 6.4) stand, with these changes:
 
 * The control mutant in the lane decode is proved equivalent by an unbounded
   proof (``make check-older-slot``), so it is no longer open.
@@ -341,10 +441,10 @@ The items of release 1.0 (section 5.4) stand, with these changes:
 * The sign-off's comparison with the RTL settles 13 of 29,413 compare points
   of the ECO netlist by random cycles (bits of u_lane_decode.fresh_raw_count).
 
-5 Release 1.0
+6 Release 1.0
 =============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
@@ -361,7 +461,7 @@ the sign-off command with ``--release``, ``make handoff``, ``make
 check-handoff`` and ``make check-handoff-selftest``. Its durations and the
 lines of both verdicts are in the run record "Release 1.0" (``runs/release.rst``).
 
-5.2 Targets and results
+6.2 Targets and results
 -----------------------
 
 The figures come from the whole sign-off of the release run, which equal
@@ -391,7 +491,7 @@ Coverage and mutants                                           90%, 85% and 70% 
 Power on the workload                                          reported                                    65.08 mW (43.68 mW SRAMs)
 =============================================================  ==========================================  ======================================
 
-5.3 Views delivered
+6.3 Views delivered
 -------------------
 
 ``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF
@@ -404,7 +504,7 @@ with it. No view carries a write date. The Sueca-DSR Integration Notes say
 how each view is used, which model serves which check, and how the top times
 the crossings and the resets.
 
-5.4 Known and open at release 1.0
+6.4 Known and open at release 1.0
 ---------------------------------
 
 * The SRAMs have a typical-only Liberty and no layout. Every timing and power

@@ -49,6 +49,9 @@ bench_1_2_1.rst          2ddd399     sign-off, 1.0     +45.2      0       +11.0 
 bench_1_2_1.rst          2ddd399     sign-off, ECO     +45.2      0       +11.0        0           0      bench of release 1.2.1 (10)
 bench_1_2_1.rst          2ddd399     grade sign-off    +14.3      0       +8.2         0           0      bench of release 1.2.1 (10)
 release_1_2_1.rst        a39cefd     release 1.2.1     +14.3      0       +8.2         0           0      7,678 um2, 48.4%, all three PASS (11)
+lp_1_3.rst               4769930     lp, run 1         +46.8      0       +6.1         0           0      7,592 um2, 2,137 hold cells (12)
+lp_1_3.rst               a12227a     lp, run 2         +52.0      0       +8.0         0           0      7,554 um2, 48.1%, 1,724 hold cells
+signoff.csv              a12227a     lp sign-off       +52.0      0       +8.0         0           0      51.53 mW, SIGNOFF PASS
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -78,6 +81,8 @@ The marks in the table are explained below.
 * (11) ``make release`` from a clean checkout: SIGNOFF PASS for release 1.0,
   1.1 and the grade, with and without the release bars; the row gives the
   grade.
+* (12) The taps of release 1.0 for the gated macros; the sign-off failed
+  on the record alone, which held no row for the build yet (51.66 mW).
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -95,7 +100,8 @@ layout at commit a04b840, and the row of release_1_2.rst is ``make release``
 from a clean checkout of release 1.2, which matched all three records. With
 the testbench of release 1.2.1 the bench and power figures of all three
 records were taken again at commit 2ddd399, the grade's power for the first
-time.
+time. The record of the low-power build (name ``sueca_dsr_lp``) was taken on
+its layout at commit a12227a.
 
 2 RTL freeze
 ============

@@ -16,7 +16,13 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.2.1 is commit a39cefd, a change of the testbench alone: its ring
+Release 1.3 is a low-power build of release 1.1 at 1.0 GHz: one RTL patch
+puts a clock gate in front of each SRAM macro, enabled by the macro's own
+chip enable, and the block is laid out anew from synthesis in the outline
+and with the pins of release 1.0. Its workload power is 51.53 mW against
+64.92 mW for release 1.1, and it gives SIGNOFF PASS
+([doc/layout_lp.png](doc/layout_lp.png) is its routed layout, `runs/lp_1_3.rst`
+its run record). Release 1.2.1 is commit a39cefd, a change of the testbench alone: its ring
 clock has a period of its own, both clocks run at exactly their periods, and
 CONFLICT_BEATS and RB_HIGH_WATER are checked by one rule each. With it the
 1.1 GHz grade of release 1.2 gives SIGNOFF PASS, and so do releases 1.0 and
@@ -33,6 +39,9 @@ nets). Release 1.0 is commit 7887cb6. All three are described in the release
 notes, `doc/release.rst`.
 
 ## Targets and results
+
+The figures of release 1.3 come from its sign-off at commit a12227a, which
+is its record in `runs/signoff.csv` (`runs/lp_1_3.rst`).
 
 The bench figures below (coverage, mutants, power and drop, the workload
 figures) are those of the release run of release 1.2.1, commit a39cefd
@@ -56,26 +65,26 @@ runs are in `runs/grade_1100.rst`. Its limits are those of the other two
 with core_clk at 909 ps and the SRAMs at 3.3 and 2.2 mW. SRAM timing and power rest on the SRAMs' typical-only
 Liberty and are estimates.
 
-| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 1.1 GHz grade |
-|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) |
-| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed |
-| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps |
-| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS |
-| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same |
-| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same |
-| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same |
-| SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% |
-| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed |
-| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs) |
-| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same |
-| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes |
-| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed: 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed |
-| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same |
-| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | 100%, 100% and 100%, at 909 ps |
-| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 70.9 mW, 48.0 mW and 4.2 mW; 121.7 pJ per wave, as release 1.1 |
+| Target | Limit | Release 1.0 | Release 1.1 | Release 1.2, 1.1 GHz grade | Release 1.3, low power |
+|---|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) | +52.0 ps (func), +3,862 ps (shift) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) | +8.0 ps (FF), +24.2 ps (SS) |
+| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed | the same, crossings check passed |
+| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps | met, 22.9 ps |
+| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS | 31.6 ps at TT, 58.4 ps at SS; 32.8 ps at the macro clock pins at SS |
+| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same | the same |
+| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same | the same |
+| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same | the same |
+| SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% | 4.9% |
+| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed | 47.0% placed, 47.6% routed |
+| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs) | 0.66% VDD, 0.50% VSS |
+| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same | the same |
+| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes |
+| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed: 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed | 40,948 synthesized, 49,069 placed |
+| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same | the same |
+| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | 100%, 100% and 100%, at 909 ps | 100%, 100% and 95% (one control survivor) |
+| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 70.9 mW, 48.0 mW and 4.2 mW; 121.7 pJ per wave, as release 1.1 | 51.5 mW, 30.6 mW of it in the SRAMs, 3.8 mW in the clock network; 96.6 pJ per wave |
 
 The hold cells of release 1.0 number 1,683, down from 2,300 on the first
 signed-off layout, and the clock latency of every register group is printed by
@@ -92,6 +101,21 @@ routed release 1.0 database, with their RTL change as a patch in `eco/`.
 
 Closed:
 
+- Release 1.3, the low-power build (`make lp-layout`, `runs/lp_1_3.rst`):
+  the release 1.1 function with a clock gate (ICGx8DC) in each SRAM wrapper,
+  enabled by the net that drives the macro's chip enable
+  (`eco/macro_clock_gates_rtl.patch`), synthesized and laid out anew at
+  1.0 GHz by the flow of release 1.0 with a stage that puts each gate
+  beside its macro's clock pin, and taps one stage higher. Its sign-off
+  (`signoff/sueca_dsr_lp.toml`, limits `signoff/sueca_dsr_lp.limits.toml`)
+  gives SIGNOFF PASS with 51.53 mW over the whole workload run (goal 58.0
+  mW, release 1.1 64.92 mW), setup +52.0 ps and hold +8.0 ps, the frozen
+  ports, pins, pin order and outline of release 1.0, and every own check
+  passes. The saving is 13.08 mW of SRAM clock energy, as the enable duties
+  predicted (specification, section 15), and rests on the SRAMs' Liberty,
+  which charges the clock whether or not a macro is enabled. Its views
+  match their own manifest (`runs/handoff_manifest_1_3.txt`), and its LEF
+  equals release 1.0's.
 - Release 1.2.1: a clean checkout of commit a39cefd with an empty home
   folder went through `make release` in 94 min 36 s with no step failing
   (`runs/release_1_2_1.rst`). `make signoff` and the release bars
@@ -213,6 +237,22 @@ Closed:
 
 Open:
 
+- Release 1.3's control mutants are 19 of 20, one fewer than release 1.1's
+  20 of 20. The survivor is release 1.0's mutant 98 in the lane decode,
+  which the sign-off proved on release 1.1 but leaves undecided on this
+  build; the project's own proof (`make check-older-slot`) covers it, since
+  the lane decode is that of release 1.0, and the locked testbench can gain
+  no test.
+- Release 1.3's saving is an estimate: the SRAMs' Liberty charges their
+  clock whether or not a macro is enabled. A compiled SRAM that gates its
+  clock by its chip enable would have shown about 8.4 mW of SRAM clock
+  energy in release 1.1, and the gates would then save little.
+- Release 1.3's static drop on VDD rose to 0.659% while its power fell; the
+  worst point moved to a clock leaf buffer of the new placement, and the
+  cause was not analysed.
+- In release 1.3 the tree builder balances the macro gates as leaf sinks
+  before the gate stage moves them onto the SRAM taps; the tree stage of
+  release 1.0 is left unchanged.
 - Release 1.0's function has no `+test=stalls`, so its bench compares
   CONFLICT_BEATS and RB_HIGH_WATER exactly but at some edge within the read
   window: a count one cycle late passes the eleven runs of release 1.0
@@ -294,7 +334,11 @@ netlist with the patched RTL and its early sign-off.
 | `make grade-baseline`, `make grade-classes` | setup endpoints by path class at 909 ps, of release 1.1 and of the grade |
 | `make grade-power` | the grade's workload power beside release 1.1, split by kind of cell and threshold voltage, with the energy per wave |
 | `make eco-picture` | `doc/layout_eco_changes.png`, the ECO's cells and nets marked |
-| `make release` | sign-off of all three releases, the release bars of each, every hand-off and its checks, timed |
+| `make lp-src`, `make lp-synth`, `make lp-place`, `make lp-layout` | release 1.3, the low-power build: the patched copy with the SRAM clock gates in `build/lp/src`, its synthesis and its layout in `build/lp/layout` |
+| `make lp-signoff`, `make lp-checks` | the low-power build's whole sign-off and own checks |
+| `make lp-handoff`, `make lp-check-handoff` | the low-power build's views, their manifest and their pins against release 1.0's |
+| `make lp-power`, `make lp-gate-enables`, `make lp-hold-classes` | the workload power of release 1.1 and 1.3 by part, the gates' enables against their clocks, the hold cells by class |
+| `make release` | sign-off of all four releases, the release bars of each, every hand-off and its checks, timed |
 | `make ci` | the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
