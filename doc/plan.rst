@@ -814,8 +814,8 @@ The routed layout fills it to 48.0% (``make signoff-checks``).
 
 Release 1.1 takes 64.92 mW over the whole workload run of the release 1.2.1
 testbench (6,494.5 ns at 1.0 GHz, the first 40.32 ns in reset). The split
-below comes from the instance powers of its sign-off run at TT, which the
-run record of release 1.2.1's bench recorded (``make lp-power``). The SRAM
+below comes from the instance powers of its sign-off run at TT with that
+testbench, whose total equals its record (``make lp-power``). The SRAM
 figures are estimates, because the kit's SRAM Liberty is typical only and
 its clock energy does not depend on the chip enable.
 
@@ -848,15 +848,22 @@ change, and 58.0 mW needs 6.9 mW of it, 16%.
 
 The duty of each macro is the share of the workload run in which its chip
 enable is high, from the activity that the sign-off took from the final
-netlist of release 1.1.
+netlist of release 1.1. Each macro's power is split below as the sign-off
+counts it, in mW, with the clock energy that its disabled cycles cost.
 
-=================================  ===============  =================================
-Macro                              Duty             Clock energy while disabled (mW)
-=================================  ===============  =================================
-Header bank                        73.9%            0.70
-Payload banks 0 to 3               55.3% to 58.0%   1.13 to 1.20 each, 4.64 in all
-Return buffer, three macros        4.2%             2.58 each, 7.73 in all
-=================================  ===============  =================================
+=====================  =======  =======  ========  ======  ======  ==============
+Macro                  Stated   Clock    Leakage   Pins    Duty    Clock disabled
+=====================  =======  =======  ========  ======  ======  ==============
+Header bank            3.000    2.690    0.129     0.032   73.9%   0.703
+Payload bank 0         3.000    2.690    0.129     0.012   55.3%   1.202
+Payload bank 1         3.000    2.690    0.129     0.015   58.0%   1.131
+Payload bank 2         3.000    2.690    0.129     0.047   56.8%   1.163
+Payload bank 3         3.000    2.690    0.129     0.014   57.4%   1.146
+Return buffer 0        2.000    2.690    0.129     0.003   4.2%    2.578
+Return buffer 1        2.000    2.690    0.129     0.005   4.2%    2.578
+Return buffer 2        2.000    2.690    0.129     0.001   4.2%    2.578
+All                    21.000   21.520   1.031     0.129           13.079
+=====================  =======  =======  ========  ======  ======  ==============
 
 The header bank is read on every beat, and the return buffer is written only
 while a credit is missing, so it is idle in 96% of the cycles. Together the
