@@ -188,9 +188,11 @@ a quarter of the 3% limit.
 The locked testbench passes every run at 1.0 GHz on the patched RTL, and the
 sign-off's gate-level runs pass on the synthesized and the final netlist
 from three random starts and from all ones. Lines and branches stay at 100%.
-The sign-off proves the final netlist equal to the synthesized one and to
-the RTL, and ``make lp-equivalence`` proves the placed netlist equal to the
-patched RTL.
+The sign-off proves the final netlist equal to the synthesized one, and its
+comparison of the final netlist with the RTL settles 5 of 29,421 compare
+points (counters of the lane decode) by 20,000 random cycles rather than by
+proof. ``make lp-equivalence`` proves the placed netlist equal to the
+patched RTL in full.
 
 Mutants: 30 of 30 are caught over all modules and 19 of 20 in control logic.
 Mutant 7 (scan_en stuck at 0 at the SE pin of bank 2's gate) was set aside by
@@ -215,3 +217,5 @@ rule for a RAM's idle pins sets aside.
   moves them, and the leaves that fed them keep their other loads. The one
   buffer left without a load was removed.
 * The VDD drop's new worst point was not analysed.
+* Five compare points of the final netlist against the RTL rest on random
+  cycles (section 6).
