@@ -53,8 +53,17 @@ built, the gates' timing, the hold cells and the power by part.
 2.2 Release
 -----------
 
-The release run is recorded in the run record "Release 1.3"
-(``runs/release_1_3.rst``).
+Release 1.3 is commit e769f8f. The commits after it add the record of the
+release run, point these notes and the README at it and extend documents;
+none changes a file that a layout, its views or the bench is built from.
+The release run took a fresh clone of that commit, with an empty home
+folder and no build folder, through ``make release``: ``make signoff`` on
+the four configurations, the sign-off command with ``--release`` on each of
+them, and the hand-off of the four releases with its checks, in 120 min 47 s
+with no step failing. Each configuration gave SIGNOFF PASS in both steps,
+every own check passed, the four layouts rebuilt byte for byte and every
+hand-off matched its manifest. The durations and verdict lines are in the
+run record "Release 1.3" (``runs/release_1_3.rst``).
 
 2.3 Results
 -----------

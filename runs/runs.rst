@@ -52,6 +52,7 @@ release_1_2_1.rst        a39cefd     release 1.2.1     +14.3      0       +8.2  
 lp_1_3.rst               4769930     lp, run 1         +46.8      0       +6.1         0           0      7,592 um2, 2,137 hold cells (12)
 lp_1_3.rst               a12227a     lp, run 2         +52.0      0       +8.0         0           0      7,554 um2, 48.1%, 1,724 hold cells
 signoff.csv              a12227a     lp sign-off       +52.0      0       +8.0         0           0      51.53 mW, SIGNOFF PASS
+release_1_3.rst          e769f8f     release 1.3       +52.0      0       +8.0         0           0      51.53 mW, all four PASS (13)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -83,6 +84,9 @@ The marks in the table are explained below.
   grade.
 * (12) The taps of release 1.0 for the gated macros; the sign-off failed
   on the record alone, which held no row for the build yet (51.66 mW).
+* (13) ``make release`` from a clean checkout: SIGNOFF PASS for release 1.0,
+  1.1, the grade and the low-power build, with and without the release
+  bars; the row gives the low-power build.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -101,7 +105,9 @@ from a clean checkout of release 1.2, which matched all three records. With
 the testbench of release 1.2.1 the bench and power figures of all three
 records were taken again at commit 2ddd399, the grade's power for the first
 time. The record of the low-power build (name ``sueca_dsr_lp``) was taken on
-its layout at commit a12227a.
+its layout at commit a12227a, and the row of release_1_3.rst is ``make
+release`` from a clean checkout of release 1.3, which matched all four
+records.
 
 2 RTL freeze
 ============

@@ -16,7 +16,7 @@ coloured by its unit (`make units`). The routed layout is in
 [doc/layout.png](doc/layout.png). Both are written by `make backend` from the
 final layout.
 
-Release 1.3 is a low-power build of release 1.1 at 1.0 GHz: one RTL patch
+Release 1.3 is commit e769f8f, a low-power build of release 1.1 at 1.0 GHz: one RTL patch
 puts a clock gate in front of each SRAM macro, enabled by the macro's own
 chip enable, and the block is laid out anew from synthesis in the outline
 and with the pins of release 1.0. Its workload power is 51.53 mW against
@@ -41,7 +41,9 @@ notes, `doc/release.rst`.
 ## Targets and results
 
 The figures of release 1.3 come from its sign-off at commit a12227a, which
-is its record in `runs/signoff.csv` (`runs/lp_1_3.rst`).
+is its record in `runs/signoff.csv` (`runs/lp_1_3.rst`), and the release
+run of release 1.3, commit e769f8f, gave them again; it gave every figure
+of the other releases below again as well (`runs/release_1_3.rst`).
 
 The bench figures below (coverage, mutants, power and drop, the workload
 figures) are those of the release run of release 1.2.1, commit a39cefd
@@ -101,6 +103,14 @@ routed release 1.0 database, with their RTL change as a patch in `eco/`.
 
 Closed:
 
+- Release 1.3: a clean checkout of commit e769f8f with an empty home
+  folder went through `make release` in 120 min 47 s with no step failing
+  (`runs/release_1_3.rst`). `make signoff` and the release bars
+  (`--release`) each gave SIGNOFF PASS for release 1.0, release 1.1, the
+  1.1 GHz grade and the low-power build, every own check of the four
+  passed, the four layouts rebuilt byte for byte, and every hand-off
+  matched its manifest hash for hash and passed its checks. CI on a clean
+  clone passes its 17 steps in 745 s.
 - Release 1.3, the low-power build (`make lp-layout`, `runs/lp_1_3.rst`):
   the release 1.1 function with a clock gate (ICGx8DC) in each SRAM wrapper,
   enabled by the net that drives the macro's chip enable
