@@ -35,8 +35,8 @@ core_clk at 909 ps, in the outline and with the pins of release 1.0
 counters, REQ_STALLS and WR_STALLS, to the register map
 ([doc/layout_eco.png](doc/layout_eco.png) is its routed layout,
 [doc/layout_eco_changes.png](doc/layout_eco_changes.png) marks its cells and
-nets). Release 1.0 is commit 7887cb6. All three are described in the release
-notes, `doc/release.rst`.
+nets). Release 1.0 is commit 7887cb6. All of them are described in the
+release notes, `doc/release.rst`.
 
 ## Targets and results
 
