@@ -191,11 +191,15 @@ foreach members $chains order $ordered_chains {
 }
 
 # Buffers and inverters that drove only scan inputs are left with no load.
+# Spare cells have no load either, and stay.
 set removed 0
 set found 1
 while {$found} {
     set found 0
     foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {![is_buffer $inst] && !([is_inverter $inst] && [dict exists $link_inverters [$inst getName]])} {
             continue
         }

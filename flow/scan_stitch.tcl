@@ -52,10 +52,11 @@ foreach cell [all_registers -clock [get_clocks $scan_ring_clock] -edge_triggered
     dict set ring_flops [[sta::sta_to_db_inst $cell] getName] 1
 }
 
+# Spare flops stay out of the chains, with every pin tied low.
 set core_list {}
 set ring_list {}
 foreach inst [$block getInsts] {
-    if {![string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     if {[dict exists $ring_flops [$inst getName]]} {

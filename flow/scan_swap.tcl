@@ -24,7 +24,7 @@ if {$scan_enable eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
-    if {$twin eq ""} {
+    if {$twin eq "" || [string match spare_* [$inst getName]]} {
         continue
     }
     set name [$inst getName]
