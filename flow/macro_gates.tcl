@@ -70,7 +70,7 @@ foreach inst [$block getInsts] {
     $pin connect $gated_net
     $gated_net setSigType CLOCK
     if {$left_net ne "NULL"} {
-        lappend emptied $left_net
+        lappend emptied [$left_net getName]
     }
 
     # Beside the pin, outside the macro's halo, on the side that the pin faces
@@ -94,12 +94,13 @@ foreach inst [$block getInsts] {
 puts "SRAM clock gates hung between tap and macro: [expr {[llength $gates] / 2}]"
 
 # A tree buffer that fed a gate alone is left driving nothing, and goes with
-# its net, and so on up the tree.
+# its net, and so on up the tree. Nets are held by name, because two gates
+# can leave the same net, which is gone once the first has been taken.
 set removed 0
 while {[llength $emptied] > 0} {
-    set net [lindex $emptied 0]
+    set net [$block findNet [lindex $emptied 0]]
     set emptied [lrange $emptied 1 end]
-    if {[llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
+    if {$net eq "NULL" || [llength [net_loads $net]] > 0 || [llength [$net getBTerms]] > 0} {
         continue
     }
     foreach term [$net getITerms] {
@@ -114,7 +115,7 @@ while {[llength $emptied] > 0} {
             odb::dbInst_destroy $driver
             incr removed
             if {$input ne "NULL"} {
-                lappend emptied $input
+                lappend emptied [$input getName]
             }
         }
     }
