@@ -38,7 +38,7 @@ $(LAYOUT_STAMPS)/$(1).md5: $(2)
 	@md5sum $$^ | cmp -s - $$@ || md5sum $$^ > $$@
 endef
 
-LAYOUT_SCRIPTS := floorplan scan_swap taps power_grid place_global scan_stitch \
+LAYOUT_SCRIPTS := floorplan scan_swap taps spares power_grid place_global scan_stitch \
                   place_detail report_placed placed_netlist check_placed
 
 $(eval $(call content_stamp,netlist,$(LAYOUT_NETLIST)))
@@ -72,8 +72,17 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(call layout_stamps,floorplan netlist)
 $(LAYOUT_DIR)/2_scan_swap.odb: $(LAYOUT_DIR)/1_floorplan.odb $(call layout_stamps,scan_swap)
 	$(call layout_stage,scan_swap)
 
-$(LAYOUT_DIR)/3_taps.odb: $(LAYOUT_DIR)/2_scan_swap.odb $(call layout_stamps,taps)
+# A base of spare cells (make's LAYOUT_SPARES = 1) gets its clusters once
+# the taps stand. The taps' own database is kept apart, and the one with the
+# spares takes its name, which the stages after it read.
+LAYOUT_SPARES ?=
+
+$(LAYOUT_DIR)/3_taps.odb: $(LAYOUT_DIR)/2_scan_swap.odb $(call layout_stamps,taps $(if $(LAYOUT_SPARES),spares))
 	$(call layout_stage,taps)
+ifneq ($(LAYOUT_SPARES),)
+	mv $@ $(LAYOUT_DIR)/3_taps_bare.odb
+	$(call layout_stage,spares)
+endif
 
 $(LAYOUT_DIR)/4_power_grid.odb: $(LAYOUT_DIR)/3_taps.odb $(call layout_stamps,power_grid)
 	$(call layout_stage,power_grid)
@@ -154,7 +163,7 @@ check-placed: $(LAYOUT_DIR)/reports/check_placed.rpt
 
 # Each faulty copy of the placed design must fail its own check and no other.
 check-placed-selftest: $(LAYOUT_DIR)/reports/check_placed.rpt
-	LAYOUT_RUN="$(LAYOUT_RUN)" scripts/check_placed_selftest.sh
+	LAYOUT_RUN="$(LAYOUT_RUN)" CHECK_CASE_DIR=$(LAYOUT_DIR)/selftest scripts/check_placed_selftest.sh
 
 layout-clean:
 	rm -rf $(LAYOUT_DIR)
