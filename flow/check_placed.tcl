@@ -37,6 +37,29 @@ proc fail {check text} {
     incr ::failures
 }
 
+# A clock pin of a spare_ instance whose net is driven by a tie cell alone
+proc spare_clock_pin {name} {
+    if {![regexp {^(spare_[^/]+)/([^/]+)$} $name -> inst_name pin_name]} {
+        return 0
+    }
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        return 0
+    }
+    set term [$inst findITerm $pin_name]
+    if {$term eq "NULL" || $pin_name ne "CLK"} {
+        return 0
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+        return 0
+    }
+    set drivers [lmap other [$net getITerms] {
+        expr {[$other isOutputSignal] ? [[[$other getInst] getMaster] getName] : [continue]}
+    }]
+    return [expr {[llength $drivers] == 1 && [regexp {^TIE(LO|HI)x} [lindex $drivers 0]]}]
+}
+
 proc microns {value} {
     format %.3f [expr {double($value) / $::dbu}]
 }
@@ -194,13 +217,46 @@ foreach {mode sdc} [list func $check_func_sdc shift $check_shift_sdc] {
     # stitched chains give them an arrival from scan_in or the previous flop.
     # No exception is needed. Before stitching they float, and every SI pin
     # shows as unconstrained, so this check reads the detailed placement.
+    #
+    # A spare flop's clock pin is tied low, so the timer lists it among the
+    # unclocked register pins. That warning is accepted only when every pin
+    # that it lists is a spare's clock pin on a tie net.
     with_output_to_variable setup_text { check_setup -verbose }
-    set warnings [lsearch -all -inline [split $setup_text \n] Warning:*]
+    set warnings {}
+    set spare_clocks 0
+    set lines [split $setup_text \n]
+    for {set i 0} {$i < [llength $lines]} {incr i} {
+        set line [lindex $lines $i]
+        if {![string match Warning:* $line]} {
+            continue
+        }
+        if {[regexp {^Warning: There (?:are|is) ([0-9]+) unclocked register/latch pins?\.} $line -> count]} {
+            set others {}
+            set listed 0
+            while {[regexp {^  (\S+)$} [lindex $lines [expr {$i + 1}]] -> pin]} {
+                incr i
+                incr listed
+                if {![spare_clock_pin $pin]} {
+                    lappend others $pin
+                }
+            }
+            if {$listed == $count && [llength $others] == 0} {
+                incr spare_clocks $count
+                continue
+            }
+            if {[llength $others] > 0} {
+                lappend warnings "[regsub {^Warning: } $line {}] Not a spare clock pin on a tie net:\
+                    [llength $others], first [lindex $others 0]"
+                continue
+            }
+        }
+        lappend warnings [regsub {^Warning: } $line {}]
+    }
     foreach warning $warnings {
-        fail $constrained_check "[regsub {^Warning: } $warning {}] (check_setup)"
+        fail $constrained_check "$warning (check_setup)"
     }
     if {[llength $warnings] == 0} {
-        pass $constrained_check "check_setup is clean"
+        pass $constrained_check "check_setup is clean but for $spare_clocks spare clock pins on tie nets"
     } else {
         puts $setup_text
     }

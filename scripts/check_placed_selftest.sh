@@ -6,7 +6,7 @@
 set -u
 
 run=${LAYOUT_RUN:?the layout command, as make gives it}
-case_dir=build/layout/selftest
+case_dir=${CHECK_CASE_DIR:-build/layout/selftest}
 wrong=0
 refused=0
 
@@ -74,6 +74,14 @@ expect_failure grid_cut CHECK_DB=$case_dir/grid_cut.odb \
     grid "VDD grid is broken"
 expect_failure supply_open CHECK_DB=$case_dir/supply_open.odb \
     supply "1 of [0-9]+ supply terminals are on no supply net"
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+# Only a spare flop's clock pin may be unclocked on a tie net, in either mode.
+expect_failure flop_unclocked CHECK_DB=$case_dir/flop_unclocked.odb \
+    "constrained/[a-z]*" "There (is|are) [0-9]+ unclocked register/latch pins?\. Not a spare clock pin on a tie net: 1,"
 
 # The faulty databases take about 30 MB each.
 if [ "$wrong" -eq 0 ]; then

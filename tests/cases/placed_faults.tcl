@@ -90,3 +90,38 @@ foreach inst [$block getInsts] {
 $term disconnect
 save_fault supply_open
 puts "Supply open: [$inst getName]/VDD"
+$term connect [$block findNet VDD]
+
+# ------------------------------------------------------------------------------
+# Clock faults
+# ------------------------------------------------------------------------------
+
+# An ordinary flop's clock pin moves onto a net that a tie-low cell drives,
+# which is what a spare flop's clock pin is on. Only a spare may be so.
+set tie_net "NULL"
+foreach inst [$block getInsts] {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+        set tie_net [[lindex [lmap term [$inst getITerms] {
+            expr {[$term isOutputSignal] ? $term : [continue]}
+        }] 0] getNet]
+        if {$tie_net ne "NULL"} {
+            break
+        }
+    }
+}
+if {$tie_net eq "NULL"} {
+    error "no net driven by a tie-low cell"
+}
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
+        break
+    }
+}
+set clock_term [$inst findITerm CLK]
+set clock_net [$clock_term getNet]
+$clock_term disconnect
+$clock_term connect $tie_net
+save_fault flop_unclocked
+$clock_term disconnect
+$clock_term connect $clock_net
+puts "Unclocked flop: [$inst getName]/CLK on [$tie_net getName]"
