@@ -118,18 +118,6 @@ GRADE_HANDOFF_MAKE    = $(GRADE_MAKE) HANDOFF_DIR=$(GRADE_HANDOFF_DIR) HANDOFF_W
 same_pins = $(PYTHON) -B scripts/check_same_pins.py --reference-lef $(HANDOFF_NAME).lef \
                 --reference-pins $(HANDOFF_NAME)_pins.txt --pins $(1)/sueca_dsr_pins.txt
 
-.PHONY: grade-handoff grade-handoff-record grade-check-handoff grade-check-handoff-selftest
-
-grade-handoff:
-	@$(GRADE_HANDOFF_MAKE) handoff
-
-grade-handoff-record:
-	@$(GRADE_HANDOFF_MAKE) handoff-record
-
-grade-check-handoff:
-	@$(GRADE_HANDOFF_MAKE) check-handoff
-	$(call same_pins,$(GRADE_HANDOFF_DIR)) --lef $(GRADE_HANDOFF_DIR)/sueca_dsr.lef
-
 # The hand-off checks' own faults, and an abstract whose res_credit pin is
 # moved by one track, which the pin comparison must refuse.
 # $(call same_pins_selftest,HANDOFF_FOLDER,WORK_FOLDER)
@@ -144,9 +132,29 @@ define same_pins_selftest
 	@grep "FAIL pin res_credit differs" $(2)/moved_pin.log
 endef
 
-grade-check-handoff-selftest:
-	@$(GRADE_HANDOFF_MAKE) check-handoff-selftest
-	$(call same_pins_selftest,$(GRADE_HANDOFF_DIR),$(GRADE_DIR)/handoff_work/selftest_pins)
+# $(call pinned_handoff_rules,BUILD,PREFIX) gives a build that replaces
+# release 1.0 at the top its hand-off targets, from its PREFIX_HANDOFF_MAKE,
+# PREFIX_HANDOFF_DIR and PREFIX_DIR. Its checks add the pins against those
+# of release 1.0.
+define pinned_handoff_rules
+.PHONY: $(1)-handoff $(1)-handoff-record $(1)-check-handoff $(1)-check-handoff-selftest
+
+$(1)-handoff:
+	@$$($(2)_HANDOFF_MAKE) handoff
+
+$(1)-handoff-record:
+	@$$($(2)_HANDOFF_MAKE) handoff-record
+
+$(1)-check-handoff:
+	@$$($(2)_HANDOFF_MAKE) check-handoff
+	$$(call same_pins,$$($(2)_HANDOFF_DIR)) --lef $$($(2)_HANDOFF_DIR)/sueca_dsr.lef
+
+$(1)-check-handoff-selftest:
+	@$$($(2)_HANDOFF_MAKE) check-handoff-selftest
+	$$(call same_pins_selftest,$$($(2)_HANDOFF_DIR),$$($(2)_DIR)/handoff_work/selftest_pins)
+endef
+
+$(eval $(call pinned_handoff_rules,grade,GRADE))
 
 # ------------------------------------------------------------------------------
 # Timing classes, power and drop

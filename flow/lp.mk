@@ -104,23 +104,9 @@ LP_LAYOUT_INPUTS   = $(HANDOFF_LAYOUT_INPUTS) $(filter-out eco/stall_counters_be
 LP_HANDOFF_MAKE    = $(LP_MAKE) HANDOFF_DIR=$(LP_HANDOFF_DIR) HANDOFF_WORK=$(LP_DIR)/handoff_work \
                          HANDOFF_RECORD=$(LP_HANDOFF_RECORD) HANDOFF_LAYOUT_INPUTS='$(LP_LAYOUT_INPUTS)'
 
-.PHONY: lp-handoff lp-handoff-record lp-check-handoff lp-check-handoff-selftest
-
-lp-handoff:
-	@$(LP_HANDOFF_MAKE) handoff
-
-lp-handoff-record:
-	@$(LP_HANDOFF_MAKE) handoff-record
-
 # The build replaces release 1.0 without change at the top, so its
 # abstract's pins and its pin order must equal those of release 1.0.
-lp-check-handoff:
-	@$(LP_HANDOFF_MAKE) check-handoff
-	$(call same_pins,$(LP_HANDOFF_DIR)) --lef $(LP_HANDOFF_DIR)/sueca_dsr.lef
-
-lp-check-handoff-selftest:
-	@$(LP_HANDOFF_MAKE) check-handoff-selftest
-	$(call same_pins_selftest,$(LP_HANDOFF_DIR),$(LP_DIR)/handoff_work/selftest_pins)
+$(eval $(call pinned_handoff_rules,lp,LP))
 
 # ------------------------------------------------------------------------------
 # Reports of the gates, the hold cells and the power

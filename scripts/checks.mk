@@ -9,7 +9,8 @@ CI_ECO_SIGNOFF  := signoff run signoff/sueca_dsr_eco.toml -j 8
 CI_ECO_FUNCTION := lock,design,bench
 CI_STEPS        := function eco-function formal synth layout equivalence early \
                    grade-function grade-synth grade-layout grade-equivalence grade-early \
-                   lp-function lp-synth lp-layout lp-equivalence lp-early
+                   lp-function lp-synth lp-layout lp-equivalence lp-early \
+                   spare-layout spare-equivalence spare-early
 
 .PHONY: ci ci-function ci-eco-function ci-formal ci-synth ci-layout ci-equivalence ci-early
 
@@ -83,6 +84,19 @@ endef
 
 $(eval $(call ci_build_steps,grade,grade-design,GRADE_SIGNOFF_CONFIG,GRADE_LAYOUT))
 $(eval $(call ci_build_steps,lp,lp-src,LP_SIGNOFF_CONFIG,LP_LAYOUT))
+
+# The spare-cell base shares the low-power build's function, bench and
+# synthesis, so only its placement, with the self-test of the placed check
+# that now meets spare clock pins, its equivalence and its early sign-off
+# are added.
+.PHONY: ci-spare-layout ci-spare-equivalence ci-spare-early
+
+ci-spare-layout: spare-place spare-check-placed-selftest
+
+ci-spare-equivalence: spare-equivalence
+
+ci-spare-early: spare-place
+	$(call ci_signoff,--early $(SPARE_LAYOUT)/placed.def --out build/signoff/ci_spare_early,signoff run $(SPARE_SIGNOFF_CONFIG) -j 8)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -57,6 +57,43 @@ def moved_flops(source, target):
     return len(moved)
 
 
+# The first flop of chain 0 that is no spare is left out of its chain.
+def unchained_flop(source, target):
+    lines = source.readlines()
+    headers = [index for index, line in enumerate(lines) if line.startswith("chain ")]
+    if not headers:
+        fail("the chains file has no chain")
+    first = headers[0]
+    for index in range(first + 1, len(lines)):
+        if lines[index].startswith("chain "):
+            break
+        if not lines[index].split()[0].startswith("spare_"):
+            words = lines[first].split()
+            words[2] = str(int(words[2]) - 1)
+            lines[first] = " ".join(words) + "\n"
+            target.writelines(lines[:index] + lines[index + 1:])
+            return 1
+    fail("chain 0 holds no flop to leave out")
+
+
+# The clock pin of the first spare flop moves from its tie net to the net of
+# its data pin's neighbour, an ordinary signal.
+def untied_spare(source, target):
+    changed = 0
+    pattern = re.compile(r"^(\s*SDFH\w+\s+spare_\w+\s*\(\.CLK\()([^)]*)(\),)")
+    signal = None
+    for line in source:
+        if signal is None:
+            match = re.search(r"\.QN\(([A-Za-z_]\w*)\)", line)
+            if match and "spare_" not in line:
+                signal = match.group(1)
+        if not changed and signal is not None:
+            line, count = pattern.subn(lambda match: match.group(1) + signal + match.group(3), line)
+            changed += count
+        target.write(line)
+    return changed
+
+
 # The first VSS strap on M7 moves 1.6 um east, off the pitch and its pin.
 def moved_strap(source, target):
     changed = 0
@@ -75,7 +112,7 @@ def moved_strap(source, target):
 
 
 FAULTS = {"slvt-cells": slvt_cells, "wider-die": wider_die, "moved-flops": moved_flops,
-          "moved-strap": moved_strap}
+          "moved-strap": moved_strap, "unchained-flop": unchained_flop, "untied-spare": untied_spare}
 
 
 def main():

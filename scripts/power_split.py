@@ -37,7 +37,7 @@ ENABLE_PIN   = "ce_in"
 TOLERANCE    = 0.001
 
 PARTS = ("clock tree", "macro clock gates", "other clock gates", "registers", "hold cells",
-         "port buffers", "repair cells", "logic")
+         "port buffers", "repair cells", "spare cells", "logic")
 
 
 def fail(message):
@@ -52,6 +52,8 @@ def fail(message):
 def kind_of(instance, cell):
     """What made a cell: synthesis, the clock tree or a layout repair"""
     name = instance.replace("\\", "")
+    if name.startswith("spare_"):
+        return "spare cells"
     if re.match(r"^(SDF|DFF|ICG|DHL|DLL)", cell):
         return "registers and clock gates"
     if re.match(r"^clk", name):
@@ -115,7 +117,11 @@ def run_figures(folder, limits, stated, rows):
         flavor = FLAVOR_NAMES[match.group(1)] if match else "other"
         leakage[flavor] += leak
         cells[flavor] += 1
-        if re.match(r"^clk", row["instance"]) or cell.startswith("ICG"):
+        if row["instance"].startswith("spare_"):
+            run["spare_mw"] += total
+            run["spare_leakage_mw"] += leak
+            cells["spare"] += 1
+        elif re.match(r"^clk", row["instance"]) or cell.startswith("ICG"):
             run["clock_mw"] += total
         if flavor == "SLVT":
             kind = kind_of(row["instance"], cell)
@@ -312,6 +318,8 @@ def close_to(value, reference):
 # ------------------------------------------------------------------------------
 
 def part_of(name, cell, macro_gates):
+    if name.startswith("spare_"):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "macro clock gates" if name in macro_gates else "other clock gates"
     if re.match(r"^clk", name):
@@ -456,6 +464,9 @@ def figures_table(runs):
     for flavor in ("RVT", "LVT", "SLVT"):
         rows.append((f"{flavor} cells", lambda r, leak, cells, *_, f=flavor: f"{cells.get(f, 0)}"))
     rows += [
+        ("Spare cells", lambda r, leak, cells, *_: f"{cells.get('spare', 0)}"),
+        ("  their power (uW)", lambda r, *_: f"{1000 * r['spare_mw']:.2f}"),
+        ("  their leakage at TT (uW)", lambda r, *_: f"{1000 * r['spare_leakage_mw']:.2f}"),
         ("Workload (ns)", lambda r, *_: f"{r['workload_ns']:.1f}"),
         ("Workload energy (nJ)", lambda r, *_: f"{r['energy_nj']:.1f}"),
         ("Waves returned", lambda r, *_: f"{r['waves']}"),

@@ -8,6 +8,7 @@
 include flow/stall_eco.mk
 include flow/grade.mk
 include flow/lp.mk
+include flow/spare.mk
 include flow/eco_picture.mk
 
 SIGNOFF_CONFIG        := signoff/sueca_dsr.toml
@@ -63,7 +64,9 @@ SLVT_CHECK            = $(PYTHON) -B scripts/check_slvt_share.py --settings flow
 UTILIZATION_CHECK     = $(PYTHON) -B scripts/check_utilization.py --settings flow/settings.tcl \
                             --tolerance-pct $(UTILIZATION_TOLERANCE) --final $(FINAL_DEF) --start
 CHAINS_CHECK          = $(PYTHON) -B scripts/check_scan_chains.py --settings flow/settings.tcl \
-                            --spread-pct $(CHAIN_SPREAD_PCT) --def $(FINAL_DEF) --chains
+                            --spread-pct $(CHAIN_SPREAD_PCT) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --chains
+CHAINS_NETLIST_CHECK  = $(PYTHON) -B scripts/check_scan_chains.py --settings flow/settings.tcl \
+                            --spread-pct $(CHAIN_SPREAD_PCT) --def $(FINAL_DEF) --chains $(CHAIN_LIST) --netlist
 SUPPLY_CHECK          = $(PYTHON) -B scripts/check_supply_grid.py --settings flow/settings.tcl \
                             --config $(SIGNOFF_CONFIG) --def
 
@@ -80,7 +83,7 @@ check-utilization:
 	$(UTILIZATION_CHECK) $(PLACED_DEF)
 
 check-scan-chains:
-	$(call built,$(CHAIN_LIST) $(FINAL_DEF))
+	$(call built,$(CHAIN_LIST) $(FINAL_DEF) $(FINAL_NETLIST))
 	$(CHAINS_CHECK) $(CHAIN_LIST)
 
 check-supply-grid:
@@ -147,9 +150,13 @@ check-utilization-selftest:
 	$(call built,$(PLACED_DEF) $(FINAL_DEF))
 	$(call own_selftest,wider-die,$(PLACED_DEF),$(UTILIZATION_CHECK),starting utilization .* is outside)
 
+# A base of spare cells must also fail with one spare clock pin off its tie
+# net.
 check-scan-chains-selftest:
-	$(call built,$(CHAIN_LIST) $(FINAL_DEF))
+	$(call built,$(CHAIN_LIST) $(FINAL_DEF) $(FINAL_NETLIST))
 	$(call own_selftest,moved-flops,$(CHAIN_LIST),$(CHAINS_CHECK),chain lengths .* over $(CHAIN_SPREAD_PCT)%)
+	$(call own_selftest,unchained-flop,$(CHAIN_LIST),$(CHAINS_CHECK),1 flops of the final layout are in no chain)
+	$(if $(LAYOUT_SPARES),$(call own_selftest,untied-spare,$(FINAL_NETLIST),$(CHAINS_NETLIST_CHECK),1 spare flop pins are on no tie-low net))
 
 check-supply-grid-selftest:
 	$(call built,$(FINAL_DEF))
@@ -233,4 +240,6 @@ signoff:
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	echo "signoff: release 1.3, the low-power build"; \
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
+	echo "signoff: release 1.4, the spare-cell base"; \
+	$(MAKE) --no-print-directory spare-signoff || status=1; \
 	exit $$status
