@@ -88,7 +88,7 @@ spare-signoff: spare-layout lp-src
 
 SPARE_HANDOFF_DIR    := $(SPARE_DIR)/handoff
 SPARE_HANDOFF_RECORD := runs/handoff_manifest_1_4.txt
-SPARE_LAYOUT_INPUTS   = $(LP_LAYOUT_INPUTS) flow/spare.mk flow/grade_spare.tcl flow/spares.tcl
+SPARE_LAYOUT_INPUTS   = $(LP_LAYOUT_INPUTS) flow/spare.mk flow/grade_spare.tcl
 SPARE_HANDOFF_MAKE    = $(SPARE_MAKE) HANDOFF_DIR=$(SPARE_HANDOFF_DIR) HANDOFF_WORK=$(SPARE_DIR)/handoff_work \
                             HANDOFF_RECORD=$(SPARE_HANDOFF_RECORD) HANDOFF_LAYOUT_INPUTS='$(SPARE_LAYOUT_INPUTS)'
 
