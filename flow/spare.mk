@@ -99,7 +99,7 @@ $(eval $(call pinned_handoff_rules,spare,SPARE))
 # Reports
 # ------------------------------------------------------------------------------
 
-.PHONY: spare-figures spare-hold-classes spare-power
+.PHONY: spare-figures spare-hold-classes spare-power spare-drop
 
 # Spares by kind, their area and share, and the farthest register from its
 # nearest cluster, on the routed base
@@ -122,3 +122,12 @@ spare-power:
 	    --run "1.3=$(LP_SIGNOFF_OUT)=signoff/$(LP_NAME).limits.toml" \
 	    --run "1.4=$(SPARE_SIGNOFF_OUT)=signoff/$(SPARE_NAME).limits.toml" \
 	    --out $(SPARE_POWER_DIR)/power.txt --detail $(SPARE_POWER_DIR)/detail.txt
+
+# The worst static drop points of release 1.3 and of the base, with the
+# power round each and the rail end that it lies on, from the sign-off runs
+spare-drop:
+	@mkdir -p $(SPARE_POWER_DIR)
+	$(PYTHON) -B scripts/drop_hotspots.py --run 1.3=$(LP_SIGNOFF_OUT) --run 1.4=$(SPARE_SIGNOFF_OUT) \
+	    > $(SPARE_POWER_DIR)/drop_hotspots.txt
+	@cat $(SPARE_POWER_DIR)/drop_hotspots.txt
+
