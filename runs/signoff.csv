@@ -79,3 +79,23 @@ sueca_dsr_lp,setup_slack_ns,0.051991
 sueca_dsr_lp,synth_cells,40948
 sueca_dsr_lp,timed_endpoints,49787
 sueca_dsr_lp,wire_length_um,597365
+sueca_dsr_spare,bench_cycles,6494
+sueca_dsr_spare,bench_delta_waves_per_cycle,1
+sueca_dsr_spare,bench_latency_cycles,10
+sueca_dsr_spare,bench_plane_evaluators,8
+sueca_dsr_spare,bench_plane_waves_per_cycle,0.5025
+sueca_dsr_spare,bench_raw_waves_per_cycle,1
+sueca_dsr_spare,cell_area_um2,7619.41
+sueca_dsr_spare,core_area_um2,40396.2
+sueca_dsr_spare,die_area_um2,41286.9
+sueca_dsr_spare,excepted_endpoints,162
+sueca_dsr_spare,exceptions,11
+sueca_dsr_spare,hold_slack_ns,0.009017
+sueca_dsr_spare,max_delays_ns,1
+sueca_dsr_spare,period_ns,1
+sueca_dsr_spare,plane_rate_vs_evaluators,1.005
+sueca_dsr_spare,power_mw,51.7195
+sueca_dsr_spare,setup_slack_ns,0.038211
+sueca_dsr_spare,synth_cells,40948
+sueca_dsr_spare,timed_endpoints,49787
+sueca_dsr_spare,wire_length_um,601330
