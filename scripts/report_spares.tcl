@@ -30,7 +30,7 @@ set registers {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
-    if {[regexp {^(FILLER|TAPCELL|DECAP)} $cell]} {
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $cell] || [$master isBlock]} {
         continue
     }
     incr placed
