@@ -4,7 +4,7 @@ Sueca-DSR Design Review
 
 The architecture plan was reviewed before design work by working concrete
 cases through it: traffic, limits, resets and mode changes, and the budgets.
-Findings R1 to R12 come from the first review. S1 to S5 come from a second
+Findings R1 to R12 come from the first review. P1 to P5 come from a second
 review of the plan with those fixes in, and C1 from a change made while the
 RTL was written. V1 comes from the mutant check of release 1.0. E1 to E6 come
 from the review of release 1.1, the two stall counters, worked through the
@@ -13,7 +13,8 @@ G1 and G2 come from release 1.2, the 1.1 GHz grade. L1 to L5 come from the
 review of the plan of release 1.3, the low-power build, and M1 to M6 from a
 further review of its SRAM clock gates, their clock plan and their layout,
 worked through the RTL patch, the Liberty and the first layout before the
-build was signed off.
+build was signed off. S1 to S4 come from the review of the plan of release
+1.4, the spare-cell base.
 Every fix below is part of the specification. Bench runs are selected with
 ``+test=NAME``.
 
@@ -46,7 +47,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - high
      - The newly accepted wave issues its first beat at the next edge. At
        most two waves are in progress and the collector has two assembly
-       registers. The order after that is set by S1.
+       registers. The order after that is set by P1.
      - ``+test=workload``, with light waves behind plane, RAW_S and
        conflict waves, and the bench_latency_cycles goal (11)
    * - R3
@@ -74,7 +75,7 @@ The findings, their fixes and the runs that cover them are listed below.
        flip-flops, so no transfer completes after edge 3. The rest of the
        domain resets one cycle later, and a transfer at edges 1 to 3 is lost
        with the pipeline like every earlier one. The plan's gate after the
-       flip-flop was dropped (S4).
+       flip-flop was dropped (P4).
      - ``+test=core_reset``, ``+test=ring_reset``, ``+test=reset_sweep``
        (both resets together), each with the bench asserting that no
        handshake completes in reset and making an access in the first cycle
@@ -143,7 +144,7 @@ The findings, their fixes and the runs that cover them are listed below.
        that register as a read in flight.
      - placed and signed-off timing of that path (``make signoff``),
        ``+test=credits``
-   * - S1
+   * - P1
      - A conflict-free RAW_S wave accepted at edge 0 and a plane wave
        accepted at edge 1 under newer-wave-first order give the RAW_S
        wave's second beat the slot after all plane beats, so it leaves at
@@ -154,7 +155,7 @@ The findings, their fixes and the runs that cover them are listed below.
        leaves at most 10 cycles after acceptance.
      - ``+test=workload`` (latency bound), ``+test=conflict`` (both issue
        order cases)
-   * - S2
+   * - P2
      - req_ready and wr_ready can both be 1, and a write accepted at edge w
        takes its slot after the beats of a request accepted at w or just
        after, so that request reads the data from before the write.
@@ -164,7 +165,7 @@ The findings, their fixes and the runs that cover them are listed below.
        take turns under load.
      - ``+test=writes``, with writes and requests on the same tiles and both
        interfaces loaded, ``+test=modes`` (headers rewritten between waves)
-   * - S3
+   * - P3
      - A second ring word arrives while the node's access is in progress.
        ring_in has no ready, so the word is lost and the master waits for a
        response that never comes.
@@ -173,7 +174,7 @@ The findings, their fixes and the runs that cover them are listed below.
        The node drops a word for itself that arrives while it is busy.
      - ``+test=ring``, and the bench's assertion of the master rule in every
        run
-   * - S4
+   * - P4
      - With asynchronous reset assertion and a gate after the flip-flop,
        req_ready and wr_ready fall between clock edges, where the launcher
        and the write source can sample them inside their setup window.
@@ -184,7 +185,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - ``+test=core_reset``, ``+test=reset_sweep`` (the bench fails on any
        output change away from its clock edge), four-state reset simulation
        (scripts), port timing of ``make signoff``
-   * - S5
+   * - P5
      - In capture both domains run on core_clk through the clock mux, but
        no constraint timed capture, so hold on the paths between the
        domains was never checked.
@@ -408,3 +409,59 @@ The findings, their fixes and the runs that cover them are listed below.
        buffer left without a load is removed, up the tree.
      - ``macro_gates.rpt`` (one buffer removed), the sign-off's clock and
        skew checks
+   * - S1
+     - The scan check counted every flop of the final layout and failed on
+       any in no chain, so the tied spare flops would fail it. A spare
+       placed as a scan flop would be stitched into a chain, whose shift its
+       tied clock then stops, and one placed as a plain flop would be
+       recreated unplaced and untied by the scan swap.
+     - high
+     - Spare flops are SDFHx1 from the start, with CLK, D, SI and SE on the
+       cluster's tie-low net. The scan swap and the stitching skip ``spare_``
+       instances. The scan check lists spares apart, requires each of their
+       four pins on a tie-low net and every other flop in a chain. A fix
+       that takes spare flops stitches them in pairs (specification,
+       section 16.3).
+     - ``make spare-checks`` (scan chains: 72 spare flops tied low and
+       unchained, 9,075 flops in eight chains of 1,134 to 1,135, and the
+       shift simulation through every chain of the base), and
+       ``make spare-signoff-selftest``, where the check fails on a chain
+       list with an ordinary flop left out and on a netlist with a spare
+       clock pin on a signal net
+   * - S2
+     - The placed-design check fails on any warning of the timer's setup
+       check, and the timer lists every register clock pin without a clock,
+       so the tied spare clock pins fail it in both modes.
+     - high
+     - The check accepts the unclocked-pins warning only when every pin
+       that it lists is the clock pin of a ``spare_`` instance on a net driven
+       by a tie cell alone, and reports their count.
+     - ``make spare-place`` (72 spare clock pins in each mode), and
+       ``make check-placed-selftest`` on releases 1.0 and 1.4, where an
+       ordinary flop's clock pin moved onto a tie-low net fails both modes
+   * - S3
+     - The only functional ECO so far, release 1.1, took 368 cells, 66
+       flops, two clock gates for 33 flops each and hold buffers. Under a
+       freeze of the base layers nothing can be added, resized or moved,
+       and clusters without a clock gate or a hold cell could not carry
+       such a fix.
+     - medium
+     - Each cluster holds an ICGx4, the size that the register gates have
+       most often, and a hold buffer. The specification, section 16.3,
+       gives the largest fix that the base carries (about 40 gates and 8
+       flops in a 50 x 50 um region south of the banks, about half that
+       over them) and how a fix takes each kind of spare, and says that a
+       change of release 1.1's size needs a new base.
+     - ``make spare-figures`` (spares by kind, and every register within
+       49.5 um of a cluster), ``runs/spare_1_4.rst``; the first metal-only
+       fix on the base has yet to be made
+   * - S4
+     - The planned count and area of the spares did not follow from the
+       cluster content and the grid.
+     - low
+     - The specification, section 16.2, derives them from the grid: 70
+       points, 34 in macro halos, 36 clusters of 15 cells, 540 spares,
+       76.6 um2, 0.19 points of utilization.
+     - ``build/spare/layout/reports/spares.rpt`` of the spare stage, and
+       ``make spare-figures``
+

@@ -472,7 +472,7 @@ Longest scan chain (10)                 1,158 flops, 11.58 us       1,135 flops,
 
 The power and drop of both columns are those of the sign-off with the
 testbench of release 1.2.1, whose workload runs ring_clk at 5.04 ns at both
-core periods (release notes, section 3.3). Release 1.2 gave the grade's
+core periods (release notes, section 4.3). Release 1.2 gave the grade's
 power and drop as estimates, 70.99 mW and 0.656% and 0.646%; use the figures
 above. The SRAMs are counted at 3.3 mW for each 256 x 128 and 2.2 mW for
 each 64 x 256, their stated power scaled to the clock.
@@ -532,7 +532,7 @@ release 1.2.1, over the whole workload run. The SRAMs are counted at their
 stated 3 and 2 mW for the drop, as before, and their clock energy rests on
 their typical-only Liberty, which charges every edge of a macro's clock
 whether or not it is enabled; the saving of release 1.3 is therefore an
-estimate (release notes, section 2.3).
+estimate (release notes, section 3.3).
 
 =====  =======  ===========  ============
 Chain  Flops    Input        Output
@@ -546,3 +546,67 @@ Chain  Flops    Input        Output
 6      1,134    scan_in[6]   scan_out[6]
 7      1,134    scan_in[7]   scan_out[7]
 =====  =======  ===========  ============
+
+15 Release 1.4, the spare-cell base
+====================================
+
+Release 1.4 is the low-power build of release 1.3 laid out anew from its
+synthesized netlist with 36 clusters of spare cells, so that a later
+functional fix can be made in the metal and via layers alone. Its function,
+register map and port timing are those of release 1.3. Its pins, pin order,
+outline and supply pins are those of release 1.0, and its LEF abstract
+equals release 1.0's (``make spare-check-handoff``), so a floorplan made for
+release 1.0 takes it unchanged. Its cells, wires, clock tree and scan chains
+are its own, and its views are written by ``make spare-handoff`` into
+``build/spare/handoff`` and checked against ``runs/handoff_manifest_1_4.txt``.
+
+* Each cluster holds 15 RVT cells (two inverters, two buffers, NAND2, NOR2,
+  AOI22, OAI22, XOR2, a hold buffer, an ICGx4, two SDFHx1 and a tie-high and
+  tie-low cell), named ``spare_r<row>_c<column>_<kind>``. Every spare input
+  is tied low by its cluster and every output is open, so the spares switch
+  nothing and load no clock. The GDS and the netlist contain them like any
+  other cell, and the LEF abstract, equal to release 1.0's, shows none.
+* The 72 spare flops are in no scan chain, and the timing models have no
+  arc or check through any spare. The chains are stitched anew (table
+  below).
+* A metal-only fix on this base follows the specification, section 16.3:
+  which spare pins are lifted from the tie nets, how a spare flop is
+  clocked from the nearest leaf net, how hold is repaired with the spare
+  hold buffers, and why spare flops join a chain in pairs. A fix changes
+  the netlist, the SPEF, the timing models and possibly the scan chain
+  table, but not the LEF, the pins or the placement of any cell.
+
+The figures that changed are below, from ``make spare-handoff``, its checks
+and the base's sign-off run. Every other figure of these notes stands.
+
+======================================  ==========================  ==========================
+Figure (section)                        Release 1.3                 Release 1.4
+======================================  ==========================  ==========================
+Registers with a clock arrival (3.2)    8,937 func, 9,083 shift     8,937 func, 9,083 shift
+Mean core_clk arrival, func SS (3.2)    278.8 ps                    292.7 ps
+Early and late, func SS (3.2)           257.8 ps, 299.7 ps          272.8 ps, 312.6 ps
+Mean core_clk arrival, func FF (3.2)    162.0 ps                    171.0 ps
+Output pessimism, func SS and FF (3.2)  8.1 to 22.3, 4.6 to 11.9    9.0 to 22.6, 5.2 to 7.7
+Static drop, VDD and VSS (8)            0.659%, 0.496%              0.650%, 0.581%
+Left to the GPU grid (8)                2.34%, 2.50%                2.35%, 2.42%
+Power on the workload (8)               51.53 mW                    51.72 mW
+Longest scan chain (10)                 1,135 flops, 11.35 us       1,135 flops, 11.35 us
+======================================  ==========================  ==========================
+
+The clock reaches the registers 14 ps later at SS than in release 1.3,
+because the tree is built anew round the clusters; a top balanced to the
+views of release 1.3 must take the new arrival from this release's views.
+
+=====  =======  ===========  ============
+Chain  Flops    Input        Output
+=====  =======  ===========  ============
+0      1,135    scan_in[0]   scan_out[0]
+1      1,135    scan_in[1]   scan_out[1]
+2      1,135    scan_in[2]   scan_out[2]
+3      1,134    scan_in[3]   scan_out[3]
+4      1,134    scan_in[4]   scan_out[4]
+5      1,134    scan_in[5]   scan_out[5]
+6      1,134    scan_in[6]   scan_out[6]
+7      1,134    scan_in[7]   scan_out[7]
+=====  =======  ===========  ============
+

@@ -616,6 +616,10 @@ and both stall flops into one chain, so every chain takes an even number and
 keeps its output polarity. The chains then hold 1,126 to 1,158 flip-flops,
 2.8% apart.
 
+The spare flip-flops of release 1.4 (section 16) are the one exception. They
+are scan flops with every input tied low and stay out of the chains, which
+the stitching stage and the scan swap skip by their name.
+
 14 Sizes and margins
 ====================
 
@@ -901,3 +905,96 @@ only its input clock buffer on a disabled edge. Release 1.1 would then have
 shown about 8.4 mW of SRAM clock energy rather than 21.5 mW, and the gates
 would save little more than that input buffer's energy. The saving found
 here therefore rests on the kit's Liberty and is an estimate.
+
+16 Spare cells
+==============
+
+16.1 Clusters
+-------------
+
+Release 1.4 gives the low-power build a base of spare cells, so that a later
+functional fix can be made in the metal and via layers alone. The spares
+stand in identical clusters of 15 RVT cells, the flavour of 82% of the
+placed logic of release 1.3. The clock gate is of the size that the register
+gates of release 1.3 have most often after repair (33 of 112), and the hold
+buffer is the one that hold repair uses most.
+
+=========  ====================  =====  ==================================
+Kind       Cell                  Count  Use in a fix
+=========  ====================  =====  ==================================
+inv_x1     INVx1_ASAP7_75t_R     1      inversion, light load
+inv_x4     INVx4_ASAP7_75t_R     1      inversion, long wire or fanout
+buf_x2     BUFx2_ASAP7_75t_R     1      buffering, light load
+buf_x4     BUFx4f_ASAP7_75t_R    1      buffering, long wire or fanout
+nand2      NAND2x1_ASAP7_75t_R   1      logic
+nor2       NOR2x1_ASAP7_75t_R    1      logic
+aoi22      AOI22x1_ASAP7_75t_R   1      logic, two-way select
+oai22      OAI22x1_ASAP7_75t_R   1      logic
+xor2       XOR2x2_ASAP7_75t_R    1      compare, parity, count
+hold       HB1xp67_ASAP7_75t_R   1      hold repair
+gate       ICGx4_ASAP7_75t_R     1      clock gate for new flip-flops
+flop0/1    SDFHx1_ASAP7_75t_R    2      state
+tie_low    TIELOx1_ASAP7_75t_R   1      holds every spare input low
+tie_high   TIEHIx1_ASAP7_75t_R   1      a constant 1 for a fix, output open
+=========  ====================  =====  ==================================
+
+A cluster takes three rows of 2.7 um: the flip-flops in the lowest, the
+inverters, buffers, clock gate and tie-low cell in the middle, and the
+logic, hold buffer and tie-high cell in the top row. Every spare input is on
+the cluster's tie-low net and every output is left open, so no spare
+switches, and none loads a clock. A spare flip-flop has its clock, data,
+scan input and scan enable low, and stays out of the scan chains
+(section 13). Every instance is named ``spare_r<row>_c<column>_<kind>``, and
+the tie-low net ``spare_r<row>_c<column>_low``.
+
+16.2 Grid
+---------
+
+The clusters stand on a grid of 10 by 7 points over the core, 24.61 um apart
+east to west and 23.45 um north to south, each at the centre of its cell of
+the grid. A point inside a macro's halo, or within 10.8 um of the north,
+east or south core edge, where the port registers lie, gets no cluster. In
+the frozen outline the three return buffer macros take the two western
+columns (14 points) and the five banks 20 points of the upper four rows, so
+34 points are dropped and 36 clusters remain: 540 spare cells, 76.6 um2 or
+0.19% of the core. The plan had reckoned with 36 to 58 clusters and about
+0.3 points of utilization.
+
+The floorplan stage finds the rows, the halos and the free sites by query,
+puts each cluster on free sites of three rows within 5 um of its point,
+and fixes it there (FIRM), before global placement. The logic is then
+placed, clocked and routed round the clusters, and the base is closed like
+any release. Every cell but the spare flip-flops is also marked do-not-touch,
+so that no repair resizes or removes it. The flip-flops stay free of that
+mark, which the tree builder cannot pass, and no repair reaches them
+because they have no timing path.
+
+16.3 Metal-only fixes
+---------------------
+
+The base is sized for a fix of at most about 40 gates and 8 flip-flops
+within any 50 x 50 um region, the four clusters round it. South of the
+banks (y below 70 um), where the crossbar, plane evaluators and return path
+lie, every such region holds four clusters. Over the banks the clusters
+stand only in the channels at x = 62, 136 and 210 um, so a region there
+holds two, about 20 gates and 4 flip-flops. A change of the size of release
+1.1 (368 cells, 66 flip-flops, two clock gates for 33 flip-flops each)
+needs a new base.
+
+A fix takes a spare as follows. The wire from the tie-low net to each input
+that the fix uses is cut, and the input is connected to the fix's net. An
+input that must stay high goes to the cluster's tie-high cell, and one that
+must stay low keeps its tie. The spare's output, open until then, is wired
+to its loads. A spare flip-flop has all four inputs lifted: its clock comes
+from the nearest leaf net of the core_clk tree, directly or through the
+cluster's clock gate (clock from the leaf net, enable from the fix, SE on
+scan_en), its scan enable from the nearest scan_en net, and its data from
+the fix. Spare flip-flops join a scan chain in pairs, spliced between two
+neighbouring flops of the chain that passes nearest, because each SDFHx1
+inverts and a pair keeps the chain's polarity. One chain of 1,135 can grow
+by 58 before the eight chains are 5% apart. A path of the fix that misses
+hold takes the cluster's hold buffer, and then its buffers, in series.
+Every base cell keeps its master, place and orientation, so only the metal
+and via layers change, and the fix is routed incrementally with every cell
+held.
+

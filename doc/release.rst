@@ -19,12 +19,105 @@ hold cells in release 1.0, 51,171 in release 1.1) and eight SRAM macros, five
 1.1 in the same outline, with 51,551 placed cells. Release 1.2.1 changes the
 testbench alone, and with it the grade is signed off. Release 1.3 is a
 low-power build of release 1.1 at 1.0 GHz in the same outline, with a clock
-gate in front of each SRAM macro and 49,069 placed cells.
+gate in front of each SRAM macro and 49,069 placed cells. Release 1.4 gives
+that build a base of 540 spare cells for metal-only fixes, with 49,579
+placed cells.
 
-2 Release 1.3
+2 Release 1.4
 =============
 
 2.1 Change
+----------
+
+Release 1.4 (sign-off name sueca_dsr_spare) is the low-power build of
+release 1.3, laid out anew from its synthesized netlist with a base of
+spare cells, so that a later functional fix can be made in the metal and
+via layers alone. The function, RTL, testbench, model and stimulus are
+those of release 1.3, unchanged, and so are the limits (1.0 GHz, at most
+58.0 mW over the whole workload), the ports, pins, pin order and outline.
+
+* A stage after the taps puts 36 identical clusters of 15 RVT cells on a
+  grid of at most 25 um pitch outside the macro halos and the port register
+  rows, and fixes them before global placement: two inverters, two
+  buffers, NAND2, NOR2, AOI22, OAI22, XOR2, a hold buffer, an ICGx4, two
+  scan flops and a tie-high and tie-low cell. Every spare input is tied
+  low by its cluster and every output is open. The logic is placed, clocked
+  and routed round them.
+* The scan stages skip the spares, whose flops stay out of the chains. The
+  scan check and the placed-design check list them apart, and each was
+  seen to fail on an ordinary flop out of its chain or unclocked.
+* The specification, section 16, gives the clusters, the grid, the largest
+  fix that the base carries and how a fix takes each kind of spare. The run
+  record "Release 1.4: spare-cell base" (``runs/spare_1_4.rst``) gives the
+  runs, the spares, timing, hold, power and the static drop hot spots.
+
+2.2 Release
+-----------
+
+Release 1.4 has not yet been through its release run.
+
+2.3 Results
+-----------
+
+The figures of release 1.4 come from its sign-off at commit 14204d6, which
+is its record in ``runs/signoff.csv``; those of release 1.3 from its record
+at commit a12227a.
+
+=================================  ====================  ====================
+Figure                             Release 1.3           Release 1.4
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Setup at SS, mode func             +52.0 ps              +38.2 ps
+Hold, worst corner                 +8.0 ps (FF)          +9.0 ps (FF)
+Port register skew                 22.9 ps               14.9 ps
+Placed cells                       49,069                49,579
+  of them spares                   0                     540 (1.09%)
+Hold cells                         1,724                 1,639
+Power on the workload              51.53 mW              51.72 mW
+  of it clock tree and gates       3.77 mW               3.91 mW
+Energy per wave                    96.6 pJ               97.0 pJ
+Leakage at TT, of it SLVT          1.071 mW, 27.4 uW     1.081 mW, 36.6 uW
+Static drop, VDD and VSS           0.659%, 0.496%        0.650%, 0.581%
+SLVT share of cells                4.9%                  5.6%
+Farthest register from a cluster   -                     49.5 um
+=================================  ====================  ====================
+
+The setup figure is that of a scan input into the ring domain under its
+1 ns bound, which counts from the clock arrival at a reference register;
+the tree is built anew round the clusters and reaches the registers 14 ps
+later, which is what the slack lost. The static drop hot spots of both
+releases are rail ends beside a macro halo that are fed from one side only,
+with a strong clock buffer at the tip; the run record gives them.
+
+2.4 Views delivered
+-------------------
+
+The views of release 1.4 are those of release 1.0's list, written by the
+same rules from the base's layout. Their manifest is
+``runs/handoff_manifest_1_4.txt``. The LEF equals release 1.0's byte for
+byte, and its pins and pin order are compared with release 1.0's by ``make
+spare-check-handoff``. The GDS and the netlist hold the spares; the timing
+models have no arc through them. The views of releases 1.0 to 1.3 do not
+change; their manifests match hash for hash and name new commits, since
+the scan stages, the make include of the layout, the placed check and the
+routed picture are among the files that their layouts are built from.
+
+2.5 Known and open
+------------------
+
+* Over the banks a 50 x 50 um region holds at most two clusters, about
+  half the fix that the base is sized for elsewhere.
+* No metal-only fix has been made on the base yet.
+* The tree builder made 960 buffers against 808 in release 1.3, which costs
+  0.18 mW; why was not analysed.
+* The static drop hot spots are known but were not removed.
+* The items of release 1.3 (section 3.5) stand, but for its drop, whose
+  cause is now given.
+
+3 Release 1.3
+=============
+
+3.1 Change
 ----------
 
 Release 1.3 (sign-off name sueca_dsr_lp) builds the function of release 1.1
@@ -50,7 +143,7 @@ levers are given in the plan, section 15. The run record "Release 1.3:
 low-power build" (``runs/lp_1_3.rst``) gives the two layouts that were
 built, the gates' timing, the hold cells and the power by part.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 1.3 is commit e769f8f. The commits after it add the record of the
@@ -65,7 +158,7 @@ every own check passed, the four layouts rebuilt byte for byte and every
 hand-off matched its manifest. The durations and verdict lines are in the
 run record "Release 1.3" (``runs/release_1_3.rst``).
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of release 1.3 come from its sign-off at commit a12227a, which
@@ -99,7 +192,7 @@ gates its own clock by its chip enable would have spent about 8.4 mW there
 in release 1.1 already, and the gates would then save little. The clock
 tree and gates figure is the sign-off's own clock group.
 
-2.4 Views delivered
+3.4 Views delivered
 -------------------
 
 The views of release 1.3 are those of release 1.0's list, written by the
@@ -112,30 +205,32 @@ their manifests match hash for hash and name new commits, since the flow's
 make files and the new stage are among the files that their layouts are
 built from.
 
-2.5 Known and open
+3.5 Known and open
 ------------------
 
 * Control mutants are 19 of 20, one fewer than release 1.1's. The survivor
   is release 1.0's mutant 98 in the lane decode, which the sign-off proved
   on release 1.1 but leaves undecided on this build. The project's own
-  proof covers it (run record "Mutant 98 of the older-slot choice"), because
+  proof covers it (run record "Proof of the older slot"), because
   the lane decode is that of release 1.0. The testbench is locked, so no
   test was added.
 * The mutants at a macro gate's own pins (ENA or SE stuck at 1) change no
   port. The sign-off sets them aside by its rule for a RAM's idle pins.
 * The static drop on VDD rose from 0.600% to 0.659% while the power fell;
-  its worst point moved to a clock leaf buffer of the new placement, and the
-  cause was not analysed further.
-* The items of release 1.1 (section 5.5) stand for this build too.
+  its worst point moved to a clock leaf buffer of the new placement. The
+  cause, a rail end beside bank 0 fed from one side with a BUFx12 at its
+  tip, was found later on the layouts of releases 1.3 and 1.4 (section
+  2.3).
+* The items of release 1.1 (section 6.5) stand for this build too.
 
-3 Release 1.2.1
+4 Release 1.2.1
 ===============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.2.1 is a change of the testbench that closes the two items that
-release 1.2 left to it (section 4.5). The design, its layouts, netlists and
+release 1.2 left to it (section 5.5). The design, its layouts, netlists and
 hand-off views do not change. Three files change, and are frozen again as
 this release ships them: ``tb/tb_sueca_dsr.sv``, ``model/dsr_model_pkg.sv``
 and ``eco/stall_counters_bench.patch``. The bench's time precision in
@@ -159,7 +254,7 @@ The run record "Release 1.2.1: a bench with clocks of their own"
 the grade now takes its power and drop, which replace the estimates of
 release 1.2, and ``make grade-ir-estimate`` is removed.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 1.2.1 is commit a39cefd. The commits after it add the record of the
@@ -174,14 +269,14 @@ three layouts rebuilt byte for byte and every hand-off matched its manifest.
 The durations and verdict lines are in the run record "Release 1.2.1"
 (``runs/release_1_2_1.rst``).
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures come from the sign-off of the three configurations with this
 release's bench (``runs/bench_1_2_1.rst``), whose records in
 ``runs/signoff.csv`` were taken again where the bench moved a figure. Every
-figure of the layouts is that of release 1.2 (section 4.3) and of release
-1.1 (section 5.3).
+figure of the layouts is that of release 1.2 (section 5.3) and of release
+1.1 (section 6.3).
 
 =================================  ====================  ====================
 Figure                             Release 1.1           Release 1.2 (grade)
@@ -214,7 +309,7 @@ run is 46 core cycles (0.7%) longer, in the reset from power-up and the ring
 accesses, which the core period does not scale, and that idle time, about 2
 nJ of SRAM, clock and leakage power, is in its energy per wave.
 
-3.4 Views delivered
+4.4 Views delivered
 -------------------
 
 The views of the three releases do not change. Their manifests
@@ -222,7 +317,7 @@ The views of the three releases do not change. Their manifests
 ``runs/handoff_manifest_1_2.txt``) match hash for hash; the grade's commit
 lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
 
-3.5 Known and open
+4.5 Known and open
 ------------------
 
 * Release 1.0's function has no ``+test=stalls``, so its bench compares
@@ -230,15 +325,15 @@ lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
   count one cycle late passes there. The bench of releases 1.1 and 1.2
   checks each at its edge (testbench plan, section 4.3).
 * The workload of the grade is 46 core cycles longer than that of release
-  1.1 (section 3.3).
-* The items of release 1.2 (section 4.5) stand, but for the two that this
+  1.1 (section 4.3).
+* The items of release 1.2 (section 5.5) stand, but for the two that this
   release closes: the grade is signed off, with its power and drop, and the
   bench reads CONFLICT_BEATS and RB_HIGH_WATER by one rule each.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 is a 1.1 GHz speed grade of release 1.1 for the shader core's
@@ -268,7 +363,7 @@ released RTL behaves. A picture of release 1.1 that marks the ECO's 400
 cells, its taps and the 572 nets routed again is
 ``doc/layout_eco_changes.png``.
 
-4.2 Release
+5.2 Release
 -----------
 
 Release 1.2 is commit 62f1b7f. The commits after it add the record of the
@@ -280,11 +375,11 @@ through ``make release``: ``make signoff`` (release 1.0, the ECO of release
 sign-off command with ``--release`` on the grade's configuration, and the
 hand-off of all three releases with its checks, in 81 min 34 s. Release 1.0
 and 1.1 gave SIGNOFF PASS and rebuilt byte for byte; the grade gave SIGNOFF
-OPEN, and the release bars refused its open items (section 4.5). Every
+OPEN, and the release bars refused its open items (section 5.5). Every
 hand-off and its checks passed. The durations and verdict lines are in the
 run record "Release 1.2" (``runs/release_1_2.rst``).
 
-4.3 Results
+5.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -313,7 +408,7 @@ Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
 (1) Read from the instance powers of the grade's workload run, whose ring
 clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
 (``make grade-power``). The sign-off itself takes no power of the grade
-(section 4.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
+(section 5.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
 since the grid, its sources and the macros are the same
 (``make grade-ir-estimate``).
 
@@ -323,7 +418,7 @@ wires are its own. Both netlists of the grade are proved equal to the
 patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
 random cycles).
 
-4.4 Views delivered
+5.4 Views delivered
 -------------------
 
 ``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
@@ -333,7 +428,7 @@ hand-off check on them and finds the LEF pins and the pin order equal to
 those of release 1.0. The integration notes, section 13, say what differs
 for the top.
 
-4.5 Known and open
+5.5 Known and open
 ------------------
 
 * The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
@@ -345,18 +440,18 @@ for the top.
   check passes. The items are listed in ``signoff/pending`` (design review
   G1) until a functional release gives the testbench a ring period of its
   own.
-* The grade's power and drop are estimates (section 4.3).
+* The grade's power and drop are estimates (section 5.3).
 * The request inputs keep 14.3 ps at SS, the least of any path class.
 * The testbench still accepts either reading of RB_HIGH_WATER and
   CONFLICT_BEATS, which the interface specification now fixes.
-* The items of release 1.1 (section 5.5) stand for the grade too, with 7
+* The items of release 1.1 (section 6.5) stand for the grade too, with 7
   compare points settled by random cycles and outputs of the hand-off
   constraints 9.0 to 13.7 ps pessimistic at SS.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 adds two event counters to the register map, REQ_STALLS (0x18)
@@ -375,7 +470,7 @@ any of them. The run record "Release 1.1: stall counter ECO"
 (``runs/eco_release_1_1.rst``) describes the stages, what was rewired and
 why, and the figures.
 
-5.2 Release
+6.2 Release
 -----------
 
 Release 1.1 is commit 1bf54c1. The commits after it install ``patch`` in CI,
@@ -390,7 +485,7 @@ ECO configuration, ``make handoff`` and ``make check-handoff`` of release 1.0,
 eco-check-handoff``. Its durations and verdict lines are in the run record
 "Release 1.1" (``runs/release_1_1.rst``).
 
-5.3 Results
+6.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -424,7 +519,7 @@ and 572 nets routed again, within the ECO's own bounds of 480 cells and 673
 nets. The ECO netlist is proved equal to the patched copy synthesized whole
 (equiv) and compared with the patched RTL (rtl).
 
-5.4 Views delivered
+6.4 Views delivered
 -------------------
 
 ``make eco-handoff`` writes the same 15 views as release 1.0 from the ECO
@@ -434,10 +529,10 @@ The LEF abstract and the pin order are unchanged from release 1.0; the GDS,
 netlist, SPEF, models and constraints are new. The integration notes, section
 12, list the figures that changed.
 
-5.5 Known and open
+6.5 Known and open
 ------------------
 
-The items of release 1.0 (section 6.4) stand, with these changes:
+The items of release 1.0 (section 7.4) stand, with these changes:
 
 * The control mutant in the lane decode is proved equivalent by an unbounded
   proof (``make check-older-slot``), so it is no longer open.
@@ -450,10 +545,10 @@ The items of release 1.0 (section 6.4) stand, with these changes:
 * The sign-off's comparison with the RTL settles 13 of 29,413 compare points
   of the ECO netlist by random cycles (bits of u_lane_decode.fresh_raw_count).
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
@@ -470,7 +565,7 @@ the sign-off command with ``--release``, ``make handoff``, ``make
 check-handoff`` and ``make check-handoff-selftest``. Its durations and the
 lines of both verdicts are in the run record "Release 1.0" (``runs/release.rst``).
 
-6.2 Targets and results
+7.2 Targets and results
 -----------------------
 
 The figures come from the whole sign-off of the release run, which equal
@@ -500,7 +595,7 @@ Coverage and mutants                                           90%, 85% and 70% 
 Power on the workload                                          reported                                    65.08 mW (43.68 mW SRAMs)
 =============================================================  ==========================================  ======================================
 
-6.3 Views delivered
+7.3 Views delivered
 -------------------
 
 ``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF
@@ -513,7 +608,7 @@ with it. No view carries a write date. The Sueca-DSR Integration Notes say
 how each view is used, which model serves which check, and how the top times
 the crossings and the resets.
 
-6.4 Known and open at release 1.0
+7.4 Known and open at release 1.0
 ---------------------------------
 
 * The SRAMs have a typical-only Liberty and no layout. Every timing and power
@@ -541,3 +636,235 @@ the crossings and the resets.
 * The clock tree is the tree builder's, not the planned trunk with port bank
   branches, which was tried and not taken through the whole sign-off.
 * The exceptions cover 162 endpoints, not traced one by one.
+
+8 Release history
+=================
+
+Each release was closed by a release run, which took a fresh clone of the
+release commit, with an empty home folder and no build folder, through
+``make release``. Sections 7.1 to 7.5 give, from the newest release, what
+each release run found and the builds and checks that closed the release.
+Section 7.6 gives the work that serves all releases.
+
+8.1 Release 1.3
+---------------
+
+The release run of commit e769f8f took 120 min 47 s with no step failing
+(run record "Release 1.3", ``runs/release_1_3.rst``). ``make signoff`` and
+the release bars (``--release``) each gave SIGNOFF PASS for release 1.0,
+release 1.1, the 1.1 GHz grade and the low-power build, and the project
+checks of all four passed. The four layouts rebuilt byte for byte, and each
+hand-off matched its manifest hash for hash and passed its checks. CI on a
+clean clone of the commit passes its 17 steps in 745 s.
+
+The low-power build (``make lp-layout``) is described in the run record
+"Release 1.3: low-power build" (``runs/lp_1_3.rst``). It is the function of
+release 1.1 with a clock gate (ICGx8DC) in each SRAM wrapper, enabled by the
+net that drives the macro's chip enable (``eco/macro_clock_gates_rtl.patch``).
+The patched design is synthesized and laid out anew at 1.0 GHz by the flow of
+release 1.0, with one added stage that places each gate beside its macro's
+clock pin and with the taps taken one stage higher. In that flow the tree
+builder balances the macro gates as leaf sinks before the gate stage moves
+them onto the SRAM taps, and the tree stage of release 1.0 is left unchanged.
+
+The sign-off of the build (``signoff/sueca_dsr_lp.toml``, with its limits in
+``signoff/sueca_dsr_lp.limits.toml``) gives SIGNOFF PASS with 51.53 mW over
+the whole workload run, against a goal of 58.0 mW and 64.92 mW for release
+1.1. Setup is +52.0 ps and hold +8.0 ps, the ports, pins, pin order and
+outline of release 1.0 are kept, and the project checks pass. The saving of
+13.08 mW of SRAM clock energy is the one that the enable duties predicted
+(the Sueca-DSR Specification, section 15). It rests on the SRAMs' Liberty,
+which charges the clock whether or not a macro is enabled (section 3.3). The
+views match their manifest (``runs/handoff_manifest_1_3.txt``), and the LEF
+equals that of release 1.0.
+
+8.2 Release 1.2.1
+-----------------
+
+The release run of commit a39cefd took 94 min 36 s with no step failing (run
+record "Release 1.2.1", ``runs/release_1_2_1.rst``). ``make signoff`` and the
+release bars each gave SIGNOFF PASS for release 1.0, release 1.1 and the
+1.1 GHz grade, and the project checks of all three passed. The three layouts
+rebuilt byte for byte, and each hand-off matched its manifest hash for hash
+and passed its checks.
+
+The testbench of the release is described in the run record "Release 1.2.1:
+a bench with clocks of their own" (``runs/bench_1_2_1.rst``) and in the
+Sueca-DSR Testbench Plan. Its changes are listed below.
+
+* ring_clk has a period of its own, 5.04 ns unless ``+ring_period_ns`` sets
+  it. The time step is 0.1 ps, so that a period of 909 ps runs at 909 ps,
+  where the runs of release 1.2 had 910 ps. The ring offset and the resets
+  follow from the ring's period, and the ring calibration of
+  ``+test=stalls`` sees all 25 phases at 1.0 ns and all 101 at 909 ps.
+* CONFLICT_BEATS and RB_HIGH_WATER are compared by the rules of the Sueca-DSR
+  Interface Specification, section 8, alone, and ``+test=stalls`` reads and
+  writes both at known edges. Scratch RTL that counts either one cycle late,
+  or stops RB_HIGH_WATER with COUNT_EN, fails the bench.
+
+``+test=stalls`` finds the core cycle of a register access from reads of
+WAVES during a stream, because no port shows it, and checks the counters at
+their edges against that cycle. The function of release 1.0 has no
+``+test=stalls``, so its bench compares CONFLICT_BEATS and RB_HIGH_WATER
+exactly but at some edge within the read window. A count one cycle late
+passes the eleven runs of release 1.0, as the scratch RTL showed.
+
+``make signoff`` with this bench gave SIGNOFF PASS for release 1.0 and 1.1.
+It passed all checks of the grade, its bench, coverage (100%), mutants (30
+of 30, 20 of 20), gate simulations, power and drop included. The grade's
+record lacked the power, which was then recorded together with the figures
+that the bench moved. ``signoff/pending`` is empty.
+
+8.3 Release 1.2
+---------------
+
+The release run of commit 62f1b7f took 81 min 34 s (run record "Release
+1.2", ``runs/release_1_2.rst``). ``make signoff`` gave SIGNOFF PASS for
+release 1.0 and 1.1, both rebuilt byte for byte and with their project
+checks passing. It gave SIGNOFF OPEN for the grade, whose project checks all
+passed, and the release bars on the grade refused its open items, which
+release 1.2.1 closed. The hand-off of all three releases and all hand-off
+checks passed, each against the manifest of its release. The sign-off of the
+grade in that run equals its record in ``runs/signoff.csv``.
+
+The 1.1 GHz grade (``make grade-layout``) is described in the run record
+"The 1.1 GHz grade" (``runs/grade_1100.rst``). It is the patched copy of
+release 1.1, synthesized at 909 ps and laid out by the flow of release 1.0
+with the grade's constraints and settings, in the outline and with the pins
+of release 1.0. Its whole sign-off (``signoff/sueca_dsr_1100.toml``) passes
+with the bench of release 1.2.1, and so do all checks of the layout:
+setup +14.3 ps and hold +8.2 ps at 909 ps, the clocks, the crossings, the
+equivalence of both netlists with the patched RTL, the frozen ports, pins,
+pin order and outline, DRC, LVS and routing. The project checks pass on its
+layout. Its hand-off views pass all hand-off checks with their manifest
+(``runs/handoff_manifest_1_2.txt``), and their LEF pins and pin order equal
+those of release 1.0. Release 1.0 and 1.1 still build byte for byte.
+
+Where release 1.1 stood at 909 ps is recorded by path class (``make
+grade-baseline``), and the grade's budgets stand beside those of the 1.0 GHz
+block in the Sueca-DSR Specification, section 14.2. The Sueca-DSR Interface
+Specification, section 8, states the counting edge of RB_HIGH_WATER and when
+a wave is in progress for CONFLICT_BEATS, as the released RTL behaves, and
+the bench of release 1.2.1 checks both by those rules alone.
+
+8.4 Release 1.1
+---------------
+
+The release run of commit 1bf54c1 (run record "Release 1.1",
+``runs/release_1_1.rst``) rebuilt release 1.0 byte for byte and the ECO on
+it. ``make signoff`` gave SIGNOFF PASS for release 1.0 and for the ECO, with
+the project checks of both passing. The sign-off command with ``--release`` on
+the ECO configuration gave SIGNOFF PASS with nothing open, and the hand-off
+of both releases and its checks passed. The RTL of release 1.1 is that of
+release 1.0 (commit cc846cb) with ``eco/stall_counters_rtl.patch`` applied.
+
+The ECO (``make eco-layout``) is described in the run record "Release 1.1:
+stall counter ECO" (``runs/eco_release_1_1.rst``). The stall counters are
+synthesized alone and placed in free sites beside the cells they connect to.
+Their clock gates join tree nets that drive clock gates, and their 66 flops
+are scan flops spliced into three chains. Only the new logic is repaired and
+routed, and every release 1.0 cell is held. The ECO adds 4 hold cells. The
+sign-off configuration ``signoff/sueca_dsr_eco.toml`` keeps the locked limits
+and proves the ECO netlist equal to the patched design. Its frozen check
+finds the ports, pins, pin order, outline and the place of every release 1.0
+cell unchanged, within the ECO's own bounds on cells and nets.
+
+The bench of release 1.1 (``eco/stall_counters_bench.patch``) drives both
+counters under their own back-pressure and covers COUNT_EN, writes in the
+counting cycle, a wrap and each reset alone, with 100% coverage and all
+mutants caught. It found that the interface specification fixed no counting
+edge, and section 8 of that specification now gives the edge of every
+counter (design review, finding E1).
+
+8.5 Release 1.0
+---------------
+
+The release run of commit 7887cb6 (run record "Release 1.0",
+``runs/release.rst``) gave SIGNOFF PASS from ``make signoff`` with the
+project checks passing, and SIGNOFF PASS with nothing open from the sign-off
+command with ``--release``. ``make handoff``, ``make check-handoff`` and ``make
+check-handoff-selftest`` passed, and the views matched the committed manifest
+``runs/handoff_manifest.txt``. The RTL of the release is that of commit
+cc846cb.
+
+The whole sign-off gives SIGNOFF PASS on the routed layout of commit d9d72cb
+in modes func and shift at SS, TT and FF, against the complete lock with the
+frozen outline as a goal, and its figures are recorded in
+``runs/signoff.csv`` (run record "Sign-off against the complete lock",
+``runs/signoff_closure.rst``). ``make signoff`` from a clean checkout of
+commit 9e819fa rebuilt that layout byte for byte in 16 minutes and gave
+SIGNOFF PASS, with the record matched and the project checks passing (run
+record "Sign-off from a clean checkout", ``runs/signoff_clean.rst``). The
+list of open items, ``signoff/pending``, is empty.
+
+The hand-off views (``make handoff``) are the GDS, the LEF, the netlist, the
+SPEF, the pin order, timing models of modes func and shift at SS and FF, and
+constraints of both modes at SS, TT and FF. The constraints carry the
+measured clock arrival as numbers and read no other file. The crossing
+bounds stay inside the block, and the models hold no path between the two
+clocks. ``make check-handoff`` checks the pins, that every port that switches
+in a model's mode has an arc or a check, that the constraints name nothing
+outside the folder and time the ports as the block's own constraints do, and
+the manifest. Each part of the check is seen to fail on a bad copy. The
+Sueca-DSR Integration Notes give the use of the views, the crossings and
+resets at the top, the reset sequence, the credits, the ring master rule,
+the M8 grid, the share of the drop, the SRAM cells to merge, the scan chains,
+the pin order and the keep-out.
+
+8.6 Work common to all releases
+-------------------------------
+
+The checks, runs and decisions below serve all releases.
+
+* Project checks. ``make signoff-checks`` checks the SLVT share, the
+  utilization, the scan chains, the M7 supply straps and drop sources and the
+  clock slew at every tree pin at each corner and mode. It also runs the scan
+  shift simulation through every chain and the four-state reset simulation
+  of the routed netlist. The checks pass on the layout of commit d9d72cb and
+  on each released layout.
+* Older-slot proof. The surviving control mutant of release 1.0 (older_slot
+  in the lane decode) is proved equivalent by an unbounded proof on the
+  frozen RTL (``make check-older-slot``, run record "Proof of the older
+  slot", ``runs/formal_older_slot.rst``).
+* Exception endpoints. Every endpoint under the timing exceptions is listed
+  and explained by its crossing scheme or by a scan input that scan_en holds,
+  in the layouts of releases 1.0 and 1.1 (``make
+  check-exception-endpoints``, run record "Timing exception endpoints",
+  ``runs/exception_endpoints.rst``).
+* Hold classes. Hold cells are counted by class and cause (run record "Hold
+  repair by class", ``runs/hold_classes.rst``). Tapping the SRAMs a stage
+  higher and ordering the scan chains from late clock leaves to early ones
+  removed 617 hold cells, from 2,300 on the first signed-off layout to 1,683
+  in release 1.0. Of these, 614 serve port inputs, whose outside hold delay
+  of 0 ps against the mean clock arrival stays. Another 344 serve the return
+  buffer macros, of which RB2 has no tree net two stages up within 40 um and
+  RB0 and RB1 share one, and 720 serve scan shifts and data paths between
+  clock leaves. ``make report-clock-groups`` (and ``make signoff``) prints the
+  clock latency of each register group.
+* Clock tree plan. The planned clock tree, a trunk to the quadrants and a
+  branch for each port register bank, was built and compared with the tree
+  builder's (run record "Clock tree against its plan",
+  ``runs/clock_tree_plan.rst``). It cost 56 ps of insertion delay and 1,070
+  hold cells for 4 ps of port skew, so the tree builder's tree ships and the
+  clocking section of the specification describes it. The comparison was not
+  taken through the whole sign-off.
+* Placement by unit. The placement of each unit is reported and drawn
+  (``make units``). Guiding the plane evaluators into the quarter south of B3
+  and the header was tried and lost 15 ps of setup and 5% of wire (run record
+  "Placement against the floorplan", ``runs/placement_units.rst``), so the
+  floorplan section of the specification describes the placement that ships.
+* Unit sizes. The planned size of the specification is given at E = 8 beside
+  the synthesized count of each unit (``make synth-units``).
+* Design review. Every finding of the Sueca-DSR Design Review has its test or
+  run in place and passing.
+
+Duplicated text remains, in part because the release 1.0 files may not
+change. The port map of the design instance is repeated between the reset
+and scan shift testbench tops and between the formal harness and the RTL,
+whereas the main bench top now connects its ports by name. Code is repeated
+between ``scripts/check_floorplan.py`` and ``scripts/layout_reader.py``,
+between the LEF readers of ``scripts/unit_map.py`` and
+``scripts/check_floorplan.py``, between the route stage of the ECO and the
+release 1.0 ECO script (the record of each net's pins) and between the two
+synthesis scripts (the libraries). The hand-off rules of the grade follow
+those of the ECO line for line.

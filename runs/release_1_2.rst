@@ -109,4 +109,4 @@ mW for release 1.1, 121.1 pJ against 121.7 pJ per wave, and a drop of
 The grade's testbench items, its power and its drop were not signed off, for
 the reason above. The run took the sign-off command's own checks and the
 project's own checks as they stand; what each leaves out is listed in the
-release notes, section 4.5 (release 1.2, known and open).
+release notes, section 5.5 (release 1.2, known and open).

@@ -53,6 +53,8 @@ lp_1_3.rst               4769930     lp, run 1         +46.8      0       +6.1  
 lp_1_3.rst               a12227a     lp, run 2         +52.0      0       +8.0         0           0      7,554 um2, 48.1%, 1,724 hold cells
 signoff.csv              a12227a     lp sign-off       +52.0      0       +8.0         0           0      51.53 mW, SIGNOFF PASS
 release_1_3.rst          e769f8f     release 1.3       +52.0      0       +8.0         0           0      51.53 mW, all four PASS (13)
+spare_1_4.rst            957693e     spare base        +38.2      0       +9.0         0           0      7,619 um2, 48.2%, 1,639 hold cells (14)
+signoff.csv              14204d6     spare sign-off    +38.2      0       +9.0         0           0      51.72 mW, SIGNOFF PASS
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -87,6 +89,9 @@ The marks in the table are explained below.
 * (13) ``make release`` from a clean checkout: SIGNOFF PASS for release 1.0,
   1.1, the grade and the low-power build, with and without the release
   bars; the row gives the low-power build.
+* (14) The spare-cell base, 540 spares in 36 clusters; the sign-off failed
+  on the record alone, which held no row for the base yet. The same layout
+  was then recorded.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -107,7 +112,8 @@ records were taken again at commit 2ddd399, the grade's power for the first
 time. The record of the low-power build (name ``sueca_dsr_lp``) was taken on
 its layout at commit a12227a, and the row of release_1_3.rst is ``make
 release`` from a clean checkout of release 1.3, which matched all four
-records.
+records. The record of the spare-cell base (name ``sueca_dsr_spare``) was
+taken on its layout at commit 14204d6.
 
 2 RTL freeze
 ============
