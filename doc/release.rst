@@ -54,7 +54,18 @@ those of release 1.3, unchanged, and so are the limits (1.0 GHz, at most
 2.2 Release
 -----------
 
-Release 1.4 has not yet been through its release run.
+Release 1.4 is commit f62c761. The commits after it add the record of the
+release run and point these notes and the README at it; none changes a file
+that a layout, its views or the bench is built from. The release run took a
+fresh clone of that commit, with an empty home folder and no build folder,
+through ``make release``: ``make signoff`` on the five configurations, the
+sign-off command with ``--release`` on each of them, and the hand-off of the
+five releases with its checks, in 165 min 31 s with no step failing. Each
+configuration gave SIGNOFF PASS in both steps, every own check passed, the
+five layouts rebuilt byte for byte and every hand-off matched its manifest.
+A first run of the same commit stopped during the release bars when the
+machine's disk filled. Both runs are in the run record "Release 1.4"
+(``runs/release_1_4.rst``).
 
 2.3 Results
 -----------

@@ -55,6 +55,7 @@ signoff.csv              a12227a     lp sign-off       +52.0      0       +8.0  
 release_1_3.rst          e769f8f     release 1.3       +52.0      0       +8.0         0           0      51.53 mW, all four PASS (13)
 spare_1_4.rst            957693e     spare base        +38.2      0       +9.0         0           0      7,619 um2, 48.2%, 1,639 hold cells (14)
 signoff.csv              14204d6     spare sign-off    +38.2      0       +9.0         0           0      51.72 mW, SIGNOFF PASS
+release_1_4.rst          f62c761     release 1.4       +38.2      0       +9.0         0           0      51.72 mW, all five PASS (15)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -92,6 +93,9 @@ The marks in the table are explained below.
 * (14) The spare-cell base, 540 spares in 36 clusters; the sign-off failed
   on the record alone, which held no row for the base yet. The same layout
   was then recorded.
+* (15) ``make release`` from a clean checkout: SIGNOFF PASS for releases 1.0
+  to 1.4, with and without the release bars; the row gives the spare-cell
+  base. A first run stopped with the disk full.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -113,7 +117,9 @@ time. The record of the low-power build (name ``sueca_dsr_lp``) was taken on
 its layout at commit a12227a, and the row of release_1_3.rst is ``make
 release`` from a clean checkout of release 1.3, which matched all four
 records. The record of the spare-cell base (name ``sueca_dsr_spare``) was
-taken on its layout at commit 14204d6.
+taken on its layout at commit 14204d6, and the row of release_1_4.rst is
+``make release`` from a clean checkout of release 1.4, which matched all
+five records.
 
 2 RTL freeze
 ============
