@@ -329,7 +329,7 @@ read. The map is below.
 Address  Name            Access  Reset               Fields
 =======  ==============  ======  ==================  ============================================================================
 0x00     ID              RO      0x44535200 + E      block identification, E = NUM_EVAL (0x44535208 at E = 8)
-0x01     CTRL            RW      0x00000003          [0] COUNT_EN, event counters count when 1. [1] BYPASS_EN, bypass allowed when 1. Other bits read 0
+0x01     CTRL            RW      0x00000003          [0] COUNT_EN, event counters count when 1 in every release, and RB_HIGH_WATER takes occupancies only when 1 (release 1.5). [1] BYPASS_EN, bypass allowed when 1. Other bits read 0
 0x02     CREDIT_INIT     RW      16                  [6:0] result credits of the consumer. Other bits read 0
 0x10     WAVES           RW      0                   waves accepted
 0x11     BEATS           RW      0                   request beats issued, write slots not counted
@@ -338,7 +338,7 @@ Address  Name            Access  Reset               Fields
 0x14     CREDIT_STALLS   RW      0                   cycles in which a result waits (a finished wave or buffer entries) and no credit is held
 0x15     PLANE_WAVES     RW      0                   PLANE waves accepted
 0x16     NONE_READS      RW      0                   waves accepted whose tile mode is NONE or reserved
-0x17     RB_HIGH_WATER   RW      0                   [6:0] highest return buffer occupancy. Other bits read 0
+0x17     RB_HIGH_WATER   RW      0                   [6:0] highest return buffer occupancy, held while COUNT_EN is 0 (release 1.5). Other bits read 0
 0x18     REQ_STALLS      RW      0                   cycles in which req_valid is 1 and req_ready is 0 (release 1.1)
 0x19     WR_STALLS       RW      0                   cycles in which wr_valid is 1 and wr_ready is 0 (release 1.1)
 =======  ==============  ======  ==================  ============================================================================
@@ -381,7 +381,18 @@ the register's value after edge k. A write performed in the cycle that ends at
 edge c loads the value written at edge c and wins over the occupancy after
 edge c - 1. The occupancy after edge c and after every later edge is then
 taken as above, and an occupancy held only in the cycle of the write is never
-reflected. The register is not stopped by COUNT_EN.
+reflected. In releases 1.0 to 1.4 the register is not stopped by COUNT_EN.
+
+From release 1.5 COUNT_EN stops RB_HIGH_WATER as it stops the event counters,
+so that every statistic can be read as a snapshot while COUNT_EN is 0. The
+occupancy after edge k is taken at edge k + 1 only if it is above the
+register's value after edge k and COUNT_EN is 1 in the cycle that ends at edge
+k + 1. A write of RB_HIGH_WATER is taken while COUNT_EN is 0 as well, and wins
+over the occupancy as above. An occupancy that rises and falls while COUNT_EN
+is 0 is never reflected, and one that is still above the register once
+COUNT_EN is 1 again is taken by the same rule. A write of CTRL performed in the
+cycle that ends at edge c therefore decides the occupancies taken at edge
+c + 1 and later, and the one taken at edge c still follows the old COUNT_EN.
 
 REQ_STALLS and WR_STALLS were added in release 1.1, where 0x18 and 0x19 were
 unmapped before. They measure the back-pressure that the block puts on the

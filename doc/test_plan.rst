@@ -156,8 +156,10 @@ specification, section 8, with no alternative:
   CONFLICT_BEATS performed in that cycle wins over the addition.
 * RB_HIGH_WATER takes the return buffer occupancy after edge k at edge k + 1
   when it is above the register's value after edge k, whatever COUNT_EN
-  holds. A write performed in the cycle that ends at edge c loads at edge c
-  and wins over the occupancy after edge c - 1.
+  holds in releases 1.0 to 1.4, and only if COUNT_EN is 1 in the cycle that
+  ends at edge k + 1 from release 1.5. A write performed in the cycle that
+  ends at edge c loads at edge c and wins over the occupancy after edge
+  c - 1.
 
 In release 1.0's model the other event counters count at the event's edge,
 which the read window below covers. The model of releases 1.1 and 1.2 counts
@@ -186,7 +188,12 @@ The run fails unless each of these cases occurs at least once:
 * COUNT_EN changes in the cycle of a CONFLICT_BEATS addition and in the cycle
   before one, and a write of CONFLICT_BEATS meets an addition;
 * a write of RB_HIGH_WATER meets a rise, and RB_HIGH_WATER rises while
-  COUNT_EN is 0 (one of four buffer fills runs with COUNT_EN at 0);
+  COUNT_EN is 0 (one of four buffer fills runs with COUNT_EN at 0); from
+  release 1.5 that fill must leave the register at 0, and an occupancy above
+  it must be passed over at least once while COUNT_EN is 0;
+* from release 1.5, COUNT_EN is cleared and set in the cycle of an
+  RB_HIGH_WATER rise and in the cycle before one, four cases counted apart
+  (six rounds clear COUNT_EN in a buffer fill and set it again in the drain);
 * CONFLICT_BEATS and RB_HIGH_WATER are each read in the cycle right after
   they changed, so that a count one edge late returns the earlier value;
 * a tile write loses its turn to a request.
@@ -195,6 +202,16 @@ A scratch copy of the RTL whose CONFLICT_BEATS counts one cycle late, one
 whose RB_HIGH_WATER takes the occupancy one cycle late, and one whose
 RB_HIGH_WATER stops while COUNT_EN is 0 each fail ``+test=stalls`` at 1.0 ns
 and at 909 ps (``runs/bench_1_2_1.rst``).
+
+The bench of release 1.5 adds, in ``+test=stalls``, a full return buffer
+with COUNT_EN at 0 and the register at 10, which must still read 10 and then
+take a write of 20 and, once COUNT_EN is 1, the full buffer's 64, and a core
+reset in mid-traffic with COUNT_EN at 0, after which the register reads 0
+and CTRL its reset value. Its sign-off plants the release 1.4 line and a
+COUNT_EN read one cycle early (the value being written to CTRL), and each
+fails ``+test=stalls`` (``runs/metal_1_5.rst``). A bench of release 1.2.1 on
+the release 1.5 RTL fails ``+test=stalls`` too, as a design that stops
+RB_HIGH_WATER under COUNT_EN should.
 
 4.3 Known weakness
 ------------------
