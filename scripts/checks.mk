@@ -10,7 +10,7 @@ CI_ECO_FUNCTION := lock,design,bench
 CI_STEPS        := function eco-function formal synth layout equivalence early \
                    grade-function grade-synth grade-layout grade-equivalence grade-early \
                    lp-function lp-synth lp-layout lp-equivalence lp-early \
-                   spare-layout spare-equivalence spare-early
+                   spare-layout spare-equivalence spare-early metal-function
 
 .PHONY: ci ci-function ci-eco-function ci-formal ci-synth ci-layout ci-equivalence ci-early
 
@@ -122,3 +122,12 @@ ci:
 	done; \
 	echo "ci: all steps in $$(( $$(date +%s) - begin )) s" | tee -a $(CI_DIR)/times.txt; \
 	echo "ci: $$passed passed, 0 failed"
+
+# The metal-only change of release 1.5 needs the routed base, which CI does
+# not build, so only its lock, design description and bench run here, on the
+# patched copy. Its layout, equivalence and the rest are left to make
+# signoff.
+.PHONY: ci-metal-function
+
+ci-metal-function: metal-src
+	$(call ci_signoff,--only $(CI_BUILD_FUNCTION) --out build/signoff/ci_metal_function,signoff run $(METAL_SIGNOFF_CONFIG) -j 8)

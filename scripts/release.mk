@@ -6,8 +6,8 @@
 # order, and writes the duration and last line of each to the summary. Every
 # step runs, whatever the others give, and the run fails if any step failed.
 #
-#   signoff              make signoff: all five releases through the flow, the sign-off and the own checks
-#   release-bars         the sign-off command with --release, on each of the five configurations
+#   signoff              make signoff: all six releases through the flow, the sign-off and the own checks
+#   release-bars         the sign-off command with --release, on each of the six configurations
 #   handoff              make handoff: every view of release 1.0 into one folder, with a manifest
 #   check-handoff        the views read back and compared with the committed manifest
 #   handoff-selftest     each hand-off check seen to fail on a bad copy
@@ -22,18 +22,21 @@
 #   spare-handoff        the views of release 1.4, from the spare-cell base's layout
 #   spare-check-handoff  those views read back, compared with their own manifest and with the pins of release 1.0
 #   spare-selftest       the hand-off checks on the base's views, each seen to fail on a bad copy
+#   metal-handoff        the views of release 1.5, from the metal-only change's layout
+#   metal-check-handoff  those views read back, compared with their own manifest and with the pins of release 1.0
+#   metal-selftest       the hand-off checks on the change's views, each seen to fail on a bad copy
 
 RELEASE_DIR     := build/release
 RELEASE_OUT     := build/signoff/release
 RELEASE_CONFIGS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
-                   $(SPARE_SIGNOFF_CONFIG)
+                   $(SPARE_SIGNOFF_CONFIG) $(METAL_SIGNOFF_CONFIG)
 RELEASE_STEPS   := signoff release-bars handoff check-handoff handoff-selftest eco-handoff eco-check-handoff \
                    grade-handoff grade-check-handoff grade-selftest lp-handoff lp-check-handoff lp-selftest \
-                   spare-handoff spare-check-handoff spare-selftest
+                   spare-handoff spare-check-handoff spare-selftest metal-handoff metal-check-handoff metal-selftest
 
 # Verdict lines that a step must give: one for each configuration it judges
-RELEASE_VERDICTS_signoff      := 5
-RELEASE_VERDICTS_release-bars := 5
+RELEASE_VERDICTS_signoff      := 6
+RELEASE_VERDICTS_release-bars := 6
 
 .PHONY: release release-bars
 
@@ -46,7 +49,7 @@ release-bars:
 	exit $$status
 
 # The step "handoff-selftest" is check-handoff-selftest, and "grade-selftest",
-# "lp-selftest" and "spare-selftest" are the check-handoff-selftest of their
+# "lp-selftest", "spare-selftest" and "metal-selftest" are the check-handoff-selftest of their
 # build.
 # The sign-off exits 0 on OPEN, so a step that ran the sign-off command
 # passes only if its log holds a SIGNOFF PASS line for each configuration
@@ -61,6 +64,7 @@ release:
 	    [ $$step != grade-selftest ] || target=grade-check-handoff-selftest; \
 	    [ $$step != lp-selftest ] || target=lp-check-handoff-selftest; \
 	    [ $$step != spare-selftest ] || target=spare-check-handoff-selftest; \
+	    [ $$step != metal-selftest ] || target=metal-check-handoff-selftest; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$target > $(RELEASE_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    case $$step in signoff|release-bars) \

@@ -9,6 +9,7 @@ include flow/stall_eco.mk
 include flow/grade.mk
 include flow/lp.mk
 include flow/spare.mk
+include flow/metal.mk
 include flow/eco_picture.mk
 
 SIGNOFF_CONFIG        := signoff/sueca_dsr.toml
@@ -242,4 +243,6 @@ signoff:
 	$(MAKE) --no-print-directory lp-signoff || status=1; \
 	echo "signoff: release 1.4, the spare-cell base"; \
 	$(MAKE) --no-print-directory spare-signoff || status=1; \
+	echo "signoff: release 1.5, the metal-only change"; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
