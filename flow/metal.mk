@@ -258,3 +258,52 @@ spare-tree-cause:
 	    eights=$$(grep -m 1 "CTS-0016" $(SPARE_TREE_DIR)/$$case/clock_tree.log | grep -o ' 8:[0-9]*' | cut -d: -f2); \
 	    echo "spare-tree-cause: $$case spares: $$buffers tree buffers, $$leaves leaf buffers, $$eights nets of fanout 8"; \
 	done
+
+# Setup at SS and hold at FF into the high_water flops, from ctrl[0] and
+# through the change's gates, on the base and on the change, each with its
+# sign-off's parasitics, one corner a session
+METAL_PATH_GATES = spare_r3_c8_inv_x1 spare_r3_c8_aoi22
+
+.PHONY: metal-paths
+metal-paths:
+	$(call built,$(SPARE_LAYOUT)/final.odb $(METAL_LAYOUT)/final.odb $(SPARE_SIGNOFF_OUT)/parasitics/SS.spef \
+	    $(METAL_SIGNOFF_OUT)/parasitics/SS.spef)
+	@mkdir -p $(METAL_DIR)/reports
+	@for build in base change; do \
+	    for corner in slow fast; do \
+	        spef=$$( [ $$corner = slow ] && echo SS || echo FF ); \
+	        if [ $$build = base ]; then db=$(SPARE_LAYOUT)/final.odb; out=$(SPARE_SIGNOFF_OUT); gates=""; \
+	        else db=$(METAL_LAYOUT)/final.odb; out=$(METAL_SIGNOFF_OUT); gates="$(METAL_PATH_GATES)"; fi; \
+	        PATHS_CORNER=$$corner PATHS_DB=$$db PATHS_SPEF=$$out/parasitics/$$spef.spef PATHS_GATES="$$gates" \
+	            PATHS_REPORT=$(METAL_DIR)/reports/paths_$${build}_$$corner.rpt $(METAL_ENV) \
+	            $(PNR) -threads 4 -exit scripts/report_metal_paths.tcl > $(METAL_DIR)/reports/paths_$${build}_$$corner.log 2>&1 || \
+	            { tail -n 20 $(METAL_DIR)/reports/paths_$${build}_$$corner.log; exit 1; }; \
+	        cat $(METAL_DIR)/reports/paths_$${build}_$$corner.rpt; \
+	    done; \
+	done
+
+# ------------------------------------------------------------------------------
+# Masks
+# ------------------------------------------------------------------------------
+
+# The GDS layers that differ from release 1.4's, which are the masks that
+# the change needs. Any base layer or moved, added or swapped cell fails it,
+# and so does no change at all.
+METAL_MASKS_DIR := $(METAL_DIR)/masks
+
+.PHONY: metal-masks metal-masks-selftest
+metal-masks:
+	$(call built,$(SPARE_LAYOUT)/final.gds $(METAL_LAYOUT)/final.gds)
+	@mkdir -p $(METAL_MASKS_DIR)
+	timeout 900 $(KLAYOUT) -zz -r scripts/gds_layers_changed.py -rd before=$(SPARE_LAYOUT)/final.gds \
+	    -rd after=$(METAL_LAYOUT)/final.gds -rd report=$(METAL_MASKS_DIR)/layers_changed.txt \
+	    -rd threads=4 > $(METAL_MASKS_DIR)/layers_changed.log 2>&1 || \
+	    { tail -n 20 $(METAL_MASKS_DIR)/layers_changed.log; exit 1; }
+	@cat $(METAL_MASKS_DIR)/layers_changed.txt
+
+# A copy of the base with one cell moved by a site must fail, and one with a
+# rectangle added on M4 must pass with M4 alone.
+metal-masks-selftest:
+	$(call built,$(SPARE_LAYOUT)/final.gds)
+	KLAYOUT=$(KLAYOUT) GDS_SELFTEST_BASE=$(SPARE_LAYOUT)/final.gds GDS_SELFTEST_DIR=$(METAL_MASKS_DIR)/selftest \
+	    bash scripts/gds_layers_selftest.sh
