@@ -79,6 +79,26 @@ sueca_dsr_lp,setup_slack_ns,0.051991
 sueca_dsr_lp,synth_cells,40948
 sueca_dsr_lp,timed_endpoints,49787
 sueca_dsr_lp,wire_length_um,597365
+sueca_dsr_metal,bench_cycles,6494
+sueca_dsr_metal,bench_delta_waves_per_cycle,1
+sueca_dsr_metal,bench_latency_cycles,10
+sueca_dsr_metal,bench_plane_evaluators,8
+sueca_dsr_metal,bench_plane_waves_per_cycle,0.5025
+sueca_dsr_metal,bench_raw_waves_per_cycle,1
+sueca_dsr_metal,cell_area_um2,7619.41
+sueca_dsr_metal,core_area_um2,40396.2
+sueca_dsr_metal,die_area_um2,41286.9
+sueca_dsr_metal,excepted_endpoints,162
+sueca_dsr_metal,exceptions,11
+sueca_dsr_metal,hold_slack_ns,0.009017
+sueca_dsr_metal,max_delays_ns,1
+sueca_dsr_metal,period_ns,1
+sueca_dsr_metal,plane_rate_vs_evaluators,1.005
+sueca_dsr_metal,power_mw,51.7195
+sueca_dsr_metal,setup_slack_ns,0.039642
+sueca_dsr_metal,synth_cells,40916
+sueca_dsr_metal,timed_endpoints,49787
+sueca_dsr_metal,wire_length_um,601351
 sueca_dsr_spare,bench_cycles,6494
 sueca_dsr_spare,bench_delta_waves_per_cycle,1
 sueca_dsr_spare,bench_latency_cycles,10
