@@ -10,11 +10,13 @@ RTL was written. V1 comes from the mutant check of release 1.0. E1 to E6 come
 from the review of release 1.1, the two stall counters, worked through the
 specification and the interface specification before the ECO was signed off.
 G1 and G2 come from release 1.2, the 1.1 GHz grade. L1 to L5 come from the
-review of the plan of release 1.3, the low-power build, and M1 to M6 from a
+review of the plan of release 1.3, the low-power build, and K1 to K6 from a
 further review of its SRAM clock gates, their clock plan and their layout,
 worked through the RTL patch, the Liberty and the first layout before the
 build was signed off. S1 to S4 come from the review of the plan of release
-1.4, the spare-cell base.
+1.4, the spare-cell base, and M1 to M5 from the review of the plan of release
+1.5, the metal-only change on that base. K1 to K6 were named M1 to M6 until
+release 1.5, and were renamed to keep every ID unique.
 Every fix below is part of the specification. Bench runs are selected with
 ``+test=NAME``.
 
@@ -351,8 +353,8 @@ The findings, their fixes and the runs that cover them are listed below.
      - Each gate is enabled by the net that drives its macro's chip enable,
        with no term of its own.
      - the mutant run of the build: 30 of 30, no survivor in the new logic;
-       see M3 for the mutants at the gate's own pins
-   * - M1
+       see K3 for the mutants at the gate's own pins
+   * - K1
      - The plan put the gate's enable setup at 60 to 67 ps, which is the
        table of a falling enable. A rising enable needs 85 to 92 ps at SS.
        Bank 1's enable comes from the stage 1 bank field through a decode,
@@ -361,7 +363,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - The figure is corrected in the run record, and all eight enables are
        timed, not only those of the header bank and the return buffer.
      - ``make lp-gate-enables``: bank 1 keeps +220.0 ps at SS
-   * - M2
+   * - K2
      - The gate adds 35 to 37 ps at SS to the macro's clock. With the taps
        of release 1.0, banks 0 and 3 and the third return buffer macro were
        clocked as late as their launching registers, the layout took 2,137
@@ -372,7 +374,7 @@ The findings, their fixes and the runs that cover them are listed below.
        (``sram_tap_level`` 4 in its settings).
      - ``make lp-hold-classes``: 1,724 hold cells; the table of both layouts
        in ``runs/lp_1_3.rst``, section 2
-   * - M3
+   * - K3
      - The sign-off mutates the gate's own pins too. ENA or SE stuck at 1
        clocks the macro every cycle and changes no port, so such a mutant is
        not excluded by the shared enable. Only the sign-off's rule for a
@@ -382,7 +384,7 @@ The findings, their fixes and the runs that cover them are listed below.
        must read caught or set aside.
      - the mutant run of the build: mutant 7 (SE of bank 2's gate stuck at
        0) set aside and redrawn
-   * - M4
+   * - K4
      - The sign-off prices a gate's output stage by its output's
        transitions, so the energy that the Liberty gives it on each clock
        fall while disabled, about 0.015 mW for the eight gates at these
@@ -390,7 +392,7 @@ The findings, their fixes and the runs that cover them are listed below.
      - low
      - Stated beside the SRAM estimate.
      - ``runs/lp_1_3.rst``, section 5
-   * - M5
+   * - K5
      - Nothing held a gate beside its pin after the gate stage, and three
        later stages legalize with up to 40 um of movement, so a gate could
        drift and lengthen the wire into a 25 fF pin.
@@ -399,7 +401,7 @@ The findings, their fixes and the runs that cover them are listed below.
        stands more than 10 um from its pin.
      - ``make lp-gate-enables`` gives each gate's distance on the routed
        layout: 2.4 to 5.2 um
-   * - M6
+   * - K6
      - The tree builder balances the gates as leaf sinks before the gate
        stage moves them onto the taps, so seven leaves stay balanced for a
        load that is gone.
@@ -464,4 +466,67 @@ The findings, their fixes and the runs that cover them are listed below.
        76.6 um2, 0.19 points of utilization.
      - ``build/spare/layout/reports/spares.rpt`` of the spare stage, and
        ``make spare-figures``
-
+   * - M1
+     - The plan qualified the comparison's output net and assumed that it
+       selects all seven high_water bits. For bit 6 the update equals
+       rb_entries[6] OR high_water[6] for every reachable input, so
+       synthesis could drop the select there, and with COUNT_EN 0, the
+       register at 10 and a full buffer, RB_HIGH_WATER would read 74.
+     - medium
+     - The change's first stage traces the data cone of each high_water
+       flop, takes as cut net the first net that reads all 14 compared
+       registers and lies in every cone, and stops unless every cone passes
+       through it and reads the comparison through it alone. A bit that
+       does not would need a term of its own. On the base of release 1.4
+       all seven pass through one net, bit 6 included.
+     - ``build/metal/layout/reports/cones.rpt`` (``make metal-layout``), the
+       sign-off's equivalence of the changed netlist with the patched RTL
+       synthesized anew (``runs/metal_1_5.rst``), and ``+test=stalls``,
+       where a full buffer with COUNT_EN 0 leaves the register at 10
+   * - M2
+     - A patch that reads COUNT_EN one cycle early passes equivalence
+       against itself, the drawn mutants seldom reach the one new term, and
+       the bench never wrote CTRL in the cycle of a rise. Its check that
+       RB_HIGH_WATER rises while COUNT_EN is 0 would fail the correct RTL.
+     - medium
+     - The bench patch of release 1.5 turns that check into one that such a
+       rise is not taken, clears the register and writes CTRL timed to the
+       cycle of a rise and the cycle before it, both clearing and setting
+       COUNT_EN, and fails unless each of the four cases occurred. The
+       configuration plants the release 1.4 line and the early COUNT_EN,
+       and each must fail the bench.
+     - ``+test=stalls`` (COUNT_EN cleared 6 and 6 times, set 7 and 7 times
+       in those cycles), the sign-off's faults check with both planted
+       faults failing ``+test=stalls`` (``runs/metal_1_5.rst``)
+   * - M3
+     - The spare stage marks every spare but the flops, and each tie-low
+       net, do-not-touch, and the database refuses to disconnect a pin from
+       such a net (ODB-0372), so the change would stop at its first spare.
+     - low
+     - The second stage clears the mark on the two spares that it uses and
+       on their cluster's tie-low net only, and sets it again after
+       routing.
+     - ``build/metal/layout/logs/metal_eco.log``, and the sign-off's frozen
+       check (base layers and clock tree unchanged)
+   * - M4
+     - A bound on rerouted nets taken from the fix alone leaves no room for
+       untouched nets whose pins the router can no longer reach (DRT-1231),
+       which must then be redone.
+     - low
+     - The bound is the fix's 6 nets and 8 more, one for each load pin of
+       the qualified net, with the reason in the configuration. Every
+       rerouted net is listed with the reason it was rerouted.
+     - nets_rerouted 6 of at most 14 in the sign-off, and ``make
+       metal-rerouted`` (6 rewired by the change, none redone by the router)
+   * - M5
+     - Releases 1.0 to 1.4 are still built and handed off, and their model
+       takes RB_HIGH_WATER whatever COUNT_EN holds. Replacing that text by
+       the new rule would make the older views contradict their
+       specification.
+     - low
+     - The interface specification, section 8, keeps the rule of releases
+       1.0 to 1.4 and adds the rule of release 1.5, marked as such, and the
+       COUNT_EN field says which registers it stops in which release.
+     - The register section read against the two benches: the bench of
+       release 1.2.1 on releases 1.0 to 1.4 and that of release 1.5 on
+       release 1.5 each pass (``make signoff``)

@@ -610,3 +610,51 @@ Chain  Flops    Input        Output
 7      1,134    scan_in[7]   scan_out[7]
 =====  =======  ===========  ============
 
+
+16 Release 1.5, the metal-only change
+=====================================
+
+Release 1.5 is the routed spare-cell base of release 1.4 with one change of
+function made in the metal and via layers alone. Its cells, their places,
+the fill, the clock tree and the scan chains are release 1.4's, and so are
+its LEF abstract (byte for byte), pins, pin order, outline and supply pins
+(``make metal-check-handoff``). Its views are written by ``make
+metal-handoff`` into ``build/metal/handoff`` and checked against
+``runs/handoff_manifest_1_5.txt``.
+
+* RB_HIGH_WATER takes no new occupancy while COUNT_EN is 0 (interface
+  specification, section 8, rule of release 1.5). A write of RB_HIGH_WATER
+  is still taken, and the core reset still clears it. Software that clears
+  COUNT_EN to read the statistics now reads RB_HIGH_WATER from the same
+  interval as the event counters. No other register, port or timing
+  changes.
+* Two spares of cluster ``spare_r3_c8`` are used (an INVx1 and an AOI22x1),
+  and six nets are rewired; every other spare stays tied and open.
+* The masks that the change needs are the GDS layers that differ from
+  release 1.4's GDS, listed by ``make metal-masks``:
+  V1, M2, V2, M3, V3 and M4, six masks. No base layer differs and no cell
+  is moved, added or swapped.
+* The ID register is the same as in release 1.4, so no single register
+  read tells the two apart. A sequence does: with CTRL written to 0x2
+  (COUNT_EN 0) and RB_HIGH_WATER written to 0, withhold result credits
+  while waves are accepted, so that the return buffer fills, and read
+  RB_HIGH_WATER. Release 1.5 returns 0, and release 1.4 the occupancy that
+  it reached.
+
+The figures that a top reads are below, from ``make metal-handoff`` and
+the change's sign-off run. Every other figure of release 1.4 in section 15
+stands.
+
+======================================  ==========================  ==========================
+Figure (section)                        Release 1.4                 Release 1.5
+======================================  ==========================  ==========================
+Mean core_clk arrival, func SS (3.2)    292.7 ps                    292.7 ps
+Mean core_clk arrival, shift SS (3.2)   292.557 ps                  292.558 ps
+Static drop, VDD and VSS (8)            0.650%, 0.581%              0.650%, 0.581%
+Power on the workload (8)               51.72 mW                    51.72 mW
+Longest scan chain (10)                 1,135 flops, 11.35 us       1,135 flops, 11.35 us
+======================================  ==========================  ==========================
+
+The constraint views of release 1.5 equal those of release 1.4 but for that
+shift-mode arrival, so a top balanced to release 1.4 takes release 1.5
+unchanged. Its timing models, netlist, SPEF and GDS are new.

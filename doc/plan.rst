@@ -998,3 +998,82 @@ Every base cell keeps its master, place and orientation, so only the metal
 and via layers change, and the fix is routed incrementally with every cell
 held.
 
+
+17 Metal-only change of release 1.5
+===================================
+
+17.1 Function
+-------------
+
+Release 1.5 makes RB_HIGH_WATER stop while COUNT_EN is 0, as the event
+counters do, so that software which clears COUNT_EN reads a snapshot in which
+every statistic covers the same interval. The occupancy after edge k is taken
+at edge k + 1 only if COUNT_EN is 1 in the cycle that ends at edge k + 1, and a
+write of RB_HIGH_WATER is still taken and wins (interface specification,
+section 8). In the RTL the comparison of the ring node's update is qualified
+by ctrl[0]. The change is a patch in ``eco/`` that make applies to a copy
+after the patches of releases 1.1 and 1.3, and the model and testbench change
+by a patch after the release 1.1 bench patch. The patched RTL is synthesized
+anew only to prove the changed layout against it. Nothing else of release 1.4
+changes.
+
+17.2 Change on the routed base
+------------------------------
+
+The change is made on the routed database of release 1.4 by two stages that
+make rebuilds. The first finds, by query, the seven high_water flops, the 14
+registers that the comparison reads (high_water and the return buffer's
+entries count) and the flop of ctrl[0], and traces the data cone of each
+high_water flop back to registers and ports. The cut net is the first net
+that reads all 14 registers and lies in every cone. The stage stops unless
+every cone passes through it and reads the comparison through it alone,
+since a bit that synthesis reduced to an OR of its inputs would need a
+qualified term of its own. On the base of release 1.4 every bit passes
+through it, bit 6 included, so one qualified term serves all seven.
+
+The cut net is the output of an OA33 gate that joins the comparison with an
+override: the write of RB_HIGH_WATER or the core reset, which at 1 sets the
+cut net whatever the comparison gives. It drives one input of each bit's
+AO332 gate directly, and another of bits 0 to 5 through an inverter. Its
+loads move to the qualified net
+
+    qualified = cut AND (override OR COUNT_EN)
+
+which equals the comparison AND COUNT_EN while the override is 0 and keeps
+the write and the reset as they were. It is built from an AOI22 whose first
+pair takes the inverted override, which the base already has at its
+override's inverter, and the QN output of ctrl[0], and whose second pair
+takes the inverted cut net from a spare inverter on both pins. That needs no
+constant, so the cluster's tie-high cell stays spare. Two spares of the
+nearest cluster are used, 7.4 to 11.2 um from the seven high_water flops:
+
+============================  ====================  ========================================
+Spare                         Cell                  Pins
+============================  ====================  ========================================
+``spare_r3_c8_inv_x1``        INVx1_ASAP7_75t_R     A from the cut net, Y to the AOI22's B1
+                                                    and B2
+``spare_r3_c8_aoi22``         AOI22x1_ASAP7_75t_R   A1 inverted override, A2 ctrl[0] QN,
+                                                    B1 and B2 inverted cut net, Y to the
+                                                    eight loads of the cut net
+============================  ====================  ========================================
+
+The stage writes the cones, the nets found and the cluster's distances to
+its report, and its plan to a file that the second stage reads.
+
+17.3 Routing and bounds
+-----------------------
+
+The second stage clears the do-not-touch mark of the two spares and of the
+cluster's tie-low net, rewires the pins, removes the wires of every net whose
+pins changed and routes them again incrementally, with no cell placed. It then
+marks the spares and the tie-low net do-not-touch again, and stops if any cell
+of the base, fill included, changed its master, place or orientation. Six nets
+are rewired: the cut net, the inverted override and ctrl[0]'s QN net, which
+each gain a load, the tie-low net, which loses the spares' five inputs, and
+the two new outputs. The sign-off configuration holds the base layers and the
+clock tree against release 1.4 and bounds the rerouted nets at 14: these 6,
+and 8 more for untouched nets that the router might have to redo where a new
+wire takes a pin's access (DRT-1231), one for each load pin of the qualified
+net. Only metal and via layers may differ from the GDS of release 1.4, and the
+list of the layers that differ is handed off as the masks of the change
+(integration notes, section 16).

@@ -21,12 +21,107 @@ testbench alone, and with it the grade is signed off. Release 1.3 is a
 low-power build of release 1.1 at 1.0 GHz in the same outline, with a clock
 gate in front of each SRAM macro and 49,069 placed cells. Release 1.4 gives
 that build a base of 540 spare cells for metal-only fixes, with 49,579
-placed cells.
+placed cells, and release 1.5 changes the function of that base in the
+metal and via layers alone.
 
-2 Release 1.4
+2 Release 1.5
 =============
 
 2.1 Change
+----------
+
+Release 1.5 (sign-off name sueca_dsr_metal) is the routed spare-cell base of
+release 1.4 with one change of function made in the metal and via layers
+alone. RB_HIGH_WATER takes no new occupancy while COUNT_EN is 0, as the
+event counters already do, so that software which clears COUNT_EN reads a
+snapshot in which every statistic covers the same interval. A write of
+RB_HIGH_WATER is still taken, and the core reset still clears it. The
+limits, ports, pins, pin order, outline, cells, fill, clock tree and scan
+chains are those of release 1.4.
+
+* The RTL change qualifies the occupancy comparison of the ring node by
+  ctrl[0] (``eco/count_en_high_water_rtl.patch``), and the model and bench
+  follow it (``eco/count_en_high_water_bench.patch``). The interface
+  specification, section 8, keeps the rule of releases 1.0 to 1.4 and adds
+  that of release 1.5.
+* A scripted change on the routed base finds the register's data cones and
+  the one net through which all seven bits read the comparison, and wires a
+  spare inverter and AOI22 of the nearest cluster in as that net AND
+  (override OR COUNT_EN). Six nets are routed again incrementally, no cell
+  is added, removed, resized or moved, and the masks that differ from
+  release 1.4 are V1, M2, V2, M3, V3 and M4 (specification, section 17).
+* The run record "Release 1.5: metal-only change" (``runs/metal_1_5.rst``)
+  gives the runs, the cones, the spares and nets, timing, power, drop and
+  masks, and the cause of release 1.4's extra clock tree buffers.
+
+2.2 Release
+-----------
+
+RELEASE_PLACEHOLDER
+
+2.3 Results
+-----------
+
+The figures of release 1.5 come from its sign-off at commit c5e2aeb, which
+is its record in ``runs/signoff.csv``; those of release 1.4 from its record
+at commit 14204d6. The path figures are those of ``make metal-paths``.
+
+=================================  ====================  ====================
+Figure                             Release 1.4           Release 1.5
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Setup at SS, mode func             +38.2 ps              +39.6 ps
+Hold, worst corner                 +9.0 ps (FF)          +9.0 ps (FF)
+Setup at SS into RB_HIGH_WATER     +221.6 ps             +110.1 ps
+Hold at FF from ctrl[0] into it    no path               +84.8 ps
+Base cells changed                 -                     none
+Spares used                        -                     2 of 540
+Nets rerouted                      -                     6 (bound 14)
+Power on the workload              51.72 mW              51.72 mW
+Energy per wave                    97.0 pJ               97.0 pJ
+Static drop, VDD and VSS           0.650%, 0.581%        0.650%, 0.581%
+Masks changed                      -                     V1 M2 V2 M3 V3 M4
+=================================  ====================  ====================
+
+The design's worst setup path is unchanged, a scan input into the ring
+domain under its 1 ns bound, and moved by 1.4 ps with the parasitics round
+the new wires.
+
+2.4 Views delivered
+-------------------
+
+The views of release 1.5 are those of release 1.0's list, written by the
+same rules from the change's layout, with the list of changed masks from
+``make metal-masks``. Their manifest is ``runs/handoff_manifest_1_5.txt``.
+The LEF equals release 1.0's and 1.4's byte for byte, and ``make
+metal-check-handoff`` finds its pins and pin order equal to release 1.0's.
+The constraint views equal release 1.4's but for the mean clock arrival of
+mode shift at SS (0.001 ps). The GDS, netlist, SPEF and timing models are
+new. The views of releases 1.0 to 1.4 do not change, and none of the files
+that their layouts are built from changed.
+
+2.5 Known and open
+------------------
+
+* No register read tells release 1.5 from 1.4; a sequence with COUNT_EN at
+  0 and the return buffer filling does (integration notes, section 16).
+* The sign-off counts a spare tie-high cell that a fix wires as an added
+  cell, because the base lists it with no pin, so this fix uses none; a
+  later fix that must hold an input high will meet the same count.
+* No drawn mutant lands on the new term. The two planted faults and the
+  bench's own checks test it, and of the timed CTRL writes only those that
+  leave a lasting difference catch a COUNT_EN read one cycle early.
+* A bit that synthesis reduced to an OR of its inputs would stop the
+  change's first stage, which builds no term of its own for it. The base has
+  no such bit.
+* The items of release 1.4 (section 3.5) stand, but for its tree buffers,
+  whose cause is now given: 102 of the 152 come from the fixed clusters
+  themselves and 50 from the new placement.
+
+3 Release 1.4
+=============
+
+3.1 Change
 ----------
 
 Release 1.4 (sign-off name sueca_dsr_spare) is the low-power build of
@@ -51,7 +146,7 @@ those of release 1.3, unchanged, and so are the limits (1.0 GHz, at most
   record "Release 1.4: spare-cell base" (``runs/spare_1_4.rst``) gives the
   runs, the spares, timing, hold, power and the static drop hot spots.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 1.4 is commit f62c761. The commits after it add the record of the
@@ -67,7 +162,7 @@ A first run of the same commit stopped during the release bars when the
 machine's disk filled. Both runs are in the run record "Release 1.4"
 (``runs/release_1_4.rst``).
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of release 1.4 come from its sign-off at commit 14204d6, which
@@ -100,7 +195,7 @@ later, which is what the slack lost. The static drop hot spots of both
 releases are rail ends beside a macro halo that are fed from one side only,
 with a strong clock buffer at the tip; the run record gives them.
 
-2.4 Views delivered
+3.4 Views delivered
 -------------------
 
 The views of release 1.4 are those of release 1.0's list, written by the
@@ -113,7 +208,7 @@ change; their manifests match hash for hash and name new commits, since
 the scan stages, the make include of the layout, the placed check and the
 routed picture are among the files that their layouts are built from.
 
-2.5 Known and open
+3.5 Known and open
 ------------------
 
 * Over the banks a 50 x 50 um region holds at most two clusters, about
@@ -122,13 +217,13 @@ routed picture are among the files that their layouts are built from.
 * The tree builder made 960 buffers against 808 in release 1.3, which costs
   0.18 mW; why was not analysed.
 * The static drop hot spots are known but were not removed.
-* The items of release 1.3 (section 3.5) stand, but for its drop, whose
+* The items of release 1.3 (section 4.5) stand, but for its drop, whose
   cause is now given.
 
-3 Release 1.3
+4 Release 1.3
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.3 (sign-off name sueca_dsr_lp) builds the function of release 1.1
@@ -154,7 +249,7 @@ levers are given in the plan, section 15. The run record "Release 1.3:
 low-power build" (``runs/lp_1_3.rst``) gives the two layouts that were
 built, the gates' timing, the hold cells and the power by part.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 1.3 is commit e769f8f. The commits after it add the record of the
@@ -169,7 +264,7 @@ every own check passed, the four layouts rebuilt byte for byte and every
 hand-off matched its manifest. The durations and verdict lines are in the
 run record "Release 1.3" (``runs/release_1_3.rst``).
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures of release 1.3 come from its sign-off at commit a12227a, which
@@ -203,7 +298,7 @@ gates its own clock by its chip enable would have spent about 8.4 mW there
 in release 1.1 already, and the gates would then save little. The clock
 tree and gates figure is the sign-off's own clock group.
 
-3.4 Views delivered
+4.4 Views delivered
 -------------------
 
 The views of release 1.3 are those of release 1.0's list, written by the
@@ -216,7 +311,7 @@ their manifests match hash for hash and name new commits, since the flow's
 make files and the new stage are among the files that their layouts are
 built from.
 
-3.5 Known and open
+4.5 Known and open
 ------------------
 
 * Control mutants are 19 of 20, one fewer than release 1.1's. The survivor
@@ -231,17 +326,17 @@ built from.
   its worst point moved to a clock leaf buffer of the new placement. The
   cause, a rail end beside bank 0 fed from one side with a BUFx12 at its
   tip, was found later on the layouts of releases 1.3 and 1.4 (section
-  2.3).
-* The items of release 1.1 (section 6.5) stand for this build too.
+  3.3).
+* The items of release 1.1 (section 7.5) stand for this build too.
 
-4 Release 1.2.1
+5 Release 1.2.1
 ===============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2.1 is a change of the testbench that closes the two items that
-release 1.2 left to it (section 5.5). The design, its layouts, netlists and
+release 1.2 left to it (section 6.5). The design, its layouts, netlists and
 hand-off views do not change. Three files change, and are frozen again as
 this release ships them: ``tb/tb_sueca_dsr.sv``, ``model/dsr_model_pkg.sv``
 and ``eco/stall_counters_bench.patch``. The bench's time precision in
@@ -265,7 +360,7 @@ The run record "Release 1.2.1: a bench with clocks of their own"
 the grade now takes its power and drop, which replace the estimates of
 release 1.2, and ``make grade-ir-estimate`` is removed.
 
-4.2 Release
+5.2 Release
 -----------
 
 Release 1.2.1 is commit a39cefd. The commits after it add the record of the
@@ -280,14 +375,14 @@ three layouts rebuilt byte for byte and every hand-off matched its manifest.
 The durations and verdict lines are in the run record "Release 1.2.1"
 (``runs/release_1_2_1.rst``).
 
-4.3 Results
+5.3 Results
 -----------
 
 The figures come from the sign-off of the three configurations with this
 release's bench (``runs/bench_1_2_1.rst``), whose records in
 ``runs/signoff.csv`` were taken again where the bench moved a figure. Every
-figure of the layouts is that of release 1.2 (section 5.3) and of release
-1.1 (section 6.3).
+figure of the layouts is that of release 1.2 (section 6.3) and of release
+1.1 (section 7.3).
 
 =================================  ====================  ====================
 Figure                             Release 1.1           Release 1.2 (grade)
@@ -320,7 +415,7 @@ run is 46 core cycles (0.7%) longer, in the reset from power-up and the ring
 accesses, which the core period does not scale, and that idle time, about 2
 nJ of SRAM, clock and leakage power, is in its energy per wave.
 
-4.4 Views delivered
+5.4 Views delivered
 -------------------
 
 The views of the three releases do not change. Their manifests
@@ -328,7 +423,7 @@ The views of the three releases do not change. Their manifests
 ``runs/handoff_manifest_1_2.txt``) match hash for hash; the grade's commit
 lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
 
-4.5 Known and open
+5.5 Known and open
 ------------------
 
 * Release 1.0's function has no ``+test=stalls``, so its bench compares
@@ -336,15 +431,15 @@ lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
   count one cycle late passes there. The bench of releases 1.1 and 1.2
   checks each at its edge (testbench plan, section 4.3).
 * The workload of the grade is 46 core cycles longer than that of release
-  1.1 (section 4.3).
-* The items of release 1.2 (section 5.5) stand, but for the two that this
+  1.1 (section 5.3).
+* The items of release 1.2 (section 6.5) stand, but for the two that this
   release closes: the grade is signed off, with its power and drop, and the
   bench reads CONFLICT_BEATS and RB_HIGH_WATER by one rule each.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 is a 1.1 GHz speed grade of release 1.1 for the shader core's
@@ -374,7 +469,7 @@ released RTL behaves. A picture of release 1.1 that marks the ECO's 400
 cells, its taps and the 572 nets routed again is
 ``doc/layout_eco_changes.png``.
 
-5.2 Release
+6.2 Release
 -----------
 
 Release 1.2 is commit 62f1b7f. The commits after it add the record of the
@@ -386,11 +481,11 @@ through ``make release``: ``make signoff`` (release 1.0, the ECO of release
 sign-off command with ``--release`` on the grade's configuration, and the
 hand-off of all three releases with its checks, in 81 min 34 s. Release 1.0
 and 1.1 gave SIGNOFF PASS and rebuilt byte for byte; the grade gave SIGNOFF
-OPEN, and the release bars refused its open items (section 5.5). Every
+OPEN, and the release bars refused its open items (section 6.5). Every
 hand-off and its checks passed. The durations and verdict lines are in the
 run record "Release 1.2" (``runs/release_1_2.rst``).
 
-5.3 Results
+6.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -419,7 +514,7 @@ Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
 (1) Read from the instance powers of the grade's workload run, whose ring
 clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
 (``make grade-power``). The sign-off itself takes no power of the grade
-(section 5.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
+(section 6.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
 since the grid, its sources and the macros are the same
 (``make grade-ir-estimate``).
 
@@ -429,7 +524,7 @@ wires are its own. Both netlists of the grade are proved equal to the
 patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
 random cycles).
 
-5.4 Views delivered
+6.4 Views delivered
 -------------------
 
 ``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
@@ -439,7 +534,7 @@ hand-off check on them and finds the LEF pins and the pin order equal to
 those of release 1.0. The integration notes, section 13, say what differs
 for the top.
 
-5.5 Known and open
+6.5 Known and open
 ------------------
 
 * The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
@@ -451,18 +546,18 @@ for the top.
   check passes. The items are listed in ``signoff/pending`` (design review
   G1) until a functional release gives the testbench a ring period of its
   own.
-* The grade's power and drop are estimates (section 5.3).
+* The grade's power and drop are estimates (section 6.3).
 * The request inputs keep 14.3 ps at SS, the least of any path class.
 * The testbench still accepts either reading of RB_HIGH_WATER and
   CONFLICT_BEATS, which the interface specification now fixes.
-* The items of release 1.1 (section 6.5) stand for the grade too, with 7
+* The items of release 1.1 (section 7.5) stand for the grade too, with 7
   compare points settled by random cycles and outputs of the hand-off
   constraints 9.0 to 13.7 ps pessimistic at SS.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 adds two event counters to the register map, REQ_STALLS (0x18)
@@ -481,7 +576,7 @@ any of them. The run record "Release 1.1: stall counter ECO"
 (``runs/eco_release_1_1.rst``) describes the stages, what was rewired and
 why, and the figures.
 
-6.2 Release
+7.2 Release
 -----------
 
 Release 1.1 is commit 1bf54c1. The commits after it install ``patch`` in CI,
@@ -496,7 +591,7 @@ ECO configuration, ``make handoff`` and ``make check-handoff`` of release 1.0,
 eco-check-handoff``. Its durations and verdict lines are in the run record
 "Release 1.1" (``runs/release_1_1.rst``).
 
-6.3 Results
+7.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -530,7 +625,7 @@ and 572 nets routed again, within the ECO's own bounds of 480 cells and 673
 nets. The ECO netlist is proved equal to the patched copy synthesized whole
 (equiv) and compared with the patched RTL (rtl).
 
-6.4 Views delivered
+7.4 Views delivered
 -------------------
 
 ``make eco-handoff`` writes the same 15 views as release 1.0 from the ECO
@@ -540,10 +635,10 @@ The LEF abstract and the pin order are unchanged from release 1.0; the GDS,
 netlist, SPEF, models and constraints are new. The integration notes, section
 12, list the figures that changed.
 
-6.5 Known and open
+7.5 Known and open
 ------------------
 
-The items of release 1.0 (section 7.4) stand, with these changes:
+The items of release 1.0 (section 8.4) stand, with these changes:
 
 * The control mutant in the lane decode is proved equivalent by an unbounded
   proof (``make check-older-slot``), so it is no longer open.
@@ -556,10 +651,10 @@ The items of release 1.0 (section 7.4) stand, with these changes:
 * The sign-off's comparison with the RTL settles 13 of 29,413 compare points
   of the ECO netlist by random cycles (bits of u_lane_decode.fresh_raw_count).
 
-7 Release 1.0
+8 Release 1.0
 =============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
@@ -576,7 +671,7 @@ the sign-off command with ``--release``, ``make handoff``, ``make
 check-handoff`` and ``make check-handoff-selftest``. Its durations and the
 lines of both verdicts are in the run record "Release 1.0" (``runs/release.rst``).
 
-7.2 Targets and results
+8.2 Targets and results
 -----------------------
 
 The figures come from the whole sign-off of the release run, which equal
@@ -606,7 +701,7 @@ Coverage and mutants                                           90%, 85% and 70% 
 Power on the workload                                          reported                                    65.08 mW (43.68 mW SRAMs)
 =============================================================  ==========================================  ======================================
 
-7.3 Views delivered
+8.3 Views delivered
 -------------------
 
 ``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF
@@ -619,7 +714,7 @@ with it. No view carries a write date. The Sueca-DSR Integration Notes say
 how each view is used, which model serves which check, and how the top times
 the crossings and the resets.
 
-7.4 Known and open at release 1.0
+8.4 Known and open at release 1.0
 ---------------------------------
 
 * The SRAMs have a typical-only Liberty and no layout. Every timing and power
@@ -648,16 +743,34 @@ the crossings and the resets.
   branches, which was tried and not taken through the whole sign-off.
 * The exceptions cover 162 endpoints, not traced one by one.
 
-8 Release history
+9 Release history
 =================
 
 Each release was closed by a release run, which took a fresh clone of the
 release commit, with an empty home folder and no build folder, through
-``make release``. Sections 7.1 to 7.5 give, from the newest release, what
+``make release``. Sections 9.1 to 9.6 give, from the newest release, what
 each release run found and the builds and checks that closed the release.
-Section 7.6 gives the work that serves all releases.
+Section 9.7 gives the work that serves all releases.
 
-8.1 Release 1.3
+9.1 Release 1.4
+---------------
+
+The release run of commit f62c761 took 165 min 31 s with no step failing
+(run record "Release 1.4", ``runs/release_1_4.rst``), after a first run of
+the same commit had stopped when the disk filled. ``make signoff`` and the
+release bars each gave SIGNOFF PASS for releases 1.0 to 1.4, the project
+checks of all five passed, the five layouts rebuilt byte for byte and each
+hand-off matched its manifest. CI on a clean clone of the commit passed its
+20 steps in 828 s.
+
+The spare-cell base (``make spare-layout``) is described in the run record
+"Release 1.4: spare-cell base" (``runs/spare_1_4.rst``). It is the
+low-power build laid out anew from its synthesized netlist with 36 clusters
+of 15 spare cells, fixed before global placement. Its sign-off
+(``signoff/sueca_dsr_spare.toml``) gives SIGNOFF PASS with setup +38.2 ps,
+hold +9.0 ps and 51.72 mW, and its LEF equals release 1.0's.
+
+9.2 Release 1.3
 ---------------
 
 The release run of commit e769f8f took 120 min 47 s with no step failing
@@ -685,11 +798,11 @@ the whole workload run, against a goal of 58.0 mW and 64.92 mW for release
 outline of release 1.0 are kept, and the project checks pass. The saving of
 13.08 mW of SRAM clock energy is the one that the enable duties predicted
 (the Sueca-DSR Specification, section 15). It rests on the SRAMs' Liberty,
-which charges the clock whether or not a macro is enabled (section 3.3). The
+which charges the clock whether or not a macro is enabled (section 4.3). The
 views match their manifest (``runs/handoff_manifest_1_3.txt``), and the LEF
 equals that of release 1.0.
 
-8.2 Release 1.2.1
+9.3 Release 1.2.1
 -----------------
 
 The release run of commit a39cefd took 94 min 36 s with no step failing (run
@@ -726,7 +839,7 @@ of 30, 20 of 20), gate simulations, power and drop included. The grade's
 record lacked the power, which was then recorded together with the figures
 that the bench moved. ``signoff/pending`` is empty.
 
-8.3 Release 1.2
+9.4 Release 1.2
 ---------------
 
 The release run of commit 62f1b7f took 81 min 34 s (run record "Release
@@ -758,7 +871,7 @@ Specification, section 8, states the counting edge of RB_HIGH_WATER and when
 a wave is in progress for CONFLICT_BEATS, as the released RTL behaves, and
 the bench of release 1.2.1 checks both by those rules alone.
 
-8.4 Release 1.1
+9.5 Release 1.1
 ---------------
 
 The release run of commit 1bf54c1 (run record "Release 1.1",
@@ -787,7 +900,7 @@ mutants caught. It found that the interface specification fixed no counting
 edge, and section 8 of that specification now gives the edge of every
 counter (design review, finding E1).
 
-8.5 Release 1.0
+9.6 Release 1.0
 ---------------
 
 The release run of commit 7887cb6 (run record "Release 1.0",
@@ -822,7 +935,7 @@ resets at the top, the reset sequence, the credits, the ring master rule,
 the M8 grid, the share of the drop, the SRAM cells to merge, the scan chains,
 the pin order and the keep-out.
 
-8.6 Work common to all releases
+9.7 Work common to all releases
 -------------------------------
 
 The checks, runs and decisions below serve all releases.

@@ -56,6 +56,9 @@ release_1_3.rst          e769f8f     release 1.3       +52.0      0       +8.0  
 spare_1_4.rst            957693e     spare base        +38.2      0       +9.0         0           0      7,619 um2, 48.2%, 1,639 hold cells (14)
 signoff.csv              14204d6     spare sign-off    +38.2      0       +9.0         0           0      51.72 mW, SIGNOFF PASS
 release_1_4.rst          f62c761     release 1.4       +38.2      0       +9.0         0           0      51.72 mW, all five PASS (15)
+metal_1_5.rst            (none)      metal, try 1      +39.6      0       +9.0         0           0      3 spares, 7 nets, cells_added 1 (16)
+metal_1_5.rst            c5e2aeb     metal change      +39.6      0       +9.0         0           0      2 spares, 6 nets rerouted, 51.72 mW
+signoff.csv              c5e2aeb     metal sign-off    +39.6      0       +9.0         0           0      51.72 mW, SIGNOFF PASS
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -96,6 +99,9 @@ The marks in the table are explained below.
 * (15) ``make release`` from a clean checkout: SIGNOFF PASS for releases 1.0
   to 1.4, with and without the release bars; the row gives the spare-cell
   base. A first run stopped with the disk full.
+* (16) The metal-only change with the cluster's tie-high cell wired in;
+  the sign-off counted it as an added cell, since the base lists an open
+  tie-high cell with no pin, and failed that goal and the record.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -119,7 +125,8 @@ release`` from a clean checkout of release 1.3, which matched all four
 records. The record of the spare-cell base (name ``sueca_dsr_spare``) was
 taken on its layout at commit 14204d6, and the row of release_1_4.rst is
 ``make release`` from a clean checkout of release 1.4, which matched all
-five records.
+five records. The record of the metal-only change (name
+``sueca_dsr_metal``) was taken on its layout at commit c5e2aeb.
 
 2 RTL freeze
 ============

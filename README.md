@@ -16,8 +16,9 @@ counters, REQ_STALLS and WR_STALLS, to the register map. Release 1.2
 changes the testbench alone, which lets the grade be signed off. Release 1.3
 (e769f8f) is a low-power build of release 1.1 at 1.0 GHz with a clock gate in
 front of each SRAM macro, enabled by the macro's chip enable. Release 1.4
-is that build laid out anew with 36 clusters of spare cells, so that a later
-fix can be made in the metal and via layers alone. The release notes
+(f62c761) is that build laid out anew with 36 clusters of spare cells, and
+release 1.5 changes its routed layout in the metal and via layers alone, so
+that RB_HIGH_WATER stops while COUNT_EN is 0. The release notes
 (`doc/release.rst`) describe each release and its history.
 
 ![Final layout of release 1.0 by unit, with the macros named and the pin edges marked](doc/layout_units.png)
@@ -27,34 +28,36 @@ The picture shows each standard cell of release 1.0 coloured by its unit
 [doc/layout.png](doc/layout.png), [doc/layout_eco.png](doc/layout_eco.png),
 [doc/layout_grade.png](doc/layout_grade.png), [doc/layout_lp.png](doc/layout_lp.png)
 and [doc/layout_spare.png](doc/layout_spare.png), the last with the spare
-clusters framed.
+clusters framed. [doc/layout_metal.png](doc/layout_metal.png) shows the cells
+round the change of release 1.5 with its six rerouted nets drawn in colour
+and its two spares framed.
 
 ## Targets and results
 
 Each column of the table below is headed by the release, its release commit
 and the record of the release run that gave its figures.
 
-| Target | Limit | 1.0, 7887cb6 (`runs/release.rst`) | 1.1, 1bf54c1 (`runs/release_1_1.rst`) | 1.2 (1.1 GHz grade), 62f1b7f (`runs/release_1_2.rst`) | 1.3 (low power), e769f8f (`runs/release_1_3.rst`) | 1.4 (spare-cell base), f62c761 (`runs/release_1_4.rst`) |
-|---|---|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) | +52.0 ps (func), +3,862 ps (shift) | +38.2 ps (func), +3,776 ps (shift) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) | +8.0 ps (FF), +24.2 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) |
-| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed | the same, crossings check passed | the same, crossings check passed |
-| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps | met, 22.9 ps | met, 14.9 ps |
-| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS | 31.6 ps at TT, 58.4 ps at SS, 32.8 ps at the macro clock pins at SS | 31.6 ps at TT, 47.9 ps at SS |
-| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same | the same | the same |
-| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same | the same | the same |
-| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same | the same | the same |
-| SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% | 4.9% | 5.6% |
-| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed | 47.0% placed, 47.6% routed | 46.5% at the floorplan with the spares, 47.0% placed, 47.8% routed |
-| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs) | 0.66% VDD, 0.50% VSS | 0.65% VDD, 0.58% VSS |
-| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same | the same | the same |
-| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes; the 72 spare flops are tied low and in no chain |
-| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed, 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed | 40,948 synthesized, 49,069 placed | release 1.3's 40,948 synthesized, 49,579 placed, 540 of them spares |
-| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same | the same | the same |
-| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | 100%, 100% and 100%, at 909 ps | 100%, 100% and 95% (one control survivor) | 100%, 100% and 95% (one control survivor) |
-| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 70.9 mW, 48.0 mW and 4.2 mW, 121.7 pJ per wave as release 1.1 | 51.5 mW, 30.6 mW of it in the SRAMs, 3.8 mW in the clock network, 96.6 pJ per wave | 51.7 mW, 30.6 mW of it in the SRAMs, 3.9 mW in the clock network, 97.0 pJ per wave |
-| Spare cells | 36 to 58 identical clusters of 15 cells at a pitch of at most 25 um | none | none | none | none | 36 clusters, 540 cells, 76.6 um2, every register within 49.5 um of a cluster |
+| Target | Limit | 1.0, 7887cb6 (`runs/release.rst`) | 1.1, 1bf54c1 (`runs/release_1_1.rst`) | 1.2 (1.1 GHz grade), 62f1b7f (`runs/release_1_2.rst`) | 1.3 (low power), e769f8f (`runs/release_1_3.rst`) | 1.4 (spare-cell base), f62c761 (`runs/release_1_4.rst`) | 1.5 (metal-only change), record c5e2aeb (`runs/metal_1_5.rst`) |
+|---|---|---|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) | +52.0 ps (func), +3,862 ps (shift) | +38.2 ps (func), +3,776 ps (shift) | +39.6 ps (func), +3,775 ps (shift) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) | +8.0 ps (FF), +24.2 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) |
+| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed | the same, crossings check passed | the same, crossings check passed | the same, crossings check passed |
+| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps | met, 22.9 ps | met, 14.9 ps | met, 14.9 ps |
+| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS | 31.6 ps at TT, 58.4 ps at SS, 32.8 ps at the macro clock pins at SS | 31.6 ps at TT, 47.9 ps at SS | 31.6 ps at TT, tree of release 1.4 unchanged |
+| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same | the same | the same | the same |
+| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same | the same | the same | the same |
+| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same | the same | the same | the same |
+| SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% | 4.9% | 5.6% | 5.6% |
+| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed | 47.0% placed, 47.6% routed | 46.5% at the floorplan with the spares, 47.0% placed, 47.8% routed | that of release 1.4, no cell added |
+| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 and the base layers of release 1.4 (frozen check passed) |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs) | 0.66% VDD, 0.50% VSS | 0.65% VDD, 0.58% VSS | 0.65% VDD, 0.58% VSS |
+| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same | the same | the same | the same; the change uses M2 to M4 |
+| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes; the 72 spare flops are tied low and in no chain | the chains of release 1.4, passes |
+| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed, 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed | 40,948 synthesized, 49,069 placed | release 1.3's 40,948 synthesized, 49,579 placed, 540 of them spares | release 1.4's cells, none added, removed, resized or moved; 2 spares used, 6 nets rerouted |
+| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same | the same | the same | the same |
+| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | 100%, 100% and 100%, at 909 ps | 100%, 100% and 95% (one control survivor) | 100%, 100% and 95% (one control survivor) | 100%, 100% and 95% (one control survivor); both planted faults fail the bench |
+| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 70.9 mW, 48.0 mW and 4.2 mW, 121.7 pJ per wave as release 1.1 | 51.5 mW, 30.6 mW of it in the SRAMs, 3.8 mW in the clock network, 96.6 pJ per wave | 51.7 mW, 30.6 mW of it in the SRAMs, 3.9 mW in the clock network, 97.0 pJ per wave | 51.7 mW, 97.0 pJ per wave |
+| Spare cells | 36 to 58 identical clusters of 15 cells at a pitch of at most 25 um | none | none | none | none | 36 clusters, 540 cells, 76.6 um2, every register within 49.5 um of a cluster | 538 left, masks V1, M2, V2, M3, V3 and M4 changed |
 
 The sign-off figures equal the records in `runs/signoff.csv` (release 1.3 at
 commit a12227a, `runs/lp_1_3.rst`; release 1.4 at commit 14204d6,
@@ -76,7 +79,8 @@ synthesized area (specification, section 14.3). Later releases apply their
 RTL changes from `eco/` to a copy. Release 1.1 is an ECO on the routed
 database of release 1.0, and releases 1.2 and 1.3 are built anew from
 synthesis in its outline and with its pins. Release 1.4 is laid out anew
-from the synthesized netlist of release 1.3 with its spare cells.
+from the synthesized netlist of release 1.3 with its spare cells, and release
+1.5 is a metal-only change on the routed database of release 1.4.
 
 Closed:
 
@@ -89,6 +93,14 @@ Closed:
   +38.2 ps, hold +9.0 ps, 51.72 mW, its spares kept out of the chains and
   checked on their tie nets (`runs/spare_1_4.rst`). Its LEF equals release
   1.0's.
+- Release 1.5, the metal-only change: SIGNOFF PASS at commit c5e2aeb with
+  the base layers, clock tree, pins and outline of release 1.4 held, no
+  cell added, removed, resized or moved, 2 spares used, 6 nets rerouted
+  (bound 14), masks V1, M2, V2, M3, V3 and M4, and both planted faults
+  failing the bench (`runs/metal_1_5.rst`). Its LEF equals release 1.0's.
+- Release 1.4's 960 tree buffers against 808: with its own placement and the
+  spares removed the tree stage makes 858, so 102 come from the fixed
+  clusters themselves and 50 from the new placement (`runs/metal_1_5.rst`).
 - CI on a clean clone of commit f62c761 passed its 20 steps in 828 s.
 - The surviving control mutant of release 1.0 (older_slot) is proved
   equivalent (`runs/formal_older_slot.rst`), and each endpoint under the
@@ -109,9 +121,23 @@ Open:
   clock buffer at the tip (`runs/spare_1_4.rst`). They were not removed.
 - Release 1.4's clusters over the banks stand only in the channels, so a
   50 x 50 um region there holds two clusters, about half the fix that the
-  base carries elsewhere. No metal-only fix has been made on it yet.
-- Release 1.4's tree builder made 960 buffers against 808 in release 1.3
-  (0.18 mW more), and why was not analysed.
+  base carries elsewhere.
+- Why the tree builder splits its clusters more finely with the spare
+  clusters in the core (192 nets of fanout 8 against 97) is not shown by its
+  log.
+- The sign-off counts a spare tie-high cell that a fix wires as an added
+  cell, because the base lists it with no pin, so release 1.5 uses none. A
+  later fix that must hold an input high will meet that count.
+- No register read tells release 1.5 from release 1.4. A sequence with
+  COUNT_EN at 0 and the return buffer filling does (integration notes,
+  section 16).
+- No drawn mutant lands on release 1.5's new term, and of its timed CTRL
+  writes only those that leave a lasting difference catch a COUNT_EN read
+  one cycle early. The release 1.1 check that a CONFLICT_BEATS write meets
+  an addition fails at some seeds (3 and 5 with release 1.5's bench); the
+  sign-off runs seed 1.
+- The change's first stage stops on a bit that synthesis reduced to an OR of
+  its inputs and builds no term of its own for it; the base has none.
 - In release 1.3 the tree builder balances the macro gates as leaf sinks
   before they are moved onto the SRAM taps. The tree stage of release 1.0 is
   unchanged.
@@ -137,8 +163,9 @@ Open:
 - The ECO finds its taps and chain links by query, and its comparison with the
   patched RTL settles 13 of 29,413 compare points by random cycles.
 - Duplicated text remains in the testbench tops, the formal harness, the
-  layout readers in `scripts/`, the ECO's route stage and the synthesis
-  scripts, where the release 1.0 files may not change.
+  layout readers in `scripts/`, the ECO's route stage, the synthesis
+  scripts, the picture scripts and the make rules of each build, where the
+  release 1.0 files may not change.
 
 ## Building
 
@@ -147,11 +174,14 @@ checks of the sign-off on each release and the older_slot proof, and for
 release 1.0, the grade and the low-power build it runs synthesis, placement
 with its checks, equivalence and the early sign-off. For the spare-cell base,
 which shares the low-power build's function and synthesis, it runs placement
-with the placed check's self-test, equivalence and the early sign-off. The
-main targets follow.
+with the placed check's self-test, equivalence and the early sign-off. For
+release 1.5 it runs the lock, design and bench checks of its sign-off on the
+patched copy. The change itself needs the routed base of release 1.4, which
+CI does not build, so its layout, equivalence, timing, power, masks and
+every layout check are left to `make signoff`. The main targets follow.
 
 | Target | Result |
-|---|---|---|
+|---|---|
 | `make synth`, `make synth-units`, `make equivalence` | `build/synth/sueca_dsr.v`, the cells of each unit, and the proof of the netlist against the RTL |
 | `make layout`, `make backend` | placement (`build/layout/placed.def`), then clock tree, routing, ECO and `final.gds` |
 | `make units`, `make report-hold-classes`, `make report-clock-groups` | cells and pictures by unit, hold cells by class, clock latency by register group |
@@ -165,7 +195,9 @@ main targets follow.
 | `make lp-power`, `make lp-gate-enables`, `make lp-hold-classes` | power of releases 1.1 and 1.3 by part, gate enables against their clocks, hold cells by class |
 | `make spare-place`, `make spare-layout`, `make spare-equivalence`, `make spare-signoff`, `make spare-checks`, `make spare-handoff`, `make spare-check-handoff`, `make spare-handoff-record` | release 1.4 in `build/spare`, its sign-off, own checks, views and their checks against the pins of release 1.0 |
 | `make spare-figures`, `make spare-power`, `make spare-hold-classes`, `make spare-drop` | spares by kind and reach, power and hold of releases 1.3 and 1.4, the static drop hot spots |
-| `make release`, `make ci` | sign-off, release bars and hand-off of all five releases, timed, and the checks of every landing |
+| `make metal-src`, `make metal-synth`, `make metal-layout`, `make metal-equivalence-rtl`, `make metal-signoff`, `make metal-checks`, `make metal-handoff`, `make metal-check-handoff`, `make metal-handoff-record` | release 1.5 in `build/metal`: the patched copy, its synthesis, the change on the routed base of release 1.4, its proof against the patched RTL, sign-off, own checks and views |
+| `make metal-masks`, `make metal-rerouted`, `make metal-paths`, `make metal-power`, `make metal-drop`, `make spare-tree-cause` | the GDS layers changed against release 1.4, the rerouted nets, the change's paths, power and drop against release 1.4, and release 1.4's tree stage with and without its spares |
+| `make release`, `make ci` | sign-off, release bars and hand-off of all six releases, timed, and the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
 project's sign-off (configuration in `signoff/`), the ASAP7 platform of the
@@ -181,7 +213,7 @@ with their versions and the steps they run, are listed in `tools/README.rst`.
 - `doc/design_review.rst`: review findings with their fixes and tests
 - `doc/test_plan.rst`: the testbench plan, with runs, clocks and register checks
 - `doc/integration.rst`: integration notes for the shader core
-- `doc/release.rst`: release notes of releases 1.4 to 1.0 and their history
-- `eco/`: the RTL, model and testbench changes of releases 1.1 and 1.3, as
-  patches (the testbench patch as release 1.2.1 amends it)
+- `doc/release.rst`: release notes of releases 1.5 to 1.0 and their history
+- `eco/`: the RTL, model and testbench changes of releases 1.1, 1.3 and 1.5,
+  as patches (the release 1.1 testbench patch as release 1.2.1 amends it)
 - `runs/`: the run table and a record of each run that decided something
