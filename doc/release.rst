@@ -57,7 +57,11 @@ chains are those of release 1.4.
 2.2 Release
 -----------
 
-RELEASE_PLACEHOLDER
+Release 1.5 is released by a release run of the commit that adds these
+notes: ``make release`` from a fresh clone with an empty home folder, which
+runs ``make signoff`` and the release bars on the six configurations and
+writes and checks the hand-off of the six releases. Its record follows the
+release commit.
 
 2.3 Results
 -----------
