@@ -111,9 +111,16 @@ Net                          State    Why
 ===========================  =======  ==================================================
 
 The router redid no other net, and the sign-off counted 6 rerouted nets
-against its bound of 14. Detailed routing took 1.1 s and left no violation,
+against its bound of 14. The picture ``doc/layout_metal.png`` shows the
+cells round the change with these nets drawn over them, in the order of the
+table: ``_41029_`` red, ``_41031_`` blue, ``_07877_`` yellow, the tie-low
+net green, ``metal_compare_inverted`` magenta and
+``metal_compare_qualified`` cyan, and a white frame of 1.2 um at each of
+the two spares. Detailed routing took 1.1 s and left no violation,
 and the antenna check found none on the new wires, so no layer change was
-needed. No hold miss came from the change, so no spare hold buffer was used.
+needed (the kit's LEF has no antenna rules, so the sign-off does not judge
+antennas). No hold miss came from the change, so no spare hold buffer was
+used.
 
 4 Timing
 ========
