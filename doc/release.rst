@@ -57,11 +57,18 @@ chains are those of release 1.4.
 2.2 Release
 -----------
 
-Release 1.5 is released by a release run of the commit that adds these
-notes: ``make release`` from a fresh clone with an empty home folder, which
-runs ``make signoff`` and the release bars on the six configurations and
-writes and checks the hand-off of the six releases. Its record follows the
-release commit.
+Release 1.5 is commit 3ad3a31. The commits after it add the record of the
+release run, a legend of the change's picture in its run record, and point
+these notes and the README at the run; none changes a file that a layout,
+its views or the bench is built from. The release run took a fresh clone of
+that commit, with an empty home folder and no build folder, through ``make
+release``: ``make signoff`` on the six configurations, the sign-off command
+with ``--release`` on each of them, and the hand-off of the six releases
+with its checks, in 218 min 8 s with no step failing. Each configuration
+gave SIGNOFF PASS in both steps, every own check passed, the six layouts
+rebuilt byte for byte, every hand-off matched its manifest, and both planted
+faults of release 1.5 failed its bench. The run is in the run record
+"Release 1.5" (``runs/release_1_5.rst``).
 
 2.3 Results
 -----------

@@ -59,6 +59,7 @@ release_1_4.rst          f62c761     release 1.4       +38.2      0       +9.0  
 metal_1_5.rst            (none)      metal, try 1      +39.6      0       +9.0         0           0      3 spares, 7 nets, cells_added 1 (16)
 metal_1_5.rst            c5e2aeb     metal change      +39.6      0       +9.0         0           0      2 spares, 6 nets rerouted, 51.72 mW
 signoff.csv              c5e2aeb     metal sign-off    +39.6      0       +9.0         0           0      51.72 mW, SIGNOFF PASS
+release_1_5.rst          3ad3a31     release 1.5       +39.6      0       +9.0         0           0      51.72 mW, all six PASS (17)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -102,6 +103,9 @@ The marks in the table are explained below.
 * (16) The metal-only change with the cluster's tie-high cell wired in;
   the sign-off counted it as an added cell, since the base lists an open
   tie-high cell with no pin, and failed that goal and the record.
+* (17) ``make release`` from a clean checkout: SIGNOFF PASS for releases 1.0
+  to 1.5, with and without the release bars; the row gives the metal-only
+  change.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -126,7 +130,9 @@ records. The record of the spare-cell base (name ``sueca_dsr_spare``) was
 taken on its layout at commit 14204d6, and the row of release_1_4.rst is
 ``make release`` from a clean checkout of release 1.4, which matched all
 five records. The record of the metal-only change (name
-``sueca_dsr_metal``) was taken on its layout at commit c5e2aeb.
+``sueca_dsr_metal``) was taken on its layout at commit c5e2aeb, and the row
+of release_1_5.rst is ``make release`` from a clean checkout of release 1.5,
+which matched all six records.
 
 2 RTL freeze
 ============

@@ -37,7 +37,7 @@ and its two spares framed.
 Each column of the table below is headed by the release, its release commit
 and the record of the release run that gave its figures.
 
-| Target | Limit | 1.0, 7887cb6 (`runs/release.rst`) | 1.1, 1bf54c1 (`runs/release_1_1.rst`) | 1.2 (1.1 GHz grade), 62f1b7f (`runs/release_1_2.rst`) | 1.3 (low power), e769f8f (`runs/release_1_3.rst`) | 1.4 (spare-cell base), f62c761 (`runs/release_1_4.rst`) | 1.5 (metal-only change), record c5e2aeb (`runs/metal_1_5.rst`) |
+| Target | Limit | 1.0, 7887cb6 (`runs/release.rst`) | 1.1, 1bf54c1 (`runs/release_1_1.rst`) | 1.2 (1.1 GHz grade), 62f1b7f (`runs/release_1_2.rst`) | 1.3 (low power), e769f8f (`runs/release_1_3.rst`) | 1.4 (spare-cell base), f62c761 (`runs/release_1_4.rst`) | 1.5 (metal-only change), 3ad3a31 (`runs/release_1_5.rst`) |
 |---|---|---|---|---|---|---|---|
 | core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) | +52.0 ps (func), +3,862 ps (shift) | +38.2 ps (func), +3,776 ps (shift) | +39.6 ps (func), +3,775 ps (shift) |
 | Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) | +8.0 ps (FF), +24.2 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) |
@@ -61,8 +61,8 @@ and the record of the release run that gave its figures.
 
 The sign-off figures equal the records in `runs/signoff.csv` (release 1.3 at
 commit a12227a, `runs/lp_1_3.rst`; release 1.4 at commit 14204d6,
-`runs/spare_1_4.rst`), and the release run of release 1.4 gave every figure
-of the table again. Release 1.2.1 changed no layout, so it has
+`runs/spare_1_4.rst`; release 1.5 at commit c5e2aeb, `runs/metal_1_5.rst`),
+and the release run of release 1.5 gave every figure of the table again. Release 1.2.1 changed no layout, so it has
 no column, but the bench figures of releases 1.0, 1.1 and 1.2 (coverage,
 mutants, power and drop) come from its release run (`runs/release_1_2_1.rst`)
 and equal the records taken with that bench at commit 2ddd399
@@ -84,11 +84,12 @@ from the synthesized netlist of release 1.3 with its spare cells, and release
 
 Closed:
 
-- `make release` on a clean checkout of commit f62c761 with an empty home
-  folder took 165 min 31 s with no step failing (`runs/release_1_4.rst`):
-  SIGNOFF PASS with and without `--release` for releases 1.0 to 1.4, every
-  own check passing, the five layouts rebuilt byte for byte and every
-  hand-off matching its manifest. `signoff/pending` is empty.
+- `make release` on a clean checkout of commit 3ad3a31 with an empty home
+  folder took 218 min 8 s with no step failing (`runs/release_1_5.rst`):
+  SIGNOFF PASS with and without `--release` for releases 1.0 to 1.5, every
+  own check passing, the six layouts rebuilt byte for byte, every hand-off
+  matching its manifest and both planted faults of release 1.5 failing its
+  bench. `signoff/pending` is empty.
 - Release 1.4, the spare-cell base: 36 clusters, 540 spare cells, setup
   +38.2 ps, hold +9.0 ps, 51.72 mW, its spares kept out of the chains and
   checked on their tie nets (`runs/spare_1_4.rst`). Its LEF equals release
@@ -101,7 +102,8 @@ Closed:
 - Release 1.4's 960 tree buffers against 808: with its own placement and the
   spares removed the tree stage makes 858, so 102 come from the fixed
   clusters themselves and 50 from the new placement (`runs/metal_1_5.rst`).
-- CI on a clean clone of commit f62c761 passed its 20 steps in 828 s.
+- CI on a clean clone of commit 425cba2, whose build inputs are those of
+  commit 3ad3a31, passed its 21 steps in 979 s.
 - The surviving control mutant of release 1.0 (older_slot) is proved
   equivalent (`runs/formal_older_slot.rst`), and each endpoint under the
   timing exceptions is explained (`runs/exception_endpoints.rst`).
