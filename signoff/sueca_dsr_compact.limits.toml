@@ -1,0 +1,173 @@
+# ==============================================================================
+# sueca_dsr_compact.limits.toml    Sueca-DSR compact derivative limits
+# ==============================================================================
+
+# The compact derivative is the release 1.5 function laid out anew at 1.0 GHz
+# in a smaller 1.5:1 outline at 55% to 60% starting utilization, with the
+# ports and pin order of release 1.0. Every limit but the outline is that of
+# the metal-only ECO.
+
+kind = "block"
+kit  = "asap7"
+
+# Ceiling at twice the planned 52,000 cells
+cells = 104000
+
+[limits]
+ir_drop_pct = 3
+
+# M8 and M9 carry the GPU grid
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M7"
+
+# Static drop counts the SRAMs at their stated power
+[power]
+macro_mw.fakeram_256x128 = 3.0
+macro_mw.fakeram7_64x256 = 2.0
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["func"]
+period_ns      = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["func"]
+period_ns      = 5.0
+uncertainty_ns = [0.008, 0.150]
+
+[[timing.clock]]
+name           = ["core_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+# The ring domain shifts on core_clk, so ring_clk may be absent in shift
+[[timing.clock]]
+name           = ["ring_clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.150]
+optional       = true
+
+# ------------------------------------------------------------------------------
+# Port budgets, external delay against the mean clock arrival
+# ------------------------------------------------------------------------------
+
+# Wave requests, north
+[[timing.port]]
+name      = ["req_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+against   = "mean"
+
+# Results and credits, south
+[[timing.port]]
+name      = ["res_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+against   = "mean"
+
+# Tile writes, east
+[[timing.port]]
+name      = ["wr_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+against   = "mean"
+
+# Register ring, east
+[[timing.port]]
+name      = ["ring_*"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+against   = "mean"
+
+# Scan ports in functional mode
+[[timing.port]]
+name       = ["scan_*", "test_*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+against    = "mean"
+
+# Every port in scan shift
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
+against    = "mean"
+
+# Drivers and loads
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ------------------------------------------------------------------------------
+# Throughput and latency from the workload run
+# ------------------------------------------------------------------------------
+
+# Delta tiles, conflict-free quads
+[[goal]]
+figure = "bench_delta_waves_per_cycle"
+min    = 1.0
+
+# Raw tiles with uniform stencil, conflict-free quads
+[[goal]]
+figure = "bench_raw_waves_per_cycle"
+min    = 1.0
+
+# Plane tiles, one wave per 16/E cycles
+[[goal]]
+figure = "plane_rate_vs_evaluators"
+value  = "bench_plane_waves_per_cycle * 16 / bench_plane_evaluators"
+min    = 1.0
+
+# Accepted request to result, delta and raw tiles
+[[goal]]
+figure = "bench_latency_cycles"
+max    = 11
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# At most the die that 55% starting utilization gives, about
+# 228.3 x 153.1 um (34,952 um2), 15% less than the 41,287 um2 of release
+# 1.0. The outline is chosen between 55% and 60% from placement trials.
+[[goal]]
+figure = "die_area_um2"
+max    = 35000
+
+# A 1.5:1 rectangle with the long edges north and south
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 1.47
+max    = 1.53
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# Workload power at most 58.0 mW, as for the low-power build
+[[goal]]
+figure = "power_mw"
+max    = 58.0
+
+# Power over the whole workload run, as for release 1.1: 6494.5 ns, of which
+# the first 40.32 ns are the power-up reset
+[[goal]]
+figure = "workload_ns"
+min    = 6450
