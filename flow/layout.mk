@@ -21,6 +21,10 @@ LAYOUT_RUN       = $(PNR) -threads $(LAYOUT_THREADS) -exit
 # of the build, and those that they source.
 CHECK_FUNC_SDC  ?= constraints/sueca_dsr_func.sdc
 
+# The checks of the floorplan and of the built layout read these settings, in
+# order. A build whose outline differs from release 1.0's names its own.
+CHECK_SETTINGS  ?= flow/settings.tcl
+
 export LAYOUT_NETLIST LAYOUT_SDC LAYOUT_GRADE CHECK_FUNC_SDC
 
 .PHONY: layout layout-floorplan layout-place layout-picture layout-check layout-clean \
@@ -142,7 +146,7 @@ layout-check: check-placed check-floorplan
 
 check-floorplan: $(LAYOUT_DIR)/placed.def $(LAYOUT_DIR)/scan_chains.txt
 	$(PYTHON) scripts/check_floorplan.py --def $(LAYOUT_DIR)/placed.def \
-	    --settings flow/settings.tcl --chains $(LAYOUT_DIR)/scan_chains.txt
+	    --settings $(CHECK_SETTINGS) --chains $(LAYOUT_DIR)/scan_chains.txt
 
 # The small case must pass, and its copy with a result pin on the west edge
 # must fail for exactly that reason.

@@ -2,7 +2,7 @@
 # units.mk    Cells by design unit, reports and pictures
 # ==============================================================================
 
-UNITS_SETTINGS  := flow/settings.tcl
+UNITS_SETTINGS  := $(CHECK_SETTINGS)
 UNITS_REPORTS   := $(LAYOUT_DIR)/reports
 UNITS_SELFTEST  := $(LAYOUT_DIR)/selftest/units
 PYTHON          ?= python3

@@ -206,6 +206,11 @@ class TclReader:
                             for word in words[1:])
         if name == "concat":
             return " ".join(word.strip() for word in words[1:])
+        if top and name == "source" and len(words) == 2:
+            reader = TclReader(words[1])
+            reader.values = self.values
+            reader.read()
+            return ""
         # Conditions and loops are skipped, so a setting made in one counts as missing.
         if top and name in ("if", "foreach"):
             return ""
@@ -215,9 +220,13 @@ class TclReader:
 
 
 class Settings:
-    def __init__(self, path):
-        self.path = path
-        self.values = TclReader(path).read()
+    def __init__(self, paths):
+        self.path = " ".join(paths)
+        self.values = {}
+        for path in paths:
+            reader = TclReader(path)
+            reader.values = self.values
+            reader.read()
 
     def text(self, name):
         if name not in self.values:
@@ -493,6 +502,12 @@ class Checker:
                           f"core {x1 - x0:.2f} x {y1 - y0:.2f} um)")
         if abs(share - target) > 0.02:
             self.fail(f"utilization {100 * share:.1f}% is outside {100 * target:.0f}% +- 2")
+        rows = round((y1 - y0) / self.settings.number("row_height"))
+        sites = round((x1 - x0) / self.settings.number("site_width"))
+        wanted_rows = int(self.settings.number("frozen_core_rows"))
+        wanted_sites = int(self.settings.number("frozen_core_sites"))
+        if (rows, sites) != (wanted_rows, wanted_sites):
+            self.fail(f"core is {rows} rows x {sites} sites, settings give {wanted_rows} x {wanted_sites}")
         aspect = (x1 - x0) / (y1 - y0)
         wanted = self.settings.number("core_aspect")
         if abs(aspect - wanted) > 0.02 * wanted:
@@ -736,7 +751,7 @@ class Checker:
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="read in order, later ones winning")
     parser.add_argument("--chains", required=True)
     arguments = parser.parse_args()
 

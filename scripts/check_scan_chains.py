@@ -79,7 +79,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check the scan chains of the final layout.")
     parser.add_argument("--chains", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, read in order")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--spread-pct", type=float, required=True)
     arguments = parser.parse_args()

@@ -57,7 +57,7 @@ def count_masters(path):
 def main():
     parser = argparse.ArgumentParser(description="Hold the SLVT share of a netlist to its limit.")
     parser.add_argument("--netlist", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, read in order")
     parser.add_argument("--limit-pct", type=float, required=True)
     arguments = parser.parse_args()
 

@@ -37,7 +37,7 @@ def configured_sources(path, sources=None):
 def main():
     parser = argparse.ArgumentParser(description="Check the M7 straps, supply pins and drop sources.")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, read in order")
     parser.add_argument("--config", required=True)
     arguments = parser.parse_args()
 

@@ -32,7 +32,7 @@ def main():
     parser = argparse.ArgumentParser(description="Judge the starting utilization and report the final one.")
     parser.add_argument("--start", required=True, help="placed DEF, before the clock tree")
     parser.add_argument("--final", required=True, help="final DEF")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, read in order")
     parser.add_argument("--tolerance-pct", type=float, required=True)
     arguments = parser.parse_args()
 

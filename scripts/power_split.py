@@ -611,7 +611,7 @@ def main():
     parser.add_argument("--detail", help="each run's power in parts")
     parser.add_argument("--levers", help="the parts of the first run against the second")
     parser.add_argument("--liberty", action="append", help="SRAM Liberty with the clock energy, the kit's by default")
-    parser.add_argument("--settings", default="flow/settings.tcl", help="layout settings, for the LEF files")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings.tcl"], help="layout settings, for the LEF files")
     arguments = parser.parse_args()
     if arguments.levers and len(arguments.run) != 2:
         fail("--levers compares two runs, the first before and the second after")

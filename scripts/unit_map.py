@@ -547,7 +547,7 @@ def main():
     parser = argparse.ArgumentParser(description="Attribute every placed standard cell to a design unit.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
     parser.add_argument("--netlist", required=True, help="gate-level Verilog of the same layout")
-    parser.add_argument("--settings", required=True, help="layout settings, for the LEF files and margin")
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, for the LEF files and margin, read in order")
     parser.add_argument("--report", help="unit table, standard output if not given")
     parser.add_argument("--map", help="CSV of instance, master, unit and basis")
     arguments = parser.parse_args()

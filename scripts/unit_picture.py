@@ -203,7 +203,7 @@ def main():
     parser = argparse.ArgumentParser(description="Draw the standard cells of a layout coloured by unit.")
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF")
     parser.add_argument("--map", required=True, help="unit map CSV of the same DEF")
-    parser.add_argument("--settings", required=True, help="layout settings, for the LEF files")
+    parser.add_argument("--settings", nargs="+", required=True, help="layout settings, for the LEF files, read in order")
     parser.add_argument("--out", required=True, help="PNG to write")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--title", help="legend title, the DEF file name if not given")

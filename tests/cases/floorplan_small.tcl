@@ -7,7 +7,12 @@ set tech_lef             $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs            [list $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set macro_lefs           [list $platform_dir/lef/fakeram7_64x25.lef]
 
+set row_height           0.270
+set site_width           0.054
+
 set target_utilization   0.46
+set frozen_core_rows     40
+set frozen_core_sites    300
 set core_aspect          1.5
 set core_margin          1.08
 set macro_halo           0.27
