@@ -18,6 +18,15 @@ set crossbar [create_blockage -max_density $crossbar_max_density -region [list \
     [expr {$core_margin + $x0}] [expr {$core_margin + $y0}] \
     [expr {$core_margin + $x1}] [expr {$core_margin + $y1}]]]
 
+# A build whose south band must stay as sparse as release 1.0's caps it too.
+set band_limits {}
+if {[info exists band_max_density]} {
+    lassign $south_band_region x0 y0 x1 y1
+    lappend band_limits [create_blockage -max_density $band_max_density -region [list \
+        [expr {$core_margin + $x0}] [expr {$core_margin + $y0}] \
+        [expr {$core_margin + $x1}] [expr {$core_margin + $y1}]]]
+}
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -31,5 +40,8 @@ if {$place_timing_driven} {
 # The legalizer reads a density limit as a hard blockage, with the taps
 # beneath it out of rows, so the limit serves global placement only.
 odb::dbBlockage_destroy $crossbar
+foreach limit $band_limits {
+    odb::dbBlockage_destroy $limit
+}
 
 save_stage 5_place_global.odb

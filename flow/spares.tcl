@@ -6,7 +6,9 @@
 # cells. Each grid point gets one cluster, placed on free sites of three
 # rows and fixed there, so that the logic is placed, clocked and routed
 # round it. Every spare input is tied low by the cluster's own tie cell, and
-# every output is left open.
+# every output is left open. Where the settings ask for it, the tie-high
+# cell drives a net of its own, so that a later fix that needs a constant 1
+# wires a net that the base already has.
 
 source flow/common.tcl
 open_stage 3_taps_bare.odb
@@ -221,9 +223,14 @@ for {set row 0} {$row < $grid_rows} {incr row} {
         }
         lassign $place x0 index orients
 
-        # Tie-low net of the cluster
+        # Tie nets of the cluster
         set low [odb::dbNet_create $block ${name}_low]
         $low setSigType SIGNAL
+        set high ""
+        if {[info exists spare_high_nets] && $spare_high_nets} {
+            set high [odb::dbNet_create $block ${name}_high]
+            $high setSigType SIGNAL
+        }
 
         set y0 [lindex $row_bottoms $index]
         foreach cells $cluster_rows orient $orients {
@@ -244,6 +251,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
                         $term connect $low
                     } elseif {[string match TIELO* [$master getName]]} {
                         $term connect $low
+                    } elseif {$high ne "" && [string match TIEHI* [$master getName]]} {
+                        $term connect $high
                     }
                 }
 
@@ -258,6 +267,9 @@ for {set row 0} {$row < $grid_rows} {incr row} {
             incr index
         }
         $low setDoNotTouch 1
+        if {$high ne ""} {
+            $high setDoNotTouch 1
+        }
         incr clusters
         puts $report [format "%-14s %9.3f %9.3f %9.3f %9.3f  placed" $name \
             [microns $centre_x] [microns $centre_y] [microns $x0] [microns $y0]]
