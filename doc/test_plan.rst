@@ -222,6 +222,95 @@ within the read window, so a count one cycle late passes there: the scratch
 copies above pass all eleven runs of release 1.0's bench at both periods. The
 edge of each counter is checked by the bench of releases 1.1 and 1.2.
 
+4.4 Release 1.6
+---------------
+
+In the benches of releases 1.1 to 1.5 a write of CONFLICT_BEATS meets an
+addition only by chance, in the stream of two-lane waves of ``+test=stalls``.
+The bench of release 1.6, the compact derivative, adds a timed case after
+that stream. With COUNT_EN at 1 and the intake idle, the word of a timed
+write is sent first. Once the node has taken it, the calibrated ring delay
+gives its access cycle, and a wave whose lanes all lie in one bank of a tile
+that reads payload rows is queued so that it is accepted three edges before
+the edge that ends that cycle. Its conflict beats are then added at that
+edge. Six rounds place the addition one edge before the write's edge, at it,
+and one edge after it, twice each. The first write at the addition's own
+edge writes 0xFFFFFFFF, so an addition applied after the write would wrap the
+counter, and a timed read of CONFLICT_BEATS follows every write. The model
+counts the case in its count of writes that meet an addition, as before, and
+a round that misses the addition fails the run as a testbench error. No
+check of the earlier benches is changed.
+
+``make compact-seeds`` runs every entry of the compact design's bench list at
+seeds 1 to 8 on the project's simulator, from the patched copy. The seed of
+an entry is replaced, so the two random entries become one. The runs can go
+side by side (``make -j8 compact-seeds``), each on one thread
+(``SEEDS_THREADS``). A run fails when its log holds BENCH FAIL or an ERROR
+line, has no verdict, names another test or seed, or its simulation exits
+non-zero or takes over 300 s (``SEEDS_TIMEOUT``). The target then prints a
+FAIL line for the run and exits non-zero. The table of results is written to
+``build/compact/seeds/summary.txt``. ``make compact-seeds-selftest`` runs the
+release 1.5 bench at seeds 3 and 5 of ``+test=stalls`` and passes only if
+the regression fails and seed 3 fails for CONFLICT_BEATS.
+
+The bench draws random numbers inside the argument lists of some calls, such
+as the tile, lane kind and mask of a random request. The sign-off's simulator
+evaluates those arguments from right to left and the project's simulator from
+left to right, so one seed gives different waves in the two, and the failing
+seeds differ between them. The table below lists the seeds among 1 to 8 at
+which ``+test=stalls`` fails, at each release's own core period. Every
+failure is the CONFLICT_BEATS check.
+
+=================  ===========  ===========================  ===========================
+Bench              Period       Sign-off's simulator         Project's simulator
+=================  ===========  ===========================  ===========================
+Release 1.1        1.0 ns       5, 7                         none
+Release 1.2        909 ps       none                         8
+Releases 1.3, 1.4  1.0 ns       5, 7                         none
+Release 1.5        1.0 ns       3, 5                         3
+Release 1.6        1.0 ns       none                         none
+=================  ===========  ===========================  ===========================
+
+This stays open for releases 1.1 to 1.5, whose benches are kept as they were
+signed off. Their listed seed of ``+test=stalls`` passes. The release 1.5
+bench draws more numbers before the stream than that of release 1.1, which
+moves its failing seeds. The change of COUNT_EN in the cycle before an
+addition is still left to chance in release 1.6. Over seeds 1 to 40 of the
+sign-off's simulator it is missed at seed 11 in the benches of releases 1.5
+and 1.6, and the project's simulator misses it at none of them.
+
+The sign-off of the compact derivative with its lock, design, bench,
+coverage and mutant checks gives the figures below, which equal those of
+release 1.5. Its fault check finds both planted faults of release 1.5 in
+``+test=stalls``.
+
+==================  ==========================================
+Figure              Release 1.6
+==================  ==========================================
+Runs                12, all pass
+Lines covered       628 of 628
+Branches covered    200 of 200
+Mutants, all        30 of 30
+Mutants, control    19 of 20, survivor 98 (older_slot at 0)
+==================  ==========================================
+
+The run of ``make -j8 compact-seeds`` on the patched copy of release 1.6 gives
+the results below. It took 12 s, and 61 s with the runs one after another.
+
+=================  =============================  ==============================
+Entry              Seeds passed                   Failed
+=================  =============================  ==============================
+Ten entries        1 to 8 each                    none
+``test=random``    1, 3, 4, 5, 6, 7               2 and 8, the drain bound
+=================  =============================  ==============================
+
+Both failures come from the drain bound of a credit gap in ``+test=random``.
+An earlier segment of those runs left CREDIT_INIT at 2 (seed 2) or 4 (seed
+8), and requests were still queued, so the return buffer cannot drain at one
+wave per cycle as the bound assumes. The design matched the model in every
+cycle and no other check failed. The bound is kept, so the regression fails
+until that test is settled.
+
 5 Figures
 =========
 

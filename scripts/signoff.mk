@@ -10,6 +10,8 @@ include flow/grade.mk
 include flow/lp.mk
 include flow/spare.mk
 include flow/metal.mk
+include flow/compact.mk
+include scripts/seeds.mk
 include flow/eco_picture.mk
 
 SIGNOFF_CONFIG        := signoff/sueca_dsr.toml
@@ -60,15 +62,15 @@ NO_REMAKE             := -o $(LAYOUT_DIR)/reports/final_summary.rpt -o $(FINAL_N
 # Check commands
 # ------------------------------------------------------------------------------
 
-SLVT_CHECK            = $(PYTHON) -B scripts/check_slvt_share.py --settings flow/settings.tcl \
+SLVT_CHECK            = $(PYTHON) -B scripts/check_slvt_share.py --settings $(CHECK_SETTINGS) \
                             --limit-pct $(SLVT_LIMIT_PCT) --netlist
-UTILIZATION_CHECK     = $(PYTHON) -B scripts/check_utilization.py --settings flow/settings.tcl \
+UTILIZATION_CHECK     = $(PYTHON) -B scripts/check_utilization.py --settings $(CHECK_SETTINGS) \
                             --tolerance-pct $(UTILIZATION_TOLERANCE) --final $(FINAL_DEF) --start
-CHAINS_CHECK          = $(PYTHON) -B scripts/check_scan_chains.py --settings flow/settings.tcl \
+CHAINS_CHECK          = $(PYTHON) -B scripts/check_scan_chains.py --settings $(CHECK_SETTINGS) \
                             --spread-pct $(CHAIN_SPREAD_PCT) --def $(FINAL_DEF) --netlist $(FINAL_NETLIST) --chains
-CHAINS_NETLIST_CHECK  = $(PYTHON) -B scripts/check_scan_chains.py --settings flow/settings.tcl \
+CHAINS_NETLIST_CHECK  = $(PYTHON) -B scripts/check_scan_chains.py --settings $(CHECK_SETTINGS) \
                             --spread-pct $(CHAIN_SPREAD_PCT) --def $(FINAL_DEF) --chains $(CHAIN_LIST) --netlist
-SUPPLY_CHECK          = $(PYTHON) -B scripts/check_supply_grid.py --settings flow/settings.tcl \
+SUPPLY_CHECK          = $(PYTHON) -B scripts/check_supply_grid.py --settings $(CHECK_SETTINGS) \
                             --config $(SIGNOFF_CONFIG) --def
 
 # ------------------------------------------------------------------------------
