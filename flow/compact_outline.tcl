@@ -193,9 +193,7 @@ foreach utilization $compact_utilizations {
         puts $out "set crossbar_region       {[lmap value $crossbar {format %.3f $value}]}"
         puts $out "set south_band_region     {[format %.3f [expr {$buffer_w + $macro_halo}]] 0.000 [format %.3f $core_w] [format %.3f [expr {$bank_y - $macro_halo}]]}"
         puts $out "set spare_cluster_minimum 1"
-        if {$band_density > 0} {
-            puts $out "set band_max_density      $band_density"
-        }
+        puts $out "set band_max_density      $band_density"
         if {[llength $adjustments] > 0} {
             puts $out "set route_adjustments     {$adjustments}"
         }

@@ -20,7 +20,7 @@ set crossbar [create_blockage -max_density $crossbar_max_density -region [list \
 
 # A build whose south band must stay as sparse as release 1.0's caps it too.
 set band_limits {}
-if {[info exists band_max_density]} {
+if {[info exists band_max_density] && $band_max_density > 0} {
     lassign $south_band_region x0 y0 x1 y1
     lappend band_limits [create_blockage -max_density $band_max_density -region [list \
         [expr {$core_margin + $x0}] [expr {$core_margin + $y0}] \
