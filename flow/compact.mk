@@ -89,6 +89,16 @@ $(COMPACT_TRIAL_DIR)/$(1)/trial.rpt: $(COMPACT_TRIAL_DIR)/candidates.txt $(COMPA
 endef
 $(foreach name,$(COMPACT_TRIAL_NAMES),$(eval $(call compact_trial_rule,$(name))))
 
+# A trial taken on through detailed routing, whose violations are counted
+# whether the stage passes or not
+$(COMPACT_TRIAL_DIR)/%/routed.rpt: $(COMPACT_TRIAL_DIR)/%/trial.rpt
+	-@$(COMPACT_TRIAL_MAKE) LAYOUT_DIR=$(@D)/layout COMPACT_TRIAL=$(@D)/settings.tcl \
+	    LAYOUT_GRADE_SETTINGS='$(COMPACT_GRADE_FILES) $(@D)/settings.tcl' $(@D)/layout/12_detail_route.odb
+	@test -s $(@D)/layout/reports/route_drc.rpt || test -s $(@D)/layout/12_detail_route.odb || \
+	    { echo "$@: detailed routing left no report"; exit 1; }
+	@count=$$(grep -c '^violation type' $(@D)/layout/reports/route_drc.rpt 2>/dev/null); \
+	echo "$* $${count:-0} violations" | tee $@
+
 # Release 1.0 measured the same way, from its own stages
 $(COMPACT_TRIAL_DIR)/reference/trial.rpt: $(LAYOUT_DIR)/11_global_route.odb flow/compact_trial_report.tcl
 	@mkdir -p $(@D)
@@ -98,8 +108,14 @@ $(COMPACT_TRIAL_DIR)/reference/trial.rpt: $(LAYOUT_DIR)/11_global_route.odb flow
 	    $(PNR) -threads 4 -exit flow/compact_trial_report.tcl >> $(@D)/report.log 2>&1 && \
 	cat $(@D)/placed_bands.rpt $(@D)/routed_bands.rpt > $@ || { tail -n 20 $(@D)/report.log; exit 1; }
 
+# Trials that meet the criteria, and the best of those that do not, are
+# also taken through detailed routing before one is chosen.
+COMPACT_ROUTE_PROBES := west2_north4_600 west2_north4_sparse_600 west2_north4_575 west2_north4_sparse_575 \
+                        west2_north4_550 west2_north4_sparse_550 west3_north4_550 west3_north4_sparse_550
+
 compact-trials: $(COMPACT_TRIAL_DIR)/reference/trial.rpt \
-                $(foreach name,$(COMPACT_TRIAL_NAMES),$(COMPACT_TRIAL_DIR)/$(name)/trial.rpt)
+                $(foreach name,$(COMPACT_TRIAL_NAMES),$(COMPACT_TRIAL_DIR)/$(name)/trial.rpt) \
+                $(foreach name,$(COMPACT_ROUTE_PROBES),$(COMPACT_TRIAL_DIR)/$(name)/routed.rpt)
 	$(PYTHON) -B scripts/compact_trials.py --folder $(COMPACT_TRIAL_DIR) --reference $(COMPACT_TRIAL_DIR)/reference \
 	    --reference-layout $(LAYOUT_DIR) --names $(COMPACT_TRIAL_NAMES) | tee $(COMPACT_TRIAL_DIR)/trials.rpt
 
@@ -137,7 +153,7 @@ compact-place: compact-synth $(COMPACT_PINS)
 # The routed picture by unit is committed as doc/layout_compact.png.
 compact-layout: compact-place
 	@$(COMPACT_MAKE) layout-gds layout-reports $(COMPACT_LAYOUT)/layout_routed.png
-	@$(MAKE) --no-print-directory $(COMPACT_LAYOUT)/layout_units.png
+	@$(COMPACT_MAKE) $(COMPACT_LAYOUT)/layout_units.png
 	@cmp -s $(COMPACT_LAYOUT)/layout_units.png doc/layout_compact.png || \
 	    cp $(COMPACT_LAYOUT)/layout_units.png doc/layout_compact.png
 
@@ -242,3 +258,24 @@ compact-check-handoff-selftest:
 	    cat $(COMPACT_DIR)/handoff_work/selftest_pins/swapped.log; echo "$@: a swapped pin order passed"; exit 1; \
 	fi
 	@grep "FAIL pin order .* from row 0 on" $(COMPACT_DIR)/handoff_work/selftest_pins/swapped.log
+
+# ------------------------------------------------------------------------------
+# Tie-high net of a spare cluster
+# ------------------------------------------------------------------------------
+
+# One spare input moved onto its cluster's tie-high net in a scratch copy,
+# then the sign-off's frozen and goals items on it: no cell may be added.
+COMPACT_TIE_HIGH := $(COMPACT_DIR)/tie_high
+
+.PHONY: compact-tie-high
+
+compact-tie-high:
+	$(call built,$(COMPACT_LAYOUT)/final.odb $(COMPACT_LAYOUT)/final.def)
+	@mkdir -p $(COMPACT_TIE_HIGH)
+	LAYOUT_GRADE=compact TIE_HIGH_DIR=$(COMPACT_TIE_HIGH) $(PNR) -threads 8 -exit flow/compact_tie_high.tcl \
+	    > $(COMPACT_TIE_HIGH)/run.log 2>&1 || { tail -n 20 $(COMPACT_TIE_HIGH)/run.log; exit 1; }
+	@grep "^tie_high:" $(COMPACT_TIE_HIGH)/run.log
+	signoff run tests/cases/tie_high_check.toml --only frozen,goals -v --out build/signoff/compact_tie_high \
+	    2>&1 | tee $(COMPACT_TIE_HIGH)/signoff.log
+	@grep -q "^PASS  frozen" $(COMPACT_TIE_HIGH)/signoff.log && grep -q "^PASS  goals" $(COMPACT_TIE_HIGH)/signoff.log || \
+	    { echo "$@: the frozen or goals item did not pass"; exit 1; }

@@ -28,25 +28,45 @@ def tracks(text, axis, layer):
     return int(match.group(1)), int(match.group(2))
 
 
-# Each pin goes to the free track nearest its scaled place, in the reference
-# order, at least the reference's closest spacing after the one before.
-def spread(pins, scale, offset, step, blocked, low, high):
-    positions = sorted(pin[1] for pin in pins)
+def snap(position, offset, step):
+    return offset + ((position - offset) * 2 + step) // (2 * step) * step
+
+
+# Each pin's place is scaled between the pins that the floorplan places
+# itself (the anchors), so that it keeps its order among them. The pins then
+# go to tracks in the reference order, at least the reference's closest
+# spacing apart, pushed forward from the pin before and back from the one
+# after.
+def spread(pins, anchors, old_length, new_length, offset, step, low, high):
+    positions = sorted(position for _, position in pins)
     spacing = min(b - a for a, b in zip(positions, positions[1:]))
     spacing = -(-spacing // step) * step
-    placed = []
-    last = None
-    for name, position in sorted(pins, key=lambda pin: pin[1]):
-        track = offset + round((position * scale - offset) / step) * step
-        if last is not None:
-            track = max(track, last + spacing)
-        while any(abs(track - other) < spacing for other in blocked):
-            track += step
-        if track < low or track > high:
-            fail(f"pin {name} falls outside the edge at {track / 1000:.3f} um")
-        placed.append((name, track))
-        last = track
-    return placed
+    points = sorted([(0, 0), (old_length, new_length)] + anchors)
+
+    def scaled(position):
+        for (old_a, new_a), (old_b, new_b) in zip(points, points[1:]):
+            if old_a <= position <= old_b:
+                return new_a + (position - old_a) * (new_b - new_a) / (old_b - old_a)
+        fail(f"position {position} lies outside the reference edge")
+
+    items = [(position, name, None) for name, position in pins] + \
+            [(old, None, snap(new, offset, step)) for old, new in anchors]
+    items.sort(key=lambda item: item[0])
+    tracks = [fixed if name is None else snap(round(scaled(position)), offset, step)
+              for position, name, fixed in items]
+    for index in range(1, len(items)):
+        if items[index][1] is not None:
+            tracks[index] = max(tracks[index], tracks[index - 1] + spacing)
+    for index in range(len(items) - 2, -1, -1):
+        if items[index][1] is not None:
+            tracks[index] = min(tracks[index], tracks[index + 1] - spacing)
+    for index, (position, name, _) in enumerate(items):
+        label = name or "an anchor"
+        if index and tracks[index] < tracks[index - 1] + spacing:
+            fail(f"no room for {label} in its order at {tracks[index] / 1000:.3f} um")
+        if name is not None and not low <= tracks[index] <= high:
+            fail(f"pin {name} falls outside the edge at {tracks[index] / 1000:.3f} um")
+    return [(name, track) for (position, name, _), track in zip(items, tracks) if name is not None]
 
 
 def main():
@@ -92,12 +112,14 @@ def main():
 
     # Pins by edge, west and south ones left to the floorplan
     shapes = {}
+    places = {}
     north, east = [], []
     for match in PIN.finditer(text):
         name, net, direction, layer = match.group(1, 2, 3, 4)
         box = [int(value) for value in match.group(5, 6, 7, 8)]
         x, y = int(match.group(9)), int(match.group(10))
         shapes[name] = (net, direction, layer, box)
+        places[name] = (x, y)
         if name in fixed or name.startswith((scan_in + "[", scan_out + "[")):
             continue
         distances = {"north": old_height - y, "east": old_width - x, "south": y, "west": x}
@@ -114,11 +136,13 @@ def main():
 
     north_offset, north_step = tracks(text, "X", shapes[north[0][0]][2])
     east_offset, east_step = tracks(text, "Y", shapes[east[0][0]][2])
-    north_placed = spread(north, width / old_width, north_offset, north_step,
-                          [value for name, value in fixed.items() if shapes[name][2] == shapes[north[0][0]][2]],
+    north_anchors = [(places[name][0], value) for name, value in fixed.items()
+                     if old_height - places[name][1] < old_width - places[name][0]]
+    east_anchors = [(places[name][1], value) for name, value in fixed.items()
+                    if old_width - places[name][0] < old_height - places[name][1]]
+    north_placed = spread(north, north_anchors, old_width, width, north_offset, north_step,
                           keepout, width - keepout)
-    east_placed = spread(east, height / old_height, east_offset, east_step,
-                         [value for name, value in fixed.items() if shapes[name][2] == shapes[east[0][0]][2]],
+    east_placed = spread(east, east_anchors, old_height, height, east_offset, east_step,
                          keepout, height - keepout)
 
     # Written as the floorplan reads a reference layout

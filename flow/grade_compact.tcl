@@ -51,24 +51,26 @@ set compact_crossbar_gap    6.0
 # Floorplan
 # ------------------------------------------------------------------------------
 
-# Chosen from the trials: the smallest outline, at 60%, whose south band,
-# crossbar, global route and placed timing meet the criteria, with two
-# return buffer macros in the west column, the third at the south edge and
-# the bank row 4.56 um below the north edge. flow/compact_outline.tcl
-# derives these values from the netlist and the macros' sizes.
-set target_utilization   0.60
-set frozen_core_rows     532
-set frozen_core_sites    3994
+# Chosen from the trials: the smallest outline whose south band, crossbar,
+# global route and placed timing meet the criteria and which routes clean,
+# at 57.5%, with two return buffer macros in the west column, the third at
+# the south edge and the bank row 5.64 um below the north edge. At 60% the
+# candidate that meets the criteria leaves 2,800 violations over B0, and
+# the one without the band cap 894. flow/compact_outline.tcl derives these
+# values from the netlist and the macros' sizes.
+set target_utilization   0.575
+set frozen_core_rows     544
+set frozen_core_sites    4076
 
 set macro_places {
     rb0     fakeram7_64x256   {rb_?0([^0-9]|$)}           0.000    1.080    MY
     rb1     fakeram7_64x256   {rb_?1([^0-9]|$)}           0.000   50.760    MY
     rb2     fakeram7_64x256   {rb_?2([^0-9]|$)}          47.574    1.080    R0
-    header  fakeram_256x128   {header}                  189.596   55.080    R0
-    bank3   fakeram_256x128   {bank_?3([^0-9]|$)}       150.596   55.080    R0
-    bank2   fakeram_256x128   {bank_?2([^0-9]|$)}       113.596   55.080    MY
-    bank1   fakeram_256x128   {bank_?1([^0-9]|$)}        92.556   55.080    R0
-    bank0   fakeram_256x128   {bank_?0([^0-9]|$)}        55.556   55.080    MY
+    header  fakeram_256x128   {header}                  194.024   57.240    R0
+    bank3   fakeram_256x128   {bank_?3([^0-9]|$)}       155.024   57.240    R0
+    bank2   fakeram_256x128   {bank_?2([^0-9]|$)}       118.024   57.240    MY
+    bank1   fakeram_256x128   {bank_?1([^0-9]|$)}        96.984   57.240    R0
+    bank0   fakeram_256x128   {bank_?0([^0-9]|$)}        59.984   57.240    MY
 }
 
 # ------------------------------------------------------------------------------
@@ -79,7 +81,7 @@ set macro_places {
 # shorter edges by flow/compact_pins.py. The scan pins keep their place in
 # the height of the die.
 set pin_reference_def    build/compact/pins.def
-set scan_pin_span        {17.399 122.594}
+set scan_pin_span        {17.810 125.342}
 
 # ------------------------------------------------------------------------------
 # Global placement
@@ -88,8 +90,8 @@ set scan_pin_span        {17.399 122.594}
 # The crossbar lies under B1 to B3, east of the south return buffer macro.
 # The whole south band is capped at the density of release 1.0's band, so
 # that its lower layers are no fuller than there.
-set crossbar_region      {82.984 8.000 167.316 49.080}
-set south_band_region    {35.410 0.000 215.676 52.920}
+set crossbar_region      {82.984 8.000 171.744 51.240}
+set south_band_region    {35.410 0.000 220.104 55.080}
 set band_max_density     26
 
 # ------------------------------------------------------------------------------

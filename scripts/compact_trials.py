@@ -52,6 +52,10 @@ def figures(folder, layout):
         row[label], = find(rf"^density {label} .* ([\d.]+)%$", bands, "trial.rpt")
     for layer in ("M2", "M3", "M4"):
         row[layer], = find(rf"^band use {layer}\s+([\d.]+)%", bands, "trial.rpt")
+    routed = os.path.join(folder, "routed.rpt")
+    row["routed"] = None
+    if os.path.exists(routed):
+        row["routed"], = find(r"^\S+ (\d+) violations$", read(routed), "routed.rpt", int)
     return row
 
 
@@ -66,22 +70,25 @@ def main():
     arguments = parser.parse_args()
 
     reference = figures(arguments.reference, arguments.reference_layout)
-    lines = ["Trial               Die um         Start%  Band%  Xbar%  Ovfl  Tight%  "
-             "M2%   M3%   M4%   Setup ps  Verdict"]
+    lines = ["Trial                   Die um           Start%  Band%  Xbar%  Ovfl  Tight%  "
+             "M2%   M3%   M4%  Setup ps  Routed  Verdict"]
 
     def line(name, row, verdict):
         die_w = row["core_w"] + 2.16
         die_h = row["core_h"] + 2.16
-        return (f"{name:<19} {die_w:7.3f}x{die_h:7.3f} {row['start']:6.2f} {row['south_band']:6.1f} "
+        routed = "-" if row.get("routed") is None else str(row["routed"])
+        return (f"{name:<23} {die_w:7.3f}x{die_h:7.3f} {row['start']:6.2f} {row['south_band']:6.1f} "
                 f"{row['crossbar']:6.1f} {row['overflow']:5d} {row['tightest']:6.0f}  {row['M2']:5.1f} "
-                f"{row['M3']:5.1f} {row['M4']:5.1f} {row['setup']:9.1f}  {verdict}")
+                f"{row['M3']:5.1f} {row['M4']:5.1f} {row['setup']:8.1f}  {routed:>6}  {verdict}")
 
+    reference["routed"] = None
     lines.append(line("release 1.0", reference, "reference"))
     chosen = None
+    best = None
     for name in arguments.names:
         row = figures(os.path.join(arguments.folder, name), os.path.join(arguments.folder, name, "layout"))
         if not row["fits"]:
-            lines.append(f"{name:<19} {row['why']}")
+            lines.append(f"{name:<23} {row['why']}")
             continue
         misses = []
         if row["south_band"] > arguments.band_limit:
@@ -97,10 +104,14 @@ def main():
             misses.append("placed setup")
         lines.append(line(name, row, "meets all" if not misses else "misses " + ", ".join(misses)))
         area = (row["core_w"] + 2.16) * (row["core_h"] + 2.16)
-        if not misses and (chosen is None or area < chosen[1]):
+        if not misses and (best is None or area < best[1]):
+            best = (name, area)
+        if not misses and row["routed"] == 0 and (chosen is None or area < chosen[1]):
             chosen = (name, area)
-    lines.append(f"Smallest that meets all: {chosen[0]} ({chosen[1]:.1f} um2)" if chosen
+    lines.append(f"Smallest that meets all: {best[0]} ({best[1]:.1f} um2)" if best
                  else "Smallest that meets all: none")
+    lines.append(f"Smallest that meets all and routes clean: {chosen[0]} ({chosen[1]:.1f} um2)" if chosen
+                 else "Smallest that meets all and routes clean: none")
     print("\n".join(lines))
     return 0
 

@@ -553,7 +553,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        for path in (arguments.def_path, arguments.netlist, arguments.settings):
+        for path in (arguments.def_path, arguments.netlist, *arguments.settings):
             if not os.path.isfile(path):
                 raise CheckError(f"{path} is missing")
         settings = Settings(arguments.settings)

@@ -118,9 +118,9 @@ fails = "bench"
 start = "build/layout/final.def"
 keep  = ["ports", "pin_order"]
 
-# The outline chosen by the floorplan trials, 60% starting utilization: a
-# core of 532 rows by 3994 sites and a die of 217.836 x 145.800 um.
+# The outline chosen by the floorplan trials, 57.5% starting utilization: a
+# core of 544 rows by 4076 sites and a die of 222.264 x 149.040 um.
 [[goal]]
 figure = "die_area_um2"
-min    = 31760
-max    = 31761
+min    = 33126
+max    = 33127
