@@ -7,12 +7,24 @@ CI_SIGNOFF      := signoff run signoff/sueca_dsr.toml -j 8
 CI_FUNCTION     := lock,design,bench,coverage,mutants
 CI_ECO_SIGNOFF  := signoff run signoff/sueca_dsr_eco.toml -j 8
 CI_ECO_FUNCTION := lock,design,bench
-CI_STEPS        := function eco-function formal synth layout equivalence early \
-                   grade-function grade-synth grade-layout grade-equivalence grade-early \
-                   lp-function lp-synth lp-layout lp-equivalence lp-early \
-                   spare-layout spare-equivalence spare-early metal-function
 
-.PHONY: ci ci-function ci-eco-function ci-formal ci-synth ci-layout ci-equivalence ci-early
+# The steps run in two lanes side by side: the benches, which read only the
+# sources and their patched copies, and the builds, each of which reads the
+# one before it. The patched copies are written first, so that no two makes
+# write one folder.
+CI_PREPARE      := eco-src grade-design lp-src metal-src compact-src
+CI_BENCH_STEPS  := function eco-function formal grade-function lp-function metal-function \
+                   compact-function compact-seeds
+CI_BUILD_STEPS  := synth layout equivalence early \
+                   grade-synth grade-layout grade-equivalence grade-early \
+                   lp-synth lp-layout lp-equivalence lp-early \
+                   spare-layout spare-equivalence spare-early \
+                   compact-synth compact-layout compact-equivalence compact-early
+CI_STEPS        := $(CI_BENCH_STEPS) $(CI_BUILD_STEPS)
+
+.PHONY: ci ci-function ci-eco-function ci-formal ci-synth ci-layout ci-equivalence ci-early \
+        ci-compact-function ci-compact-seeds ci-compact-synth ci-compact-layout ci-compact-equivalence \
+        ci-compact-early
 
 # ------------------------------------------------------------------------------
 # Steps
@@ -102,13 +114,37 @@ ci-spare-early: spare-place
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The steps run in order and the first failure ends the run. The last line
-# printed is the count, which the CI reads.
+# In each lane the steps run in order and the first failure ends the lane.
+# Each line is marked with its lane. The last line printed is the count of
+# both lanes, which the CI reads.
+.PHONY: ci-lane
+
 ci:
 	@mkdir -p $(CI_DIR)
-	@: > $(CI_DIR)/times.txt
-	@passed=0; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
+	@rm -f $(CI_DIR)/times.txt $(CI_DIR)/lane_*.count
+	@begin=$$(date +%s); \
+	for target in $(CI_PREPARE); do \
+	    $(MAKE) --no-print-directory $$target || { echo "ci: 0 passed, 1 failed (preparing $$target)"; exit 1; }; \
+	done; \
+	{ $(MAKE) --no-print-directory ci-lane CI_LANE=bench CI_LANE_STEPS="$(CI_BENCH_STEPS)" 2>&1 | sed -u 's/^/bench | /'; } & \
+	{ $(MAKE) --no-print-directory ci-lane CI_LANE=build CI_LANE_STEPS="$(CI_BUILD_STEPS)" 2>&1 | sed -u 's/^/build | /'; } & \
+	wait; \
+	passed=0; failed=0; \
+	for lane in bench build; do \
+	    if [ -s $(CI_DIR)/lane_$$lane.count ]; then \
+	        read lane_passed lane_failed < $(CI_DIR)/lane_$$lane.count; \
+	    else \
+	        lane_passed=0; lane_failed=1; echo "ci: the $$lane lane left no count"; \
+	    fi; \
+	    passed=$$((passed + lane_passed)); failed=$$((failed + lane_failed)); \
+	done; \
+	echo "ci: all steps in $$(( $$(date +%s) - begin )) s" | tee -a $(CI_DIR)/times.txt; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-lane:
+	@passed=0; \
+	for step in $(CI_LANE_STEPS); do \
 	    echo "ci: $$step"; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory ci-$$step; then \
@@ -116,12 +152,11 @@ ci:
 	        echo "ci: $$step passed in $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/times.txt; \
 	    else \
 	        echo "ci: $$step failed after $$(( $$(date +%s) - start )) s" | tee -a $(CI_DIR)/times.txt; \
-	        echo "ci: $$passed passed, 1 failed"; \
+	        echo "$$passed 1" > $(CI_DIR)/lane_$(CI_LANE).count; \
 	        exit 1; \
 	    fi; \
 	done; \
-	echo "ci: all steps in $$(( $$(date +%s) - begin )) s" | tee -a $(CI_DIR)/times.txt; \
-	echo "ci: $$passed passed, 0 failed"
+	echo "$$passed 0" > $(CI_DIR)/lane_$(CI_LANE).count
 
 # The metal-only change of release 1.5 needs the routed base, which CI does
 # not build, so only its lock, design description and bench run here, on the
@@ -131,3 +166,24 @@ ci:
 
 ci-metal-function: metal-src
 	$(call ci_signoff,--only $(CI_BUILD_FUNCTION) --out build/signoff/ci_metal_function,signoff run $(METAL_SIGNOFF_CONFIG) -j 8)
+
+# The compact derivative runs its lock, design and bench on its patched copy,
+# its seed regression and that regression's self-test, and its flow through
+# placement with the checks of that stage, the self-test of its floorplan
+# check, equivalence and the early sign-off. Its routing and sign-off are
+# left to make signoff.
+ci-compact-function: compact-src
+	$(call ci_signoff,--only $(CI_BUILD_FUNCTION) --out build/signoff/ci_compact_function,signoff run $(COMPACT_SIGNOFF_CONFIG) -j 8)
+
+ci-compact-seeds:
+	@$(MAKE) --no-print-directory -j 8 compact-seeds
+	@$(MAKE) --no-print-directory compact-seeds-selftest
+
+ci-compact-synth: compact-synth
+
+ci-compact-layout: compact-place compact-check-floorplan-selftest
+
+ci-compact-equivalence: compact-equivalence
+
+ci-compact-early: compact-place
+	$(call ci_signoff,--early $(COMPACT_LAYOUT)/placed.def --out build/signoff/ci_compact_early,signoff run $(COMPACT_SIGNOFF_CONFIG) -j 8)

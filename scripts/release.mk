@@ -6,8 +6,8 @@
 # order, and writes the duration and last line of each to the summary. Every
 # step runs, whatever the others give, and the run fails if any step failed.
 #
-#   signoff              make signoff: all six releases through the flow, the sign-off and the own checks
-#   release-bars         the sign-off command with --release, on each of the six configurations
+#   signoff              make signoff: all seven releases through the flow, the sign-off and the own checks
+#   release-bars         the sign-off command with --release, on each of the seven configurations
 #   handoff              make handoff: every view of release 1.0 into one folder, with a manifest
 #   check-handoff        the views read back and compared with the committed manifest
 #   handoff-selftest     each hand-off check seen to fail on a bad copy
@@ -25,32 +25,44 @@
 #   metal-handoff        the views of release 1.5, from the metal-only change's layout
 #   metal-check-handoff  those views read back, compared with their own manifest and with the pins of release 1.0
 #   metal-selftest       the hand-off checks on the change's views, each seen to fail on a bad copy
+#   compact-handoff      the views of release 1.6, from the compact derivative's layout
+#   compact-check-handoff  those views read back, compared with their own manifest and, in pin names,
+#                        order, directions, layers and edges, with release 1.0
+#   compact-selftest     the hand-off checks on the derivative's views, each seen to fail on a bad copy
 
 RELEASE_DIR     := build/release
 RELEASE_OUT     := build/signoff/release
-RELEASE_CONFIGS := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(GRADE_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) \
-                   $(SPARE_SIGNOFF_CONFIG) $(METAL_SIGNOFF_CONFIG)
+RELEASE_CONFIGS_A := $(SIGNOFF_CONFIG) $(ECO_SIGNOFF_CONFIG) $(COMPACT_SIGNOFF_CONFIG)
+RELEASE_CONFIGS_B := $(GRADE_SIGNOFF_CONFIG) $(LP_SIGNOFF_CONFIG) $(SPARE_SIGNOFF_CONFIG) $(METAL_SIGNOFF_CONFIG)
 RELEASE_STEPS   := signoff release-bars handoff check-handoff handoff-selftest eco-handoff eco-check-handoff \
                    grade-handoff grade-check-handoff grade-selftest lp-handoff lp-check-handoff lp-selftest \
-                   spare-handoff spare-check-handoff spare-selftest metal-handoff metal-check-handoff metal-selftest
+                   spare-handoff spare-check-handoff spare-selftest metal-handoff metal-check-handoff metal-selftest \
+                   compact-handoff compact-check-handoff compact-selftest
 
 # Verdict lines that a step must give: one for each configuration it judges
-RELEASE_VERDICTS_signoff      := 6
-RELEASE_VERDICTS_release-bars := 6
+RELEASE_VERDICTS_signoff      := 7
+RELEASE_VERDICTS_release-bars := 7
 
 .PHONY: release release-bars
 
-# One configuration at a time, each judged whatever the others give
+# Two lanes of configurations side by side, each judged whatever the others
+# give, their logs printed one after the other
 release-bars:
-	@status=0; \
-	for config in $(RELEASE_CONFIGS); do \
-	    signoff run $$config --release -j 8 --out $(RELEASE_OUT)/$$(basename $$config .toml) || status=1; \
+	@mkdir -p $(RELEASE_OUT)
+	@for lane in A B; do \
+	    { status=0; \
+	      for config in $$( [ $$lane = A ] && echo "$(RELEASE_CONFIGS_A)" || echo "$(RELEASE_CONFIGS_B)" ); do \
+	          signoff run $$config --release -j 8 --out $(RELEASE_OUT)/$$(basename $$config .toml) || status=1; \
+	      done; \
+	      echo $$status > $(RELEASE_OUT)/lane_$$lane.status; } > $(RELEASE_OUT)/lane_$$lane.log 2>&1 & \
 	done; \
-	exit $$status
+	wait; \
+	cat $(RELEASE_OUT)/lane_A.log $(RELEASE_OUT)/lane_B.log; \
+	test "$$(cat $(RELEASE_OUT)/lane_A.status $(RELEASE_OUT)/lane_B.status 2>/dev/null)" = "$$(printf '0\n0')"
 
 # The step "handoff-selftest" is check-handoff-selftest, and "grade-selftest",
-# "lp-selftest", "spare-selftest" and "metal-selftest" are the check-handoff-selftest of their
-# build.
+# "lp-selftest", "spare-selftest", "metal-selftest" and "compact-selftest" are
+# the check-handoff-selftest of their build.
 # The sign-off exits 0 on OPEN, so a step that ran the sign-off command
 # passes only if its log holds a SIGNOFF PASS line for each configuration
 # and no other verdict.
@@ -65,6 +77,7 @@ release:
 	    [ $$step != lp-selftest ] || target=lp-check-handoff-selftest; \
 	    [ $$step != spare-selftest ] || target=spare-check-handoff-selftest; \
 	    [ $$step != metal-selftest ] || target=metal-check-handoff-selftest; \
+	    [ $$step != compact-selftest ] || target=compact-check-handoff-selftest; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$target > $(RELEASE_DIR)/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
 	    case $$step in signoff|release-bars) \

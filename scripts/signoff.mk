@@ -223,10 +223,46 @@ signoff-checks:
 # Whole sign-off
 # ------------------------------------------------------------------------------
 
-# The flow is rebuilt as far as anything has changed, then judged: release
-# 1.0 first, then the ECO of release 1.1 on its database, then the 1.1 GHz
-# grade and the low-power build. Each is judged whatever the others give.
+# Every release is rebuilt as far as anything has changed, then judged,
+# each whatever the others give. What several releases read (release 1.0's
+# synthesis and placement, whose pins the later layouts take, and the
+# patched copies) is built first. The releases then run in two lanes side by
+# side: release 1.0, the ECO of release 1.1 on its database and the compact
+# derivative, and the 1.1 GHz grade, the low-power build, the spare-cell base
+# and the metal-only change on that base. Each lane writes its own log, and
+# the logs are printed one after the other.
+SIGNOFF_PREPARE := synth $(LAYOUT_DIR)/placed.def eco-src grade-design lp-src metal-src compact-src
+SIGNOFF_LANE_A  := base-signoff eco-signoff compact-signoff
+SIGNOFF_LANE_B  := grade-signoff lp-signoff spare-signoff metal-signoff
+SIGNOFF_LANES   := build/signoff/lanes
+
+.PHONY: base-signoff signoff-lane
+
 signoff:
+	@mkdir -p $(SIGNOFF_LANES)
+	@for target in $(SIGNOFF_PREPARE); do $(MAKE) --no-print-directory $$target || exit 1; done
+	@rm -f $(SIGNOFF_LANES)/*.status
+	@$(MAKE) --no-print-directory signoff-lane SIGNOFF_LANE=a SIGNOFF_LANE_TARGETS="$(SIGNOFF_LANE_A)" \
+	    > $(SIGNOFF_LANES)/a.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-lane SIGNOFF_LANE=b SIGNOFF_LANE_TARGETS="$(SIGNOFF_LANE_B)" \
+	    > $(SIGNOFF_LANES)/b.log 2>&1 & \
+	wait
+	@cat $(SIGNOFF_LANES)/a.log $(SIGNOFF_LANES)/b.log
+	@for lane in a b; do \
+	    test "$$(cat $(SIGNOFF_LANES)/$$lane.status 2>/dev/null)" = 0 || \
+	        { echo "signoff: lane $$lane failed or left no status"; exit 1; }; \
+	done
+
+signoff-lane:
+	@status=0; \
+	for target in $(SIGNOFF_LANE_TARGETS); do \
+	    echo "signoff: $$target"; \
+	    $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	echo $$status > $(SIGNOFF_LANES)/$(SIGNOFF_LANE).status
+
+# Release 1.0
+base-signoff:
 	@mkdir -p $(OWN_DIR)
 	$(MAKE) --no-print-directory synth
 	$(MAKE) --no-print-directory layout
@@ -235,16 +271,4 @@ signoff:
 	@{ $(SIGNOFF_RUN); echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory $(NO_REMAKE) report-clock-groups
 	@cat $(LAYOUT_DIR)/reports/clock_groups.rpt
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-checks VERDICT_ROW=yes || status=1; \
-	echo "signoff: release 1.1, the stall counter ECO"; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	echo "signoff: release 1.2, the 1.1 GHz grade"; \
-	$(MAKE) --no-print-directory grade-signoff || status=1; \
-	echo "signoff: release 1.3, the low-power build"; \
-	$(MAKE) --no-print-directory lp-signoff || status=1; \
-	echo "signoff: release 1.4, the spare-cell base"; \
-	$(MAKE) --no-print-directory spare-signoff || status=1; \
-	echo "signoff: release 1.5, the metal-only change"; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
-	exit $$status
+	@$(MAKE) --no-print-directory signoff-checks VERDICT_ROW=yes
