@@ -279,3 +279,29 @@ compact-tie-high:
 	    2>&1 | tee $(COMPACT_TIE_HIGH)/signoff.log
 	@grep -q "^PASS  frozen" $(COMPACT_TIE_HIGH)/signoff.log && grep -q "^PASS  goals" $(COMPACT_TIE_HIGH)/signoff.log || \
 	    { echo "$@: the frozen or goals item did not pass"; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Figures beside releases 1.4 and 1.5
+# ------------------------------------------------------------------------------
+
+# Band densities of each placed layout, then the sign-off's and the layout's
+# figures side by side. Release 1.5 has the layout of release 1.4, so its
+# layout figures are those of its base.
+COMPACT_FIGURES := $(COMPACT_DIR)/figures.txt
+
+.PHONY: compact-figures
+
+$(SPARE_LAYOUT)/reports/bands.rpt: $(SPARE_LAYOUT)/7_place_detail.odb flow/compact_trial_report.tcl
+	LAYOUT_GRADE=spare TRIAL_DB=$< TRIAL_REPORT=$@ $(PNR) -threads 4 -exit flow/compact_trial_report.tcl \
+	    > $(SPARE_LAYOUT)/logs/bands.log 2>&1 || { tail -n 20 $(SPARE_LAYOUT)/logs/bands.log; exit 1; }
+
+$(COMPACT_LAYOUT)/reports/bands.rpt: $(COMPACT_LAYOUT)/7_place_detail.odb flow/compact_trial_report.tcl
+	LAYOUT_GRADE=compact TRIAL_DB=$< TRIAL_REPORT=$@ $(PNR) -threads 4 -exit flow/compact_trial_report.tcl \
+	    > $(COMPACT_LAYOUT)/logs/bands.log 2>&1 || { tail -n 20 $(COMPACT_LAYOUT)/logs/bands.log; exit 1; }
+
+compact-figures: $(SPARE_LAYOUT)/reports/bands.rpt $(COMPACT_LAYOUT)/reports/bands.rpt
+	$(PYTHON) -B scripts/compare_builds.py \
+	    --run "1.4=$(SPARE_SIGNOFF_OUT)=$(SPARE_LAYOUT)=$(SPARE_OWN_DIR)=$(SPARE_LAYOUT)/reports/bands.rpt" \
+	    --run "1.5=$(METAL_SIGNOFF_OUT)=$(SPARE_LAYOUT)=$(METAL_DIR)/own=$(SPARE_LAYOUT)/reports/bands.rpt" \
+	    --run "1.6=$(COMPACT_SIGNOFF_OUT)=$(COMPACT_LAYOUT)=$(COMPACT_OWN_DIR)=$(COMPACT_LAYOUT)/reports/bands.rpt" \
+	    | tee $(COMPACT_FIGURES)
