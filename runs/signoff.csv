@@ -39,6 +39,27 @@ sueca_dsr_1100,setup_slack_ns,0.014281
 sueca_dsr_1100,synth_cells,43564
 sueca_dsr_1100,timed_endpoints,49763
 sueca_dsr_1100,wire_length_um,603441
+sueca_dsr_compact,bench_cycles,6494
+sueca_dsr_compact,bench_delta_waves_per_cycle,1
+sueca_dsr_compact,bench_latency_cycles,10
+sueca_dsr_compact,bench_plane_evaluators,8
+sueca_dsr_compact,bench_plane_waves_per_cycle,0.5025
+sueca_dsr_compact,bench_raw_waves_per_cycle,1
+sueca_dsr_compact,cell_area_um2,7745.01
+sueca_dsr_compact,core_area_um2,32328.9
+sueca_dsr_compact,die_area_um2,33126.2
+sueca_dsr_compact,die_aspect,1.4913
+sueca_dsr_compact,excepted_endpoints,162
+sueca_dsr_compact,exceptions,11
+sueca_dsr_compact,hold_slack_ns,0.008289
+sueca_dsr_compact,max_delays_ns,1
+sueca_dsr_compact,period_ns,1
+sueca_dsr_compact,plane_rate_vs_evaluators,1.005
+sueca_dsr_compact,power_mw,52.788
+sueca_dsr_compact,setup_slack_ns,0.032937
+sueca_dsr_compact,synth_cells,40916
+sueca_dsr_compact,timed_endpoints,49787
+sueca_dsr_compact,wire_length_um,684632
 sueca_dsr_eco,bench_cycles,6494
 sueca_dsr_eco,bench_delta_waves_per_cycle,1
 sueca_dsr_eco,bench_latency_cycles,10
