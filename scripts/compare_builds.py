@@ -103,7 +103,7 @@ ROWS = [
     ("overflow", "Global route overflow"), ("M2", "Wire on M2 (um)"), ("M3", "Wire on M3 (um)"),
     ("M4", "Wire on M4 (um)"), ("M5", "Wire on M5 (um)"), ("M6", "Wire on M6 (um)"), ("M7", "Wire on M7 (um)"),
     ("wire", "Wire in all (um)"), ("setup", "Setup at SS, func (ps)"), ("hold_ff", "Hold at FF (ps)"),
-    ("hold_ss", "Hold at SS (ps)"), ("hold_cells", "Hold cells"), ("tree", "Clock tree buffers"),
+    ("hold_ss", "Hold at SS (ps)"), ("hold_cells", "HB delay cells, spares out"), ("tree", "Clock tree buffers"),
     ("clock_mw", "Clock power (mW)"), ("power_mw", "Workload power (mW)"), ("energy", "Energy per wave (pJ)"),
     ("VDD", "Static drop, VDD"), ("VSS", "Static drop, VSS"), ("slvt", "SLVT share"),
     ("cells", "Placed cells"), ("spares", "Spare cells"),
