@@ -154,6 +154,7 @@ compact-place: compact-synth $(COMPACT_PINS)
 compact-layout: compact-place
 	@$(COMPACT_MAKE) layout-gds layout-reports $(COMPACT_LAYOUT)/layout_routed.png
 	@$(COMPACT_MAKE) $(COMPACT_LAYOUT)/layout_units.png
+	@$(MAKE) --no-print-directory $(COMPACT_SOURCES)
 	@cmp -s $(COMPACT_LAYOUT)/layout_units.png doc/layout_compact.png || \
 	    cp $(COMPACT_LAYOUT)/layout_units.png doc/layout_compact.png
 

@@ -225,13 +225,13 @@ signoff-checks:
 
 # Every release is rebuilt as far as anything has changed, then judged,
 # each whatever the others give. What several releases read (release 1.0's
-# synthesis and placement, whose pins the later layouts take, and the
-# patched copies) is built first. The releases then run in two lanes side by
+# synthesis and placement, whose pins the later layouts take, the drop
+# sources of its grid and the patched copies) is built first. The releases then run in two lanes side by
 # side: release 1.0, the ECO of release 1.1 on its database and the compact
 # derivative, and the 1.1 GHz grade, the low-power build, the spare-cell base
 # and the metal-only change on that base. Each lane writes its own log, and
 # the logs are printed one after the other.
-SIGNOFF_PREPARE := synth $(LAYOUT_DIR)/placed.def eco-src grade-design lp-src metal-src compact-src
+SIGNOFF_PREPARE := synth $(LAYOUT_DIR)/placed.def $(SIGNOFF_SOURCES) eco-src grade-design lp-src metal-src compact-src
 SIGNOFF_LANE_A  := base-signoff eco-signoff compact-signoff
 SIGNOFF_LANE_B  := grade-signoff lp-signoff spare-signoff metal-signoff
 SIGNOFF_LANES   := build/signoff/lanes
