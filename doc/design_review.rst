@@ -15,8 +15,9 @@ further review of its SRAM clock gates, their clock plan and their layout,
 worked through the RTL patch, the Liberty and the first layout before the
 build was signed off. S1 to S4 come from the review of the plan of release
 1.4, the spare-cell base, and M1 to M5 from the review of the plan of release
-1.5, the metal-only change on that base. K1 to K6 were named M1 to M6 until
-release 1.5, and were renamed to keep every ID unique.
+1.5, the metal-only change on that base. D1 to D4 come from the review of the
+plan of release 1.6, the compact derivative. K1 to K6 were named M1 to M6
+until release 1.5, and were renamed to keep every ID unique.
 Every fix below is part of the specification. Bench runs are selected with
 ``+test=NAME``.
 
@@ -530,3 +531,58 @@ The findings, their fixes and the runs that cover them are listed below.
      - The register section read against the two benches: the bench of
        release 1.2.1 on releases 1.0 to 1.4 and that of release 1.5 on
        release 1.5 each pass (``make signoff``)
+   * - D1
+     - A row of the three return buffer macros south of B3 and the header
+       needs 104.1 um of width with its halos, about 114 um with a pin
+       channel, against 67.2 um there. Moving the bank row west to make
+       room leaves the south band 97% full and about 330 result pins under
+       macros.
+     - high
+     - The candidate is dropped. The return buffer macros stand in the west
+       column, three where the height allows, or two there and the third at
+       the south edge beside the first, pins facing.
+     - The floorplan trials list the candidates taken and give each
+       candidate that does not fit its column height against the core
+       (``make compact-trials``, run record "Release 1.6: compact
+       derivative")
+   * - D2
+     - At 60% the column of three return buffer macros does not fit, one
+       macro must stand in a south band about 48 um tall, and that band
+       would be 60% to 75% full where release 1.0's crossbar needed a 45%
+       cap to route.
+     - high
+     - The outline is chosen from trials at 60%, 57.5% and 55%: the
+       smallest whose crossbar region is at most about 45% and south band at
+       most about 50% dense, with no global route overflow, M2 to M4 use in
+       the band no higher than release 1.0's and placed setup within 5% of
+       the period, and which then routes clean. It is 57.5%, with the south
+       band capped at 26% (specification, section 18.3).
+     - The trial table with density, overflow, layer use, placed slack and
+       detailed route violations of each candidate (``make
+       compact-trials``); at 60% the candidate that meets the criteria
+       leaves 2,800 violations and the best other 894
+   * - D3
+     - A die goal alone also passes a 1.93:1 die or a square, and a goal
+       close to the planned die fails a netlist a few percent larger.
+     - medium
+     - The locked limits hold a die of at most 35,000 um2 and a width to
+       height ratio of 1.47 to 1.53. Once chosen, the outline is held by a
+       narrow goal on the die area in the configuration, and the floorplan
+       check holds the core's rows and sites, its aspect and the starting
+       utilization.
+     - The sign-off's goals item (die area 33,126.2 um2 in 33,126 to 33,127,
+       aspect 1.491), and ``make compact-check-floorplan-selftest``, where
+       the derivative's floorplan check refuses the placed base of release
+       1.4 for its core of 608 rows by 4,557 sites
+   * - D4
+     - A bench patch that times the CONFLICT_BEATS write for every
+       configuration would change the benches that signed off releases 1.1
+       to 1.5.
+     - low
+     - The timed write is a patch for the derivative alone, applied after
+       the others. The benches of releases 1.1 to 1.5 are unchanged and
+       their seed failure stays listed as open for them.
+     - ``make compact-seeds`` (every entry at seeds 1 to 8, 86 of 88 runs
+       pass, the random test at seeds 2 and 8 a listed miss) and ``make
+       compact-seeds-selftest``, which fails the release 1.5 bench at seed
+       3 for CONFLICT_BEATS

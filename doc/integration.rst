@@ -658,3 +658,51 @@ Longest scan chain (10)                 1,135 flops, 11.35 us       1,135 flops,
 The constraint views of release 1.5 equal those of release 1.4 but for that
 shift-mode arrival, so a top balanced to release 1.4 takes release 1.5
 unchanged. Its timing models, netlist, SPEF and GDS are new.
+
+17 Release 1.6, the compact derivative
+======================================
+
+Release 1.6 is the function of release 1.5 laid out anew in a smaller
+outline, for a shader core whose slot is smaller. Its function, register
+map, port timing budgets, modes and scan ports are those of release 1.5.
+Its views are written by ``make compact-handoff`` into
+``build/compact/handoff`` and checked against
+``runs/handoff_manifest_1_6.txt``.
+
+* The die is 222.264 x 149.040 um (33,126.2 um2, 19.8% less than release
+  1.5) with the same 1.08 um margin, and the LEF abstract has that size.
+  The GPU's M8 straps and the M7 supply pins keep their pitch of 12.8 um.
+* Every port keeps its edge and its place in release 1.0's pin order, and
+  its name, direction and layer. Only the positions differ (``make
+  compact-check-handoff`` compares them in all but position). The 162 north
+  pins lie from 60.012 to 180.876 um (release 1.0: 67.020 to 201.996), the
+  259 east pins with the scan pins from 25.596 to 130.956 um, and the 648
+  south pins from 5.148 to 217.116 um, 0.328 um apart, each measured from
+  the west or south corner. ``sueca_dsr_pins.txt`` lists each pin's
+  position.
+* Each spare cluster's tie-high cell drives a net of its own, so a fix that
+  needs a constant 1 wires a net of the base. There are 28 clusters, 420
+  spare cells, and the 56 spare flops are in no chain.
+* No register access tells release 1.6 from release 1.5: its RTL, ID
+  register and register map are the same, and so is every sequence of
+  accesses. The two are told apart by their abstracts (die size and pin
+  positions) alone.
+
+The figures that a top reads are below, from ``make compact-handoff`` and
+the derivative's sign-off run. Every other figure of release 1.5 stands.
+
+======================================  ==========================  ==========================
+Figure (section)                        Release 1.5                 Release 1.6
+======================================  ==========================  ==========================
+Die (um)                                248.238 x 166.320           222.264 x 149.040
+Mean core_clk arrival, func SS (3.2)    292.7 ps                    301.9 ps
+Mean core_clk arrival, shift SS (3.2)   292.558 ps                  301.693 ps
+Mean core_clk arrival, func FF (3.2)    171.0 ps                    174.2 ps
+Static drop, VDD and VSS (8)            0.650%, 0.581%              0.87%, 0.80%
+Power on the workload (8)               51.72 mW                    52.79 mW
+Longest scan chain (10)                 1,135 flops, 11.35 us       1,135 flops, 11.35 us
+======================================  ==========================  ==========================
+
+The block's clock reaches its registers 9.2 ps later at SS than in release
+1.5, which a top balanced to release 1.5 must allow for, and the top must
+route to the new pin positions.

@@ -1077,3 +1077,116 @@ wire takes a pin's access (DRT-1231), one for each load pin of the qualified
 net. Only metal and via layers may differ from the GDS of release 1.4, and the
 list of the layers that differ is handed off as the masks of the change
 (integration notes, section 16).
+
+18 Compact derivative of release 1.6
+====================================
+
+18.1 Function and outline
+-------------------------
+
+Release 1.6 is the function of release 1.5 laid out anew at 1.0 GHz in a
+smaller 1.5:1 outline, for a shader core whose slot is smaller. Its RTL is
+the release 1.0 RTL with the patches of releases 1.1, 1.3 and 1.5, which make
+applies to a copy and synthesizes anew, with scan, macro clock gates, SRAM
+clock taps and a spare-cell base as in release 1.4. It keeps the ports, their
+edges and the release 1.0 pin order. Its bench takes one patch more, for this
+configuration alone (test plan, section 4.4).
+
+The outline is derived from the synthesized netlist as in section 14.3, with
+flip-flops at the size of their scan twin and the spare clusters included,
+on rows of 0.27 um and sites of 0.054 um, with a 1.08 um margin and a 1.5:1
+core. The netlist holds 6,836.6 um2 of standard cells (9,075 flip-flops) and
+11,690.7 um2 of macros, and a cluster takes 2.129 um2. The outlines at the
+three starting utilizations of the plan are given in the following table.
+
+===========  ======  =====  =================  =================  ==========  ========
+Utilization  Rows    Sites  Core (um)          Die (um)           Die (um2)   Clusters
+===========  ======  =====  =================  =================  ==========  ========
+60%          532     3994   215.676 x 143.640  217.836 x 145.800  31,760.5    28
+57.5%        544     4076   220.104 x 146.880  222.264 x 149.040  33,126.2    28
+55%          556     4173   225.342 x 150.120  227.502 x 152.280  34,644.0    36
+===========  ======  =====  =================  =================  ==========  ========
+
+The outline of 57.5% is frozen: a die of 222.264 x 149.040 um (33,126.2 um2,
+19.8% less than release 1.0's 41,286.9 um2, aspect 1.491). At 60% no
+candidate both met the floorplan criteria and routed clean (section 18.3).
+
+18.2 Floorplan
+--------------
+
+The macros keep their size and halo (2.16 um), and they snap to the sites in
+x and to 2.16 um in y, where the rows and the M4 tracks of their pins meet. A
+column of three return buffer macros needs 147.24 um of height on that grid,
+so it fits only at 55%. The bank row keeps release 1.0's order and channels
+(20.28 um between B0 and B1 and between B2 and B3, 22.28 um between B3 and the
+header, 9.36 um east of the header for the write port and the ring node),
+but the gap between the backs of B1 and B2 is closed to the two halos
+(4.32 um), so the row is 150.76 um wide. The third return buffer macro stands
+at the south edge beside the first, pins facing it across a channel of 10 um
+for the return logic. The positions are lower-left corners in core
+coordinates.
+
+==============  ==================================  ===========  ====================================
+Macro           Position (um)                       Orientation  Pins face
+==============  ==================================  ===========  ====================================
+RB0, RB1        (0, 1.08), (0, 50.76)               MY           east, into the return logic
+RB2             (47.574, 1.08)                      N            west, towards RB0
+B0, B1          (59.984, 57.24), (96.984, 57.24)    MY, N        the channel between them
+B2, B3          (118.024, 57.24), (155.024, 57.24)  MY, N        the channel between them
+Header          (194.024, 57.24)                    N            west, into the channel beside B3
+==============  ==================================  ===========  ====================================
+
+The bank row spans y = 57.24 to 141.24 um, which leaves a north band of
+5.64 um for the request port registers. The south band is the core below the
+bank row's halo and east of the return buffer column's halo, x = 35.41 to
+220.10 um and y = 0 to 55.08 um, whose rows offer 8,292.9 um2 once RB2 and its
+halo are taken out. The crossbar region lies in it under B1 to B3 and east
+of RB2's halo, x = 82.98 to 171.74 um and y = 8.0 to 51.24 um (3,838.0 um2 of
+rows), and global placement caps it at 45% as before. Global placement also
+caps the whole south band at 26%, the density of release 1.0's band, so that
+its lower layers carry no more wiring than there. The placed design fills the
+south band to 17.8% and the crossbar region to 17.4%. The rest of the logic
+takes the channels, the north-west corner above RB1 and the north band, and
+the core is filled to 57.9% with taps and spares.
+
+18.3 Choice of the outline
+--------------------------
+
+Eight candidates were taken through global placement, the tree and global
+route at each utilization where they fit: three or two return buffer macros
+in the west column, a north band of about 10 or 4.3 um, the lower layers
+derated in global route or not, and the south band capped at 26% or not. An
+outline passes when the crossbar region is at most about 45% and the south
+band at most about 50% dense, global route leaves no overflow, the band's
+M2 to M4 use is no higher than release 1.0's on each layer, and placed setup
+at SS is within 5% of the period. The smallest that passes is then taken
+through detailed routing, and the next one if it does not route clean.
+
+At 60% only the two-macro column fits. Without the band cap the band is 39.8%
+dense and its M2 to M4 use (43.3%, 57.4%, 54.1% of the tracks) exceeds release
+1.0's (31.5%, 41.3%, 41.2%), because the same logic stands in a band 22%
+shorter. The derated lower layers leave 70 tracks of overflow. With the cap
+the criteria are met, but the logic moves into the channels beside B0, and
+the crossbar's wires cross B0 on M6: detailed routing leaves 2,800
+violations (894 without the cap). At 57.5% the capped candidate meets every
+criterion and routes clean, so it was chosen. The figures of every candidate
+are in the run record "Release 1.6: compact derivative".
+
+18.4 Pins and spares
+--------------------
+
+The north and east pins are those of the placed release 1.0 in their order,
+spread along the shorter edges in proportion and put on the nearest free
+track (M5 north, M4 east), at least as far apart as the closest pair of
+release 1.0. The clock pin stays at the north centre and the scan pins at
+their share of the east edge's height. The 648 result pins lie on the south
+edge 0.328 um apart on M5, in release 1.0's order.
+
+The spare grid has release 1.4's pitch fitted to the core, 9 by 6 points, of
+which 26 fall in macro halos or port register rows, so 28 clusters of 15
+cells (420 spares, 59.6 um2) are placed. The cluster content, the rules at
+halos and port rows, the spare flops outside the chains and the do-not-touch
+marks are those of release 1.4. Each cluster's tie-high cell drives a net of
+its own (``spare_rR_cC_high``), marked do-not-touch like the tie-low net, so
+that a later fix that needs a constant 1 wires a net of the base and adds no
+cell.

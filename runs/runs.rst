@@ -60,6 +60,11 @@ metal_1_5.rst            (none)      metal, try 1      +39.6      0       +9.0  
 metal_1_5.rst            c5e2aeb     metal change      +39.6      0       +9.0         0           0      2 spares, 6 nets rerouted, 51.72 mW
 signoff.csv              c5e2aeb     metal sign-off    +39.6      0       +9.0         0           0      51.72 mW, SIGNOFF PASS
 release_1_5.rst          3ad3a31     release 1.5       +39.6      0       +9.0         0           0      51.72 mW, all six PASS (17)
+compact_1_6.rst          f283e00     trials, 60%       +18.4 (2)  0       -            0           2,800  capped band, DR probe (18)
+compact_1_6.rst          f283e00     trials, 57.5%     +29.7 (2)  0       -            0           0      capped band, DR probe, chosen (18)
+compact_1_6.rst          (none)      compact, try 1    +6.9       0       +8.1         0           0      pin_order failed (19)
+compact_1_6.rst          d5beb1c     compact           +32.9      0       +8.3         0           0      33,126 um2, 60.1%, 52.79 mW
+signoff.csv              d5beb1c     compact sign-off  +32.9      0       +8.3         0           0      52.79 mW, SIGNOFF PASS
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -106,6 +111,10 @@ The marks in the table are explained below.
 * (17) ``make release`` from a clean checkout: SIGNOFF PASS for releases 1.0
   to 1.5, with and without the release bars; the row gives the metal-only
   change.
+* (18) Placed setup of the floorplan trial and the violations that
+  detailed routing left on it; the trial table has every candidate.
+* (19) The first sign-off of the compact derivative: nine east pins had
+  crossed the scan pins, so the frozen pin order and the record failed.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -132,7 +141,8 @@ taken on its layout at commit 14204d6, and the row of release_1_4.rst is
 five records. The record of the metal-only change (name
 ``sueca_dsr_metal``) was taken on its layout at commit c5e2aeb, and the row
 of release_1_5.rst is ``make release`` from a clean checkout of release 1.5,
-which matched all six records.
+which matched all six records. The record of the compact derivative (name
+``sueca_dsr_compact``) was taken on its layout at commit d5beb1c.
 
 2 RTL freeze
 ============

@@ -18,8 +18,11 @@ changes the testbench alone, which lets the grade be signed off. Release 1.3
 front of each SRAM macro, enabled by the macro's chip enable. Release 1.4
 (f62c761) is that build laid out anew with 36 clusters of spare cells, and
 release 1.5 changes its routed layout in the metal and via layers alone, so
-that RB_HIGH_WATER stops while COUNT_EN is 0. The release notes
-(`doc/release.rst`) describe each release and its history.
+that RB_HIGH_WATER stops while COUNT_EN is 0. Release 1.6, the compact
+derivative, lays the function of release 1.5 out anew in a die of 222.264 x
+149.040 um, 19.8% smaller, for a shader core with a smaller slot; it is
+signed off but not yet released. The release notes (`doc/release.rst`)
+describe each release and its history.
 
 ![Final layout of release 1.0 by unit, with the macros named and the pin edges marked](doc/layout_units.png)
 
@@ -30,7 +33,8 @@ The picture shows each standard cell of release 1.0 coloured by its unit
 and [doc/layout_spare.png](doc/layout_spare.png), the last with the spare
 clusters framed. [doc/layout_metal.png](doc/layout_metal.png) shows the cells
 round the change of release 1.5 with its six rerouted nets drawn in colour
-and its two spares framed.
+and its two spares framed. [doc/layout_compact.png](doc/layout_compact.png)
+shows the routed compact derivative by unit.
 
 ## Targets and results
 
@@ -72,6 +76,16 @@ The grade's limits are those of the 1.0 GHz block with core_clk at 909 ps and
 the SRAMs at 3.3 and 2.2 mW (`runs/grade_1100.rst`). SRAM timing and power
 rest on the SRAMs' typical-only Liberty and are estimates.
 
+The compact derivative gets its column with its release run. Its sign-off
+at commit d5beb1c (`runs/compact_1_6.rst`, recorded in `runs/signoff.csv`)
+gave SIGNOFF PASS with setup +32.9 ps at SS, hold +8.3 ps at FF and +20.7 ps
+at SS, port register skew 23.1 ps, clock slew 32.1 ps at TT and 55.1 ps at
+SS, SLVT 6.6%, 57.9% starting utilization (58.9% placed, 60.1% routed), a
+die of 33,126.2 um2 at aspect 1.491, static drop 0.87% and 0.80%, 52.79 mW
+and 99.0 pJ per wave on the workload, 51,535 placed cells with 420 spares,
+0 DRC markers beyond stock blocks, LVS clean, coverage 100% and 100%,
+mutants 100% and 95%, and every own check passing.
+
 ## Status
 
 The RTL is frozen at commit cc846cb, and the outline is fixed from its
@@ -108,6 +122,23 @@ Closed:
   equivalent (`runs/formal_older_slot.rst`), and each endpoint under the
   timing exceptions is explained (`runs/exception_endpoints.rst`).
 - Each finding of the design review has its test or run in place and passing.
+- Release 1.6, the compact derivative: its outline derived from its own
+  netlist at 60%, 57.5% and 55%, 24 floorplan trials through global route
+  and eight through detailed routing, the chosen outline (57.5%, two return
+  buffer macros in the west column and the third at the south edge, the
+  south band capped at 26%) frozen in the sign-off configuration and the
+  floorplan check, and SIGNOFF PASS at commit d5beb1c with every own check
+  passing (`runs/compact_1_6.rst`). Its pins keep release 1.0's names,
+  edges and order, its views match `runs/handoff_manifest_1_6.txt`, and each
+  spare cluster's tie-high cell drives a net of its own, which a scratch
+  fix wired with no cell added in the sign-off's count (`make
+  compact-tie-high`).
+- The derivative's bench times a CONFLICT_BEATS write to meet an addition,
+  and `make compact-seeds` runs every bench entry at seeds 1 to 8 (86 of 88
+  pass; see the open items).
+- Releases 1.0 and 1.4 were rebuilt with the changed layout stages and gave
+  their GDS byte for byte, and the manifests of releases 1.0 to 1.5 were
+  recorded again at the new layout commit.
 
 Open:
 
@@ -127,17 +158,34 @@ Open:
 - Why the tree builder splits its clusters more finely with the spare
   clusters in the core (192 nets of fanout 8 against 97) is not shown by its
   log.
-- The sign-off counts a spare tie-high cell that a fix wires as an added
-  cell, because the base lists it with no pin, so release 1.5 uses none. A
-  later fix that must hold an input high will meet that count.
+- The release run of the seven configurations, with release 1.6's release
+  bars and the rebuild of releases 1.0 to 1.5 from a clean checkout, has not
+  been made, so release 1.6 has no release commit yet.
+- The outline misses the aim of 60% starting utilization: at 60% the
+  candidate that meets the floorplan criteria leaves 2,800 detailed route
+  violations over B0 and the best other 894, and without the band cap the
+  band's M2 to M4 use exceeds release 1.0's (`runs/compact_1_6.rst`,
+  section 3). The cap moves logic out of the band into the channels.
+- Release 1.6 needs 2,416 HB delay cells against 1,900 in release 1.4, and
+  why was not analysed; its power split by part was not made.
+- `+test=random` fails its drain bound at seeds 2 and 8 in the project's
+  simulator, as the bench of release 1.0 does; the seed regression lists
+  both as misses. In the sign-off's simulator the release 1.5 and 1.6
+  benches miss a COUNT_EN change in the cycle before an addition at seed
+  11 (outside seeds 1 to 8).
+- Releases 1.4 and 1.5 list their tie-high cells with no pin, so there the
+  sign-off counts a wired tie-high cell as added. Release 1.6's base does
+  not.
 - No register read tells release 1.5 from release 1.4. A sequence with
   COUNT_EN at 0 and the return buffer filling does (integration notes,
   section 16).
 - No drawn mutant lands on release 1.5's new term, and of its timed CTRL
   writes only those that leave a lasting difference catch a COUNT_EN read
   one cycle early. The release 1.1 check that a CONFLICT_BEATS write meets
-  an addition fails at some seeds (3 and 5 with release 1.5's bench); the
-  sign-off runs seed 1.
+  an addition fails at some seeds with the benches of releases 1.1 to 1.5
+  (5 and 7 with those of 1.1, 1.3 and 1.4, 3 and 5 with that of 1.5, in the
+  sign-off's simulator; test plan, section 4.4). Their sign-offs run
+  `+test=stalls` at seed 1, and the benches stay as they were signed off.
 - The change's first stage stops on a bit that synthesis reduced to an OR of
   its inputs and builds no term of its own for it; the base has none.
 - In release 1.3 the tree builder balances the macro gates as leaf sinks
@@ -167,20 +215,26 @@ Open:
 - Duplicated text remains in the testbench tops, the formal harness, the
   layout readers in `scripts/`, the ECO's route stage, the synthesis
   scripts, the picture scripts and the make rules of each build, where the
-  release 1.0 files may not change.
+  release 1.0 files may not change, and in the derivative's outline script
+  and drop source rule.
 
 ## Building
 
-The test command is `make ci` (run by `.ci/run`). It runs the function
-checks of the sign-off on each release and the older_slot proof, and for
-release 1.0, the grade and the low-power build it runs synthesis, placement
-with its checks, equivalence and the early sign-off. For the spare-cell base,
+The test command is `make ci` (run by `.ci/run`). It writes the patched
+copies, then runs two lanes side by side: the function checks of the
+sign-off on each release, the older_slot proof and the compact derivative's
+seed regression with its self-test, and the builds. For release 1.0, the
+grade, the low-power build and the compact derivative it runs synthesis,
+placement with its checks (the derivative's floorplan check with its
+self-test), equivalence and the early sign-off. For the spare-cell base,
 which shares the low-power build's function and synthesis, it runs placement
 with the placed check's self-test, equivalence and the early sign-off. For
 release 1.5 it runs the lock, design and bench checks of its sign-off on the
-patched copy. The change itself needs the routed base of release 1.4, which
-CI does not build, so its layout, equivalence, timing, power, masks and
-every layout check are left to `make signoff`. The main targets follow.
+patched copy. The metal-only change needs the routed base of release 1.4,
+which CI does not build, so its layout, equivalence, timing, power, masks
+and every layout check are left to `make signoff`, as are the routing,
+timing, power, drop, hand-off and tie-high fix of the compact derivative
+and its floorplan trials. The main targets follow.
 
 | Target | Result |
 |---|---|
@@ -199,7 +253,9 @@ every layout check are left to `make signoff`. The main targets follow.
 | `make spare-figures`, `make spare-power`, `make spare-hold-classes`, `make spare-drop` | spares by kind and reach, power and hold of releases 1.3 and 1.4, the static drop hot spots |
 | `make metal-src`, `make metal-synth`, `make metal-layout`, `make metal-equivalence-rtl`, `make metal-signoff`, `make metal-checks`, `make metal-handoff`, `make metal-check-handoff`, `make metal-handoff-record` | release 1.5 in `build/metal`: the patched copy, its synthesis, the change on the routed base of release 1.4, its proof against the patched RTL, sign-off, own checks and views |
 | `make metal-masks`, `make metal-rerouted`, `make metal-paths`, `make metal-power`, `make metal-drop`, `make spare-tree-cause` | the GDS layers changed against release 1.4, the rerouted nets, the change's paths, power and drop against release 1.4, and release 1.4's tree stage with and without its spares |
-| `make release`, `make ci` | sign-off, release bars and hand-off of all six releases, timed, and the checks of every landing |
+| `make compact-src`, `make compact-synth`, `make compact-place`, `make compact-layout`, `make compact-equivalence`, `make compact-signoff`, `make compact-checks`, `make compact-handoff`, `make compact-check-handoff`, `make compact-handoff-record` | release 1.6 in `build/compact`: the patched copy, its synthesis, layout, proof, sign-off, own checks and views, checked against release 1.0's pin names, edges and order |
+| `make compact-trials`, `make compact-seeds`, `make compact-tie-high`, `make compact-figures` | the outlines and floorplan trials, the seed regression, the tie-high fix in a scratch copy, and the figures beside releases 1.4 and 1.5 |
+| `make release`, `make ci` | sign-off, release bars and hand-off of all seven releases, two lanes side by side, timed, and the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
 project's sign-off (configuration in `signoff/`), the ASAP7 platform of the
@@ -217,5 +273,6 @@ with their versions and the steps they run, are listed in `tools/README.rst`.
 - `doc/integration.rst`: integration notes for the shader core
 - `doc/release.rst`: release notes of releases 1.5 to 1.0 and their history
 - `eco/`: the RTL, model and testbench changes of releases 1.1, 1.3 and 1.5,
-  as patches (the release 1.1 testbench patch as release 1.2.1 amends it)
+  and the testbench change of release 1.6, as patches (the release 1.1
+  testbench patch as release 1.2.1 amends it)
 - `runs/`: the run table and a record of each run that decided something
