@@ -218,6 +218,25 @@ Placed cells                     49,579             49,579             51,535
 Spare cells                      540                540                420              
 ===============================  =================  =================  =================
 
+The data ports were followed through buffers, inverters and delay cells to
+their nearest register (``make report-port-registers``), on the routed
+layouts of releases 1.0, 1.4 and 1.6. The table gives the median and the
+largest Manhattan distance from the pin to that register, in um.
+
+=====  ============  ============  ============
+Edge   1.0           1.4           1.6
+=====  ============  ============  ============
+North  6.7, 72.8     6.1, 75.6     38.6, 87.9
+East   7.1, 136.6    6.7, 136.1    3.6, 158.1
+South  91.5, 286.9   76.6, 290.4   21.9, 197.6
+=====  ============  ============  ============
+
+The north band of release 1.6 is 5.64 um tall, and its request registers
+stand a median of 38.6 um from their pins; where they stand was not
+mapped. The port register skew (23.1 ps) stays within the
+sign-off's limit, and the port budgets are met. The result registers lie nearer their pins
+than before, since the south edge is shorter and the band holds less.
+
 The die is 19.8% smaller than release 1.4's and the placed cells 3.9% more
 (51,535 against 49,579), 516 of the 1,956 more being HB delay cells (2,416
 against 1,900). Why hold repair needed more was not analysed. Setup at SS
