@@ -219,7 +219,7 @@ Spare cells                      540                540                420
 ===============================  =================  =================  =================
 
 The data ports were followed through buffers, inverters and delay cells to
-their nearest register (``make report-port-registers``), on the routed
+their nearest register (``make compact-port-registers``), on the routed
 layouts of releases 1.0, 1.4 and 1.6. The table gives the median and the
 largest Manhattan distance from the pin to that register, in um.
 
@@ -238,12 +238,28 @@ sign-off's limit, and the port budgets are met. The result registers lie nearer 
 than before, since the south edge is shorter and the band holds less.
 
 The die is 19.8% smaller than release 1.4's and the placed cells 3.9% more
-(51,535 against 49,579), 516 of the 1,956 more being HB delay cells (2,416
-against 1,900). Why hold repair needed more was not analysed. Setup at SS
-lost 5.3 ps, the wires are 13.8% longer (684,632 um against 601,330), and
-power grew 1.07 mW (2.1%); its split by part was not made here. The drop
-rose to 0.87% and 0.80% on a grid of 34 M7 straps against 38 and stays
-under the 3% limit.
+(51,535 against 49,579). Setup at SS lost 5.3 ps and the wires are 13.8%
+longer (684,632 um against 601,330). The drop rose to 0.87% and 0.80% on a
+grid of 34 M7 straps against 38 and stays under the 3% limit. Power grew
+1.07 mW (2.1%), and ``make compact-power`` splits it by part from each
+sign-off's instance powers:
+
+=============================  ===============  ===============
+Part                           1.4              1.6
+=============================  ===============  ===============
+SRAM macros                    30.61 mW         30.61 mW
+Clock tree and gates           3.91 mW          3.92 mW
+Registers                      8.23 mW          8.16 mW
+Repair cells (setup, slew)     3.29 mW, 4,892   4.33 mW, 6,173
+Hold cells                     0.12 mW, 1,639   0.19 mW, 2,401
+Port buffers                   0.29 mW          0.39 mW
+Logic                          5.27 mW          5.19 mW
+Total                          51.72 mW         52.79 mW
+=============================  ===============  ===============
+
+So the repair buffers on the longer wires, 1,281 more, take 1.03 mW of the
+1.07 mW, and hold repair needed 762 more cells for 0.07 mW. Why hold repair
+needed more was not analysed by class.
 
 5 Tie-high net
 ==============

@@ -60,20 +60,3 @@ report-clock-groups-selftest:
 	$(call built,$(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.spef)
 	$(call clock_groups_fault,missing-database,CLOCK_GROUPS_DB=no_such_stage.odb,does not exist)
 	$(call clock_groups_fault,empty-pattern,CLOCK_GROUPS_PORTS="north input no_such_port_*",matches nothing)
-
-# ------------------------------------------------------------------------------
-# Port registers
-# ------------------------------------------------------------------------------
-
-# Distance from each data port to its nearest register, by edge, in the
-# routed layouts of releases 1.0, 1.4 and 1.6
-.PHONY: report-port-registers
-
-report-port-registers:
-	@for build in $(LAYOUT_DIR) $(SPARE_LAYOUT) $(COMPACT_LAYOUT); do \
-	    test -s $$build/final.odb || { echo "$@: $$build/final.odb is not built"; exit 1; }; \
-	    PORTS_DB=$$build/final.odb PORTS_REPORT=$$build/reports/port_registers.rpt \
-	        $(CLOCK_REPORTS_RUN) scripts/report_port_registers.tcl > $$build/logs/port_registers.log 2>&1 || \
-	        { tail -n 20 $$build/logs/port_registers.log; exit 1; }; \
-	    echo "$$build"; cat $$build/reports/port_registers.rpt; \
-	done

@@ -12,6 +12,7 @@ include flow/spare.mk
 include flow/metal.mk
 include flow/compact.mk
 include scripts/seeds.mk
+include scripts/compact_reports.mk
 include flow/eco_picture.mk
 
 SIGNOFF_CONFIG        := signoff/sueca_dsr.toml
