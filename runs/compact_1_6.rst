@@ -258,8 +258,26 @@ Total                          51.72 mW         52.79 mW
 =============================  ===============  ===============
 
 So the repair buffers on the longer wires, 1,281 more, take 1.03 mW of the
-1.07 mW, and hold repair needed 762 more cells for 0.07 mW. Why hold repair
-needed more was not analysed by class.
+1.07 mW, and hold repair needed 762 more cells for 0.07 mW. ``make
+compact-hold-classes`` (and ``make spare-hold-classes``) count the hold
+cells by the class of the endpoints that they serve:
+
+====================================  =====  =====  =====
+Class                                 1.4    1.6    More
+====================================  =====  =====  =====
+Between gated registers, D            279    922    643
+Between gated registers, SI           397    612    215
+Header bank write data                58     138    80
+Output ports                          0      74     74
+Others                                905    655    -250
+All                                   1,639  2,401  762
+====================================  =====  =====  =====
+
+Most of the rise serves paths between registers behind clock gates. The
+sign-off gives a clock skew of 43.8 ps at the registers against 29.5 ps in
+release 1.4, with the registers spread through the channels and the
+north-west corner, and that skew is what the hold cells make up. Why the
+tree builder leaves the larger skew was not traced.
 
 5 Tie-high net
 ==============

@@ -26,3 +26,10 @@ compact-port-registers:
 	        { tail -n 20 $$build/logs/port_registers.log; exit 1; }; \
 	    echo "$$build"; cat $$build/reports/port_registers.rpt; \
 	done
+
+# Hold slack and hold cells by class, behind the tree and on the routed
+# derivative, as for release 1.4 (make spare-hold-classes)
+.PHONY: compact-hold-classes
+
+compact-hold-classes:
+	@$(COMPACT_MAKE) report-hold-classes

@@ -166,8 +166,11 @@ Open:
   violations over B0 and the best other 894, and without the band cap the
   band's M2 to M4 use exceeds release 1.0's (`runs/compact_1_6.rst`,
   section 3). The cap moves logic out of the band into the channels.
-- Release 1.6 needs 2,416 HB delay cells against 1,900 in release 1.4, and
-  why was not analysed; its power split by part was not made.
+- Release 1.6 needs 762 more hold cells than release 1.4 (2,401 against
+  1,639), most between registers behind clock gates, where its clock skew
+  is 43.8 ps against 29.5 ps; why the tree builder leaves that skew was not
+  traced. Of its 1.07 mW more power, 1,281 more repair buffers take 1.03 mW
+  (`make compact-power`).
 - `+test=random` fails its drain bound at seeds 2 and 8 in the project's
   simulator, as the bench of release 1.0 does; the seed regression lists
   both as misses. In the sign-off's simulator the release 1.5 and 1.6
