@@ -1162,7 +1162,8 @@ M2 to M4 use is no higher than release 1.0's on each layer, and placed setup
 at SS is within 5% of the period. The smallest that passes is then taken
 through detailed routing, and the next one if it does not route clean.
 
-At 60% only the two-macro column fits. Without the band cap the band is 39.8%
+At 60% only the two-macro column with the narrow north band fits, since the
+bank row must clear the third macro's halo. Without the band cap the band is 39.8%
 dense and its M2 to M4 use (43.3%, 57.4%, 54.1% of the tracks) exceeds release
 1.0's (31.5%, 41.3%, 41.2%), because the same logic stands in a band 22%
 shorter. The derated lower layers leave 70 tracks of overflow. With the cap
