@@ -116,8 +116,8 @@ Closed:
 - Release 1.4's 960 tree buffers against 808: with its own placement and the
   spares removed the tree stage makes 858, so 102 come from the fixed
   clusters themselves and 50 from the new placement (`runs/metal_1_5.rst`).
-- CI on a clean clone of commit 425cba2, whose build inputs are those of
-  commit 3ad3a31, passed its 21 steps in 979 s.
+- CI on a clean clone of commit d42ceef with an empty home folder passed
+  its 27 steps in two lanes in 799 s.
 - The surviving control mutant of release 1.0 (older_slot) is proved
   equivalent (`runs/formal_older_slot.rst`), and each endpoint under the
   timing exceptions is explained (`runs/exception_endpoints.rst`).
