@@ -22,12 +22,120 @@ low-power build of release 1.1 at 1.0 GHz in the same outline, with a clock
 gate in front of each SRAM macro and 49,069 placed cells. Release 1.4 gives
 that build a base of 540 spare cells for metal-only fixes, with 49,579
 placed cells, and release 1.5 changes the function of that base in the
-metal and via layers alone.
+metal and via layers alone. Release 1.6 is the function of release 1.5 laid
+out anew in a die of 222.264 x 149.040 um, 19.8% smaller, with 51,535
+placed cells and a spare-cell base of its own.
 
-2 Release 1.5
+2 Release 1.6
 =============
 
 2.1 Change
+----------
+
+Release 1.6 (sign-off name sueca_dsr_compact) is a compact derivative for a
+shader core whose slot is smaller. It is the function of release 1.5,
+synthesized anew, laid out at 1.0 GHz in a 1.5:1 outline of 222.264 x
+149.040 um (33,126.2 um2, 19.8% less than release 1.0) at 57.5% starting
+utilization, with the ports, edges and pin order of release 1.0 and a
+spare-cell base like release 1.4's. Its limits are those of release 1.5
+but for the outline: a die of at most 35,000 um2 and an aspect of 1.47 to
+1.53.
+
+* The outline comes from floorplan trials at 60%, 57.5% and 55%
+  (specification, section 18). The plan aimed at 60%, but there the
+  candidate that meets the floorplan criteria leaves 2,800 detailed route
+  violations over B0; at 57.5% two return buffer macros stand in the west
+  column and the third at the south edge, and the south band is capped at
+  release 1.0's density.
+* The pins keep release 1.0's names, edges and order, spread along the
+  shorter edges, and the result pins lie 0.328 um apart.
+* Each spare cluster's tie-high cell drives a net of its own, so a fix that
+  needs a constant 1 adds no cell in the sign-off's count.
+* The bench takes one patch more, for this release alone, that times a
+  CONFLICT_BEATS write to meet an addition (``eco/conflict_beats_timed_bench.patch``),
+  and a seed regression runs every bench entry at seeds 1 to 8.
+* The run record "Release 1.6: compact derivative"
+  (``runs/compact_1_6.rst``) gives the outlines, the trials, the closure and
+  the figures beside releases 1.4 and 1.5.
+
+2.2 Release
+-----------
+
+Release 1.6 is commit 1da6081. The commits after it add the reports of its
+power, hold classes and port registers, the record of the release run, and
+point these notes and the README at the run; none changes a file that a
+layout, its views or the bench is built from. The release run took a fresh
+clone of that commit, with an empty home folder and no build folder,
+through ``make release``: ``make signoff`` on the seven configurations in
+two lanes side by side, the sign-off command with ``--release`` on each of
+them in the same lanes, and the hand-off of the seven releases with its
+checks, in 164 min 2 s with no step failing. Each configuration gave SIGNOFF
+PASS in both steps, every own check passed, the seven layouts rebuilt byte
+for byte, and every hand-off matched its manifest. The run is in the run
+record "Release 1.6" (``runs/release_1_6.rst``).
+
+2.3 Results
+-----------
+
+The figures of release 1.6 come from its sign-off on the layout of commit
+d5beb1c, which is its record in ``runs/signoff.csv``, and from ``make
+compact-figures``; those of release 1.5 from its record at commit c5e2aeb.
+
+=================================  ====================  ====================
+Figure                             Release 1.5           Release 1.6
+=================================  ====================  ====================
+Verdict                            SIGNOFF PASS          SIGNOFF PASS
+Die                                248.238 x 166.320 um  222.264 x 149.040 um
+Die area                           41,286.9 um2          33,126.2 um2
+Starting utilization               46.5%                 57.9%
+Setup at SS, mode func             +39.6 ps              +32.9 ps
+Hold at FF and at SS               +9.0 ps, +25.0 ps     +8.3 ps, +20.7 ps
+Port register skew                 14.9 ps               23.1 ps
+Placed cells, spares               49,579, 540           51,535, 420
+HB delay cells, spares out         1,900                 2,416
+Wire length                        601,351 um            684,632 um
+Power on the workload              51.72 mW              52.79 mW
+Energy per wave                    97.0 pJ               99.0 pJ
+Static drop, VDD and VSS           0.650%, 0.581%        0.87%, 0.80%
+SLVT share                         5.6%                  6.6%
+=================================  ====================  ====================
+
+2.4 Views delivered
+-------------------
+
+The views of release 1.6 are those of release 1.0's list, written by the
+same rules from the derivative's layout. Their manifest is
+``runs/handoff_manifest_1_6.txt``. The LEF has the new size and pin
+positions, and ``make compact-check-handoff`` finds its pin names,
+directions, layers, edges and order equal to release 1.0's. The views of
+releases 1.0 to 1.5 do not change; the layout stages that changed for this
+release leave their results as they were, and their manifests name the new
+layout commit.
+
+2.5 Known and open
+------------------
+
+* The aim of 60% starting utilization is not reached (section 2.1). At 60%
+  the band's M2 to M4 use exceeds release 1.0's without the cap, and the
+  cap leaves the route over B0 too full.
+* The band cap moves logic out of the south band into the channels and the
+  north-west corner, so the crossbar stands partly north of the banks.
+* Release 1.6 needs 762 more hold cells than release 1.4, most between
+  registers behind clock gates, where its clock skew is 43.8 ps against
+  29.5 ps; why the tree builder leaves that skew was not traced. Of its
+  1.07 mW more power, 1,281 more repair buffers take 1.03 mW.
+* ``+test=random`` fails its drain bound at seeds 2 and 8 in the project's
+  simulator, as release 1.0's bench does; the seed regression lists both as
+  misses. In the sign-off's simulator a COUNT_EN change in the cycle before
+  an addition is missed at seed 11.
+* No register access tells release 1.6 from release 1.5.
+* The items of release 1.5 (section 3.5) stand, but for the tie-high count,
+  which this base no longer meets.
+
+3 Release 1.5
+=============
+
+3.1 Change
 ----------
 
 Release 1.5 (sign-off name sueca_dsr_metal) is the routed spare-cell base of
@@ -54,7 +162,7 @@ chains are those of release 1.4.
   gives the runs, the cones, the spares and nets, timing, power, drop and
   masks, and the cause of release 1.4's extra clock tree buffers.
 
-2.2 Release
+3.2 Release
 -----------
 
 Release 1.5 is commit 3ad3a31. The commits after it add the record of the
@@ -70,7 +178,7 @@ rebuilt byte for byte, every hand-off matched its manifest, and both planted
 faults of release 1.5 failed its bench. The run is in the run record
 "Release 1.5" (``runs/release_1_5.rst``).
 
-2.3 Results
+3.3 Results
 -----------
 
 The figures of release 1.5 come from its sign-off at commit c5e2aeb, which
@@ -98,7 +206,7 @@ The design's worst setup path is unchanged, a scan input into the ring
 domain under its 1 ns bound, and moved by 1.4 ps with the parasitics round
 the new wires.
 
-2.4 Views delivered
+3.4 Views delivered
 -------------------
 
 The views of release 1.5 are those of release 1.0's list, written by the
@@ -111,7 +219,7 @@ mode shift at SS (0.001 ps). The GDS, netlist, SPEF and timing models are
 new. The views of releases 1.0 to 1.4 do not change, and none of the files
 that their layouts are built from changed.
 
-2.5 Known and open
+3.5 Known and open
 ------------------
 
 * No register read tells release 1.5 from 1.4; a sequence with COUNT_EN at
@@ -125,14 +233,14 @@ that their layouts are built from changed.
 * A bit that synthesis reduced to an OR of its inputs would stop the
   change's first stage, which builds no term of its own for it. The base has
   no such bit.
-* The items of release 1.4 (section 3.5) stand, but for its tree buffers,
+* The items of release 1.4 (section 4.5) stand, but for its tree buffers,
   whose cause is now given: 102 of the 152 come from the fixed clusters
   themselves and 50 from the new placement.
 
-3 Release 1.4
+4 Release 1.4
 =============
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 1.4 (sign-off name sueca_dsr_spare) is the low-power build of
@@ -157,7 +265,7 @@ those of release 1.3, unchanged, and so are the limits (1.0 GHz, at most
   record "Release 1.4: spare-cell base" (``runs/spare_1_4.rst``) gives the
   runs, the spares, timing, hold, power and the static drop hot spots.
 
-3.2 Release
+4.2 Release
 -----------
 
 Release 1.4 is commit f62c761. The commits after it add the record of the
@@ -173,7 +281,7 @@ A first run of the same commit stopped during the release bars when the
 machine's disk filled. Both runs are in the run record "Release 1.4"
 (``runs/release_1_4.rst``).
 
-3.3 Results
+4.3 Results
 -----------
 
 The figures of release 1.4 come from its sign-off at commit 14204d6, which
@@ -206,7 +314,7 @@ later, which is what the slack lost. The static drop hot spots of both
 releases are rail ends beside a macro halo that are fed from one side only,
 with a strong clock buffer at the tip; the run record gives them.
 
-3.4 Views delivered
+4.4 Views delivered
 -------------------
 
 The views of release 1.4 are those of release 1.0's list, written by the
@@ -219,7 +327,7 @@ change; their manifests match hash for hash and name new commits, since
 the scan stages, the make include of the layout, the placed check and the
 routed picture are among the files that their layouts are built from.
 
-3.5 Known and open
+4.5 Known and open
 ------------------
 
 * Over the banks a 50 x 50 um region holds at most two clusters, about
@@ -228,13 +336,13 @@ routed picture are among the files that their layouts are built from.
 * The tree builder made 960 buffers against 808 in release 1.3, which costs
   0.18 mW; why was not analysed.
 * The static drop hot spots are known but were not removed.
-* The items of release 1.3 (section 4.5) stand, but for its drop, whose
+* The items of release 1.3 (section 5.5) stand, but for its drop, whose
   cause is now given.
 
-4 Release 1.3
+5 Release 1.3
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.3 (sign-off name sueca_dsr_lp) builds the function of release 1.1
@@ -260,7 +368,7 @@ levers are given in the plan, section 15. The run record "Release 1.3:
 low-power build" (``runs/lp_1_3.rst``) gives the two layouts that were
 built, the gates' timing, the hold cells and the power by part.
 
-4.2 Release
+5.2 Release
 -----------
 
 Release 1.3 is commit e769f8f. The commits after it add the record of the
@@ -275,7 +383,7 @@ every own check passed, the four layouts rebuilt byte for byte and every
 hand-off matched its manifest. The durations and verdict lines are in the
 run record "Release 1.3" (``runs/release_1_3.rst``).
 
-4.3 Results
+5.3 Results
 -----------
 
 The figures of release 1.3 come from its sign-off at commit a12227a, which
@@ -309,7 +417,7 @@ gates its own clock by its chip enable would have spent about 8.4 mW there
 in release 1.1 already, and the gates would then save little. The clock
 tree and gates figure is the sign-off's own clock group.
 
-4.4 Views delivered
+5.4 Views delivered
 -------------------
 
 The views of release 1.3 are those of release 1.0's list, written by the
@@ -322,7 +430,7 @@ their manifests match hash for hash and name new commits, since the flow's
 make files and the new stage are among the files that their layouts are
 built from.
 
-4.5 Known and open
+5.5 Known and open
 ------------------
 
 * Control mutants are 19 of 20, one fewer than release 1.1's. The survivor
@@ -338,16 +446,16 @@ built from.
   cause, a rail end beside bank 0 fed from one side with a BUFx12 at its
   tip, was found later on the layouts of releases 1.3 and 1.4 (section
   3.3).
-* The items of release 1.1 (section 7.5) stand for this build too.
+* The items of release 1.1 (section 8.5) stand for this build too.
 
-5 Release 1.2.1
+6 Release 1.2.1
 ===============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2.1 is a change of the testbench that closes the two items that
-release 1.2 left to it (section 6.5). The design, its layouts, netlists and
+release 1.2 left to it (section 7.5). The design, its layouts, netlists and
 hand-off views do not change. Three files change, and are frozen again as
 this release ships them: ``tb/tb_sueca_dsr.sv``, ``model/dsr_model_pkg.sv``
 and ``eco/stall_counters_bench.patch``. The bench's time precision in
@@ -371,7 +479,7 @@ The run record "Release 1.2.1: a bench with clocks of their own"
 the grade now takes its power and drop, which replace the estimates of
 release 1.2, and ``make grade-ir-estimate`` is removed.
 
-5.2 Release
+6.2 Release
 -----------
 
 Release 1.2.1 is commit a39cefd. The commits after it add the record of the
@@ -386,14 +494,14 @@ three layouts rebuilt byte for byte and every hand-off matched its manifest.
 The durations and verdict lines are in the run record "Release 1.2.1"
 (``runs/release_1_2_1.rst``).
 
-5.3 Results
+6.3 Results
 -----------
 
 The figures come from the sign-off of the three configurations with this
 release's bench (``runs/bench_1_2_1.rst``), whose records in
 ``runs/signoff.csv`` were taken again where the bench moved a figure. Every
-figure of the layouts is that of release 1.2 (section 6.3) and of release
-1.1 (section 7.3).
+figure of the layouts is that of release 1.2 (section 7.3) and of release
+1.1 (section 8.3).
 
 =================================  ====================  ====================
 Figure                             Release 1.1           Release 1.2 (grade)
@@ -426,7 +534,7 @@ run is 46 core cycles (0.7%) longer, in the reset from power-up and the ring
 accesses, which the core period does not scale, and that idle time, about 2
 nJ of SRAM, clock and leakage power, is in its energy per wave.
 
-5.4 Views delivered
+6.4 Views delivered
 -------------------
 
 The views of the three releases do not change. Their manifests
@@ -434,7 +542,7 @@ The views of the three releases do not change. Their manifests
 ``runs/handoff_manifest_1_2.txt``) match hash for hash; the grade's commit
 lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
 
-5.5 Known and open
+6.5 Known and open
 ------------------
 
 * Release 1.0's function has no ``+test=stalls``, so its bench compares
@@ -442,15 +550,15 @@ lines were renewed, since ``flow/grade.mk`` lost the drop estimate.
   count one cycle late passes there. The bench of releases 1.1 and 1.2
   checks each at its edge (testbench plan, section 4.3).
 * The workload of the grade is 46 core cycles longer than that of release
-  1.1 (section 5.3).
-* The items of release 1.2 (section 6.5) stand, but for the two that this
+  1.1 (section 6.3).
+* The items of release 1.2 (section 7.5) stand, but for the two that this
   release closes: the grade is signed off, with its power and drop, and the
   bench reads CONFLICT_BEATS and RB_HIGH_WATER by one rule each.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 is a 1.1 GHz speed grade of release 1.1 for the shader core's
@@ -480,7 +588,7 @@ released RTL behaves. A picture of release 1.1 that marks the ECO's 400
 cells, its taps and the 572 nets routed again is
 ``doc/layout_eco_changes.png``.
 
-6.2 Release
+7.2 Release
 -----------
 
 Release 1.2 is commit 62f1b7f. The commits after it add the record of the
@@ -492,11 +600,11 @@ through ``make release``: ``make signoff`` (release 1.0, the ECO of release
 sign-off command with ``--release`` on the grade's configuration, and the
 hand-off of all three releases with its checks, in 81 min 34 s. Release 1.0
 and 1.1 gave SIGNOFF PASS and rebuilt byte for byte; the grade gave SIGNOFF
-OPEN, and the release bars refused its open items (section 6.5). Every
+OPEN, and the release bars refused its open items (section 7.5). Every
 hand-off and its checks passed. The durations and verdict lines are in the
 run record "Release 1.2" (``runs/release_1_2.rst``).
 
-6.3 Results
+7.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -525,7 +633,7 @@ Static drop, VDD and VSS           0.600%, 0.591%        0.656%, 0.646% (2)
 (1) Read from the instance powers of the grade's workload run, whose ring
 clock ran at 4.572 ns, and summed as the sign-off sums release 1.1
 (``make grade-power``). The sign-off itself takes no power of the grade
-(section 6.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
+(section 7.5). (2) Release 1.1's signed-off drop scaled by the power ratio,
 since the grid, its sources and the macros are the same
 (``make grade-ir-estimate``).
 
@@ -535,7 +643,7 @@ wires are its own. Both netlists of the grade are proved equal to the
 patched RTL (equiv) and compared with it (rtl, 7 of 29,413 compare points by
 random cycles).
 
-6.4 Views delivered
+7.4 Views delivered
 -------------------
 
 ``make grade-handoff`` writes the 15 views of release 1.0 from the grade's
@@ -545,7 +653,7 @@ hand-off check on them and finds the LEF pins and the pin order equal to
 those of release 1.0. The integration notes, section 13, say what differs
 for the top.
 
-6.5 Known and open
+7.5 Known and open
 ------------------
 
 * The grade is not signed off. Its sign-off is OPEN: the testbench, frozen
@@ -557,18 +665,18 @@ for the top.
   check passes. The items are listed in ``signoff/pending`` (design review
   G1) until a functional release gives the testbench a ring period of its
   own.
-* The grade's power and drop are estimates (section 6.3).
+* The grade's power and drop are estimates (section 7.3).
 * The request inputs keep 14.3 ps at SS, the least of any path class.
 * The testbench still accepts either reading of RB_HIGH_WATER and
   CONFLICT_BEATS, which the interface specification now fixes.
-* The items of release 1.1 (section 7.5) stand for the grade too, with 7
+* The items of release 1.1 (section 8.5) stand for the grade too, with 7
   compare points settled by random cycles and outputs of the hand-off
   constraints 9.0 to 13.7 ps pessimistic at SS.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 adds two event counters to the register map, REQ_STALLS (0x18)
@@ -587,7 +695,7 @@ any of them. The run record "Release 1.1: stall counter ECO"
 (``runs/eco_release_1_1.rst``) describes the stages, what was rewired and
 why, and the figures.
 
-7.2 Release
+8.2 Release
 -----------
 
 Release 1.1 is commit 1bf54c1. The commits after it install ``patch`` in CI,
@@ -602,7 +710,7 @@ ECO configuration, ``make handoff`` and ``make check-handoff`` of release 1.0,
 eco-check-handoff``. Its durations and verdict lines are in the run record
 "Release 1.1" (``runs/release_1_1.rst``).
 
-7.3 Results
+8.3 Results
 -----------
 
 The figures of both releases come from the sign-off of their configurations
@@ -636,7 +744,7 @@ and 572 nets routed again, within the ECO's own bounds of 480 cells and 673
 nets. The ECO netlist is proved equal to the patched copy synthesized whole
 (equiv) and compared with the patched RTL (rtl).
 
-7.4 Views delivered
+8.4 Views delivered
 -------------------
 
 ``make eco-handoff`` writes the same 15 views as release 1.0 from the ECO
@@ -646,10 +754,10 @@ The LEF abstract and the pin order are unchanged from release 1.0; the GDS,
 netlist, SPEF, models and constraints are new. The integration notes, section
 12, list the figures that changed.
 
-7.5 Known and open
+8.5 Known and open
 ------------------
 
-The items of release 1.0 (section 8.4) stand, with these changes:
+The items of release 1.0 (section 9.4) stand, with these changes:
 
 * The control mutant in the lane decode is proved equivalent by an unbounded
   proof (``make check-older-slot``), so it is no longer open.
@@ -662,10 +770,10 @@ The items of release 1.0 (section 8.4) stand, with these changes:
 * The sign-off's comparison with the RTL settles 13 of 29,413 compare points
   of the ECO netlist by random cycles (bits of u_lane_decode.fresh_raw_count).
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-8.1 Release
+9.1 Release
 -----------
 
 Release 1.0 is commit 7887cb6. Its layout, byte for byte the one whose
@@ -682,7 +790,7 @@ the sign-off command with ``--release``, ``make handoff``, ``make
 check-handoff`` and ``make check-handoff-selftest``. Its durations and the
 lines of both verdicts are in the run record "Release 1.0" (``runs/release.rst``).
 
-8.2 Targets and results
+9.2 Targets and results
 -----------------------
 
 The figures come from the whole sign-off of the release run, which equal
@@ -712,7 +820,7 @@ Coverage and mutants                                           90%, 85% and 70% 
 Power on the workload                                          reported                                    65.08 mW (43.68 mW SRAMs)
 =============================================================  ==========================================  ======================================
 
-8.3 Views delivered
+9.3 Views delivered
 -------------------
 
 ``make handoff`` writes the views into ``build/handoff``: the GDS, the LEF
@@ -725,7 +833,7 @@ with it. No view carries a write date. The Sueca-DSR Integration Notes say
 how each view is used, which model serves which check, and how the top times
 the crossings and the resets.
 
-8.4 Known and open at release 1.0
+9.4 Known and open at release 1.0
 ---------------------------------
 
 * The SRAMs have a typical-only Liberty and no layout. Every timing and power
@@ -754,17 +862,34 @@ the crossings and the resets.
   branches, which was tried and not taken through the whole sign-off.
 * The exceptions cover 162 endpoints, not traced one by one.
 
-9 Release history
-=================
+10 Release history
+==================
 
 Each release was closed by a release run, which took a fresh clone of the
 release commit, with an empty home folder and no build folder, through
-``make release``. Sections 9.1 to 9.6 give, from the newest release, what
+``make release``. Sections 10.1 to 10.7 give, from the newest release, what
 each release run found and the builds and checks that closed the release.
-Section 9.7 gives the work that serves all releases.
+Section 10.8 gives the work that serves all releases, and section 10.9 the
+targets of releases 1.1 to 1.4.
 
-9.1 Release 1.4
----------------
+10.1 Release 1.5
+----------------
+
+The release run of commit 3ad3a31 took 218 min 8 s with no step failing
+(run record "Release 1.5", ``runs/release_1_5.rst``). ``make signoff`` and
+the release bars each gave SIGNOFF PASS for releases 1.0 to 1.5, the project
+checks of all six passed, the six layouts rebuilt byte for byte and each
+hand-off matched its manifest. CI on a clean clone of commit 425cba2, whose
+build inputs are those of the release commit, passed its 21 steps in 979 s.
+
+The metal-only change (``make metal-layout``) is described in the run record
+"Release 1.5: metal-only change" (``runs/metal_1_5.rst``). Two spares of the
+base are wired in and six nets routed again, with no cell added, removed,
+resized or moved; its sign-off (``signoff/sueca_dsr_metal.toml``) gives
+SIGNOFF PASS with setup +39.6 ps, hold +9.0 ps and 51.72 mW.
+
+10.2 Release 1.4
+----------------
 
 The release run of commit f62c761 took 165 min 31 s with no step failing
 (run record "Release 1.4", ``runs/release_1_4.rst``), after a first run of
@@ -781,8 +906,8 @@ of 15 spare cells, fixed before global placement. Its sign-off
 (``signoff/sueca_dsr_spare.toml``) gives SIGNOFF PASS with setup +38.2 ps,
 hold +9.0 ps and 51.72 mW, and its LEF equals release 1.0's.
 
-9.2 Release 1.3
----------------
+10.3 Release 1.3
+----------------
 
 The release run of commit e769f8f took 120 min 47 s with no step failing
 (run record "Release 1.3", ``runs/release_1_3.rst``). ``make signoff`` and
@@ -809,12 +934,12 @@ the whole workload run, against a goal of 58.0 mW and 64.92 mW for release
 outline of release 1.0 are kept, and the project checks pass. The saving of
 13.08 mW of SRAM clock energy is the one that the enable duties predicted
 (the Sueca-DSR Specification, section 15). It rests on the SRAMs' Liberty,
-which charges the clock whether or not a macro is enabled (section 4.3). The
+which charges the clock whether or not a macro is enabled (section 5.3). The
 views match their manifest (``runs/handoff_manifest_1_3.txt``), and the LEF
 equals that of release 1.0.
 
-9.3 Release 1.2.1
------------------
+10.4 Release 1.2.1
+------------------
 
 The release run of commit a39cefd took 94 min 36 s with no step failing (run
 record "Release 1.2.1", ``runs/release_1_2_1.rst``). ``make signoff`` and the
@@ -850,8 +975,8 @@ of 30, 20 of 20), gate simulations, power and drop included. The grade's
 record lacked the power, which was then recorded together with the figures
 that the bench moved. ``signoff/pending`` is empty.
 
-9.4 Release 1.2
----------------
+10.5 Release 1.2
+----------------
 
 The release run of commit 62f1b7f took 81 min 34 s (run record "Release
 1.2", ``runs/release_1_2.rst``). ``make signoff`` gave SIGNOFF PASS for
@@ -882,8 +1007,8 @@ Specification, section 8, states the counting edge of RB_HIGH_WATER and when
 a wave is in progress for CONFLICT_BEATS, as the released RTL behaves, and
 the bench of release 1.2.1 checks both by those rules alone.
 
-9.5 Release 1.1
----------------
+10.6 Release 1.1
+----------------
 
 The release run of commit 1bf54c1 (run record "Release 1.1",
 ``runs/release_1_1.rst``) rebuilt release 1.0 byte for byte and the ECO on
@@ -911,8 +1036,8 @@ mutants caught. It found that the interface specification fixed no counting
 edge, and section 8 of that specification now gives the edge of every
 counter (design review, finding E1).
 
-9.6 Release 1.0
----------------
+10.7 Release 1.0
+----------------
 
 The release run of commit 7887cb6 (run record "Release 1.0",
 ``runs/release.rst``) gave SIGNOFF PASS from ``make signoff`` with the
@@ -946,8 +1071,8 @@ resets at the top, the reset sequence, the credits, the ring master rule,
 the M8 grid, the share of the drop, the SRAM cells to merge, the scan chains,
 the pin order and the keep-out.
 
-9.7 Work common to all releases
--------------------------------
+10.8 Work common to all releases
+--------------------------------
 
 The checks, runs and decisions below serve all releases.
 
@@ -1003,3 +1128,135 @@ between the LEF readers of ``scripts/unit_map.py`` and
 release 1.0 ECO script (the record of each net's pins) and between the two
 synthesis scripts (the libraries). The hand-off rules of the grade follow
 those of the ECO line for line.
+
+10.9 Targets of releases 1.1 to 1.4
+-------------------------------------
+
+The README gives the targets of releases 1.0, 1.5 and 1.6. Those of releases
+1.1 to 1.4, from their release runs, are listed below. "The same" refers to
+the release before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 17 17 18 18
+
+   * - Target
+     - Limit
+     - Release 1.1, 1bf54c1
+     - Release 1.2 (1.1 GHz grade), 62f1b7f
+     - Release 1.3 (low power), e769f8f
+     - Release 1.4 (spare-cell base), f62c761
+   * - core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV
+     - slack >= 0 at 1.0 GHz
+     - +45.2 ps (func), +3,833 ps (shift)
+     - +14.3 ps (func) at 909 ps, +3,599 ps (shift)
+     - +52.0 ps (func), +3,862 ps (shift)
+     - +38.2 ps (func), +3,776 ps (shift)
+   * - Hold at SS, TT and FF, 8 ps uncertainty
+     - slack >= 0
+     - +11.0 ps (FF), +21.4 ps (SS)
+     - +8.2 ps (FF), +23.9 ps (SS)
+     - +8.0 ps (FF), +24.2 ps (SS)
+     - +9.0 ps (FF), +25.0 ps (SS)
+   * - ring_clk 200 MHz and the crossings
+     - bounded and met
+     - the same
+     - met, crossings check passed
+     - the same, crossings check passed
+     - the same, crossings check passed
+   * - Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns)
+     - from the mean clock arrival
+     - met, 22.1 ps
+     - met, 16.8 ps
+     - met, 22.9 ps
+     - met, 14.9 ps
+   * - Clock slew at the register pins
+     - 60 ps at TT
+     - 44.9 ps at TT, 56.3 ps at SS
+     - 32.2 ps at TT, 54.5 ps at SS
+     - 31.6 ps at TT, 58.4 ps at SS, 32.8 ps at the macro clock pins at SS
+     - 31.6 ps at TT, 47.9 ps at SS
+   * - Latency, delta and raw tiles
+     - at most 11 cycles
+     - the same
+     - the same
+     - the same
+     - the same
+   * - Delta and raw throughput
+     - 1 wave per cycle
+     - the same
+     - the same
+     - the same
+     - the same
+   * - Plane throughput, 8 evaluators
+     - one wave per 16/E cycles
+     - the same
+     - the same
+     - the same
+     - the same
+   * - SLVT share of cells
+     - at most 35%
+     - 5.3%
+     - 6.0%
+     - 4.9%
+     - 5.6%
+   * - Starting utilization
+     - 46%
+     - 48.1% routed
+     - 47.2% placed, 47.9% routed
+     - 47.0% placed, 47.6% routed
+     - 46.5% at the floorplan with the spares, 47.0% placed, 47.8% routed
+   * - Outline
+     - frozen die 248.238 x 166.320 um (41,286 to 41,287 um2)
+     - the same, frozen check passed
+     - the same, with the pins and pin order of release 1.0 (frozen check passed)
+     - the same, with the pins and pin order of release 1.0 (frozen check passed)
+     - the same, with the pins and pin order of release 1.0 (frozen check passed)
+   * - Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM)
+     - at most 3%
+     - 0.60% VDD, 0.59% VSS
+     - 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs)
+     - 0.66% VDD, 0.50% VSS
+     - 0.65% VDD, 0.58% VSS
+   * - Routing layers
+     - signals and supply pins on M1 to M7
+     - the same
+     - the same
+     - the same
+     - the same
+   * - Scan
+     - 8 chains within 5%, ports east
+     - 1,126 to 1,158 flops (2.8%), passes
+     - 1,134 to 1,135 flops (0.1%), passes
+     - 1,134 to 1,135 flops (0.1%), passes
+     - 1,134 to 1,135 flops (0.1%), passes; the 72 spare flops are tied low and in no chain
+   * - Cells
+     - about 52,000 planned (limit 104,000)
+     - 51,171 placed, 400 added by the ECO, none removed, resized or moved
+     - 43,564 synthesized, 51,551 placed
+     - 40,948 synthesized, 49,069 placed
+     - release 1.3's 40,948 synthesized, 49,579 placed, 540 of them spares
+   * - DRC, LVS, routing
+     - clean
+     - the same
+     - the same
+     - the same
+     - the same
+   * - Coverage and mutants
+     - 90%, 85% and 70%
+     - 100%, 100% and 100%
+     - 100%, 100% and 100%, at 909 ps
+     - 100%, 100% and 95% (one control survivor)
+     - 100%, 100% and 95% (one control survivor)
+   * - Power on the workload
+     - reported
+     - 64.9 mW, 43.7 mW and 3.9 mW
+     - 70.9 mW, 48.0 mW and 4.2 mW, 121.7 pJ per wave as release 1.1
+     - 51.5 mW, 30.6 mW of it in the SRAMs, 3.8 mW in the clock network, 96.6 pJ per wave
+     - 51.7 mW, 30.6 mW of it in the SRAMs, 3.9 mW in the clock network, 97.0 pJ per wave
+   * - Spare cells
+     - 36 to 58 identical clusters of 15 cells at a pitch of at most 25 um
+     - none
+     - none
+     - none
+     - 36 clusters, 540 cells, 76.6 um2, every register within 49.5 um of a cluster

@@ -326,4 +326,5 @@ faults of release 1.5 failing ``+test=stalls``.
 * The band cap moves logic out of the band into the channels and the
   north-west corner (17.8% band density against 25.2% in release 1.4), so
   the crossbar stands partly north of the banks.
-* The release run of seven configurations was not made here.
+* The release run of the seven configurations is recorded in the run
+  record "Release 1.6" (``runs/release_1_6.rst``).

@@ -65,6 +65,7 @@ compact_1_6.rst          f283e00     trials, 57.5%     +29.7 (2)  0       -     
 compact_1_6.rst          (none)      compact, try 1    +6.9       0       +8.1         0           0      pin_order failed (19)
 compact_1_6.rst          d5beb1c     compact           +32.9      0       +8.3         0           0      33,126 um2, 60.1%, 52.79 mW
 signoff.csv              d5beb1c     compact sign-off  +32.9      0       +8.3         0           0      52.79 mW, SIGNOFF PASS
+release_1_6.rst          1da6081     release 1.6       +32.9      0       +8.3         0           0      52.79 mW, all seven PASS (20)
 =======================  ==========  ================  =========  ======  ===========  ==========  =====  =====================================
 
 The marks in the table are explained below.
@@ -115,6 +116,9 @@ The marks in the table are explained below.
   detailed routing left on it; the trial table has every candidate.
 * (19) The first sign-off of the compact derivative: nine east pins had
   crossed the scan pins, so the frozen pin order and the record failed.
+* (20) ``make release`` from a clean checkout in two lanes: SIGNOFF PASS for
+  releases 1.0 to 1.6, with and without the release bars; the row gives the
+  compact derivative.
 
 The commit is that of the RTL and flow that the run used. A row of
 ``signoff.csv`` is the run recorded with ``--record``, which the sign-off
@@ -142,7 +146,9 @@ five records. The record of the metal-only change (name
 ``sueca_dsr_metal``) was taken on its layout at commit c5e2aeb, and the row
 of release_1_5.rst is ``make release`` from a clean checkout of release 1.5,
 which matched all six records. The record of the compact derivative (name
-``sueca_dsr_compact``) was taken on its layout at commit d5beb1c.
+``sueca_dsr_compact``) was taken on its layout at commit d5beb1c, and the
+row of release_1_6.rst is ``make release`` from a clean checkout of release
+1.6, which matched all seven records.
 
 2 RTL freeze
 ============

@@ -20,8 +20,8 @@ front of each SRAM macro, enabled by the macro's chip enable. Release 1.4
 release 1.5 changes its routed layout in the metal and via layers alone, so
 that RB_HIGH_WATER stops while COUNT_EN is 0. Release 1.6, the compact
 derivative, lays the function of release 1.5 out anew in a die of 222.264 x
-149.040 um, 19.8% smaller, for a shader core with a smaller slot; it is
-signed off but not yet released. The release notes (`doc/release.rst`)
+149.040 um, 19.8% smaller, for a shader core with a smaller slot (release
+commit 1da6081). The release notes (`doc/release.rst`)
 describe each release and its history.
 
 ![Final layout of release 1.0 by unit, with the macros named and the pin edges marked](doc/layout_units.png)
@@ -39,34 +39,37 @@ shows the routed compact derivative by unit.
 ## Targets and results
 
 Each column of the table below is headed by the release, its release commit
-and the record of the release run that gave its figures.
+and the record of the release run that gave its figures. The columns of
+releases 1.1 to 1.4 are in the release notes, section 10.9.
 
-| Target | Limit | 1.0, 7887cb6 (`runs/release.rst`) | 1.1, 1bf54c1 (`runs/release_1_1.rst`) | 1.2 (1.1 GHz grade), 62f1b7f (`runs/release_1_2.rst`) | 1.3 (low power), e769f8f (`runs/release_1_3.rst`) | 1.4 (spare-cell base), f62c761 (`runs/release_1_4.rst`) | 1.5 (metal-only change), 3ad3a31 (`runs/release_1_5.rst`) |
-|---|---|---|---|---|---|---|---|
-| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +45.2 ps (func), +3,833 ps (shift) | +14.3 ps (func) at 909 ps, +3,599 ps (shift) | +52.0 ps (func), +3,862 ps (shift) | +38.2 ps (func), +3,776 ps (shift) | +39.6 ps (func), +3,775 ps (shift) |
-| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +11.0 ps (FF), +21.4 ps (SS) | +8.2 ps (FF), +23.9 ps (SS) | +8.0 ps (FF), +24.2 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) |
-| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same | met, crossings check passed | the same, crossings check passed | the same, crossings check passed | the same, crossings check passed |
-| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 22.1 ps | met, 16.8 ps | met, 22.9 ps | met, 14.9 ps | met, 14.9 ps |
-| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 44.9 ps at TT, 56.3 ps at SS | 32.2 ps at TT, 54.5 ps at SS | 31.6 ps at TT, 58.4 ps at SS, 32.8 ps at the macro clock pins at SS | 31.6 ps at TT, 47.9 ps at SS | 31.6 ps at TT, tree of release 1.4 unchanged |
-| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same | the same | the same | the same |
-| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same | the same | the same | the same |
-| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same | the same | the same | the same |
-| SLVT share of cells | at most 35% | 5.3% | 5.3% | 6.0% | 4.9% | 5.6% | 5.6% |
-| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | 48.1% routed | 47.2% placed, 47.9% routed | 47.0% placed, 47.6% routed | 46.5% at the floorplan with the spares, 47.0% placed, 47.8% routed | that of release 1.4, no cell added |
-| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, frozen check passed | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 (frozen check passed) | the same, with the pins and pin order of release 1.0 and the base layers of release 1.4 (frozen check passed) |
-| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.60% VDD, 0.59% VSS | 0.60% VDD, 0.50% VSS (3.3 and 2.2 mW SRAMs) | 0.66% VDD, 0.50% VSS | 0.65% VDD, 0.58% VSS | 0.65% VDD, 0.58% VSS |
-| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same | the same | the same | the same | the same; the change uses M2 to M4 |
-| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | 1,126 to 1,158 flops (2.8%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes | 1,134 to 1,135 flops (0.1%), passes; the 72 spare flops are tied low and in no chain | the chains of release 1.4, passes |
-| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | 51,171 placed, 400 added by the ECO, none removed, resized or moved | 43,564 synthesized, 51,551 placed | 40,948 synthesized, 49,069 placed | release 1.3's 40,948 synthesized, 49,579 placed, 540 of them spares | release 1.4's cells, none added, removed, resized or moved; 2 spares used, 6 nets rerouted |
-| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same | the same | the same | the same |
-| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 100% | 100%, 100% and 100%, at 909 ps | 100%, 100% and 95% (one control survivor) | 100%, 100% and 95% (one control survivor) | 100%, 100% and 95% (one control survivor); both planted faults fail the bench |
-| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 64.9 mW, 43.7 mW and 3.9 mW | 70.9 mW, 48.0 mW and 4.2 mW, 121.7 pJ per wave as release 1.1 | 51.5 mW, 30.6 mW of it in the SRAMs, 3.8 mW in the clock network, 96.6 pJ per wave | 51.7 mW, 30.6 mW of it in the SRAMs, 3.9 mW in the clock network, 97.0 pJ per wave | 51.7 mW, 97.0 pJ per wave |
-| Spare cells | 36 to 58 identical clusters of 15 cells at a pitch of at most 25 um | none | none | none | none | 36 clusters, 540 cells, 76.6 um2, every register within 49.5 um of a cluster | 538 left, masks V1, M2, V2, M3, V3 and M4 changed |
+| Target | Limit | 1.0, 7887cb6 (`runs/release.rst`) | 1.5 (metal-only change), 3ad3a31 (`runs/release_1_5.rst`) | 1.6 (compact derivative), 1da6081 (`runs/release_1_6.rst`) |
+|---|---|---|---|---|
+| core_clk setup, SS 0.63 V 100 C, 30 ps uncertainty, 5% OCV | slack >= 0 at 1.0 GHz | +45.2 ps (func), +3,842 ps (shift) | +39.6 ps (func), +3,775 ps (shift) | +32.9 ps (func), +3,569 ps (shift) |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +11.0 ps (FF), +21.4 ps (SS) | +9.0 ps (FF), +25.0 ps (SS) | +8.3 ps (FF), +20.7 ps (SS) |
+| ring_clk 200 MHz and the crossings | bounded and met | met, 77 crossings in 5 listed schemes | the same, crossings check passed | the same, crossings check passed |
+| Port budgets (req 650 ps, res 450 ps, wr 400 ps, ring 2.0 ns) | from the mean clock arrival | met, port register skew 22.5 ps (limit 5% of the period or 30 ps) | met, 14.9 ps | met, 23.1 ps |
+| Clock slew at the register pins | 60 ps at TT | 31.6 ps at TT, 52.7 ps worst tree pin at SS | 31.6 ps at TT, tree of release 1.4 unchanged | 32.1 ps at TT, 55.1 ps at SS |
+| Latency, delta and raw tiles | at most 11 cycles | 10 cycles (8 for one-beat waves) | the same | the same |
+| Delta and raw throughput | 1 wave per cycle | 1.00 and 1.00 | the same | the same |
+| Plane throughput, 8 evaluators | one wave per 16/E cycles | 0.5025 waves per cycle (1.005 of the goal) | the same | the same |
+| SLVT share of cells | at most 35% | 5.3% | 5.6% | 6.6% |
+| Starting utilization | 46% | 46.0% at the floorplan, 47.2% placed, 47.9% routed | that of release 1.4, no cell added | aim 60%, at most the die of 55%: 57.9% at the floorplan with the spares (target 57.5%), 58.9% placed, 60.1% routed |
+| Outline | frozen die 248.238 x 166.320 um (41,286 to 41,287 um2) | die 41,286.9 um2, core 246.078 x 164.160 um | the same, with the pins and pin order of release 1.0 and the base layers of release 1.4 (frozen check passed) | die 222.264 x 149.040 um, 33,126.2 um2 (at most 35,000), aspect 1.491 (1.47 to 1.53), held at 33,126 to 33,127 um2; ports and pin order of release 1.0 (frozen check passed) |
+| Static IR drop per rail (3 mW per 256x128, 2 mW per 64x256 SRAM) | at most 3% | 0.61% VDD, 0.60% VSS | 0.65% VDD, 0.58% VSS | 0.87% VDD, 0.80% VSS |
+| Routing layers | signals and supply pins on M1 to M7 | nothing above M7, M7 supply straps at 12.8 um | the same; the change uses M2 to M4 | the same |
+| Scan | 8 chains within 5%, ports east | 1,126 to 1,127 flops (0.1%), shift simulation passes | the chains of release 1.4, passes | 1,134 to 1,135 flops (0.1%), passes; the 56 spare flops are tied low and in no chain |
+| Cells | about 52,000 planned (limit 104,000) | 42,083 synthesized (41,999 logic cells by the sign-off's count), 50,771 placed | release 1.4's cells, none added, removed, resized or moved; 2 spares used, 6 nets rerouted | 40,916 synthesized, 51,535 placed, 420 of them spares |
+| DRC, LVS, routing | clean | 0 markers beyond stock blocks, LVS clean, 0 router violations | the same | the same |
+| Coverage and mutants | 90%, 85% and 70% | 100% lines and branches, 100% and 95% of mutants | 100%, 100% and 95% (one control survivor); both planted faults fail the bench | 100%, 100% and 95% (one control survivor); both planted faults of release 1.5 fail the bench |
+| Power on the workload | reported | 65.1 mW, 43.7 mW of it in the SRAMs, 3.9 mW in the clock network | 51.7 mW, 97.0 pJ per wave | 52.8 mW, 30.6 mW of it in the SRAMs, 3.9 mW in the clock network, 99.0 pJ per wave |
+| Spare cells | 36 to 58 identical clusters of 15 cells at a pitch of at most 25 um | none | 538 left, masks V1, M2, V2, M3, V3 and M4 changed | 28 clusters, 420 cells, 59.6 um2, each tie-high cell on a net of its own |
 
 The sign-off figures equal the records in `runs/signoff.csv` (release 1.3 at
 commit a12227a, `runs/lp_1_3.rst`; release 1.4 at commit 14204d6,
-`runs/spare_1_4.rst`; release 1.5 at commit c5e2aeb, `runs/metal_1_5.rst`),
-and the release run of release 1.5 gave every figure of the table again. Release 1.2.1 changed no layout, so it has
+`runs/spare_1_4.rst`; release 1.5 at commit c5e2aeb, `runs/metal_1_5.rst`;
+release 1.6 on the layout of commit d5beb1c, `runs/compact_1_6.rst`), and
+the release run of release 1.6 gave every figure of the table again. Release
+1.2.1 changed no layout, so it has
 no column, but the bench figures of releases 1.0, 1.1 and 1.2 (coverage,
 mutants, power and drop) come from its release run (`runs/release_1_2_1.rst`)
 and equal the records taken with that bench at commit 2ddd399
@@ -75,16 +78,6 @@ sign-off, on a workload with the ring clock at 5.04 ns as for release 1.1.
 The grade's limits are those of the 1.0 GHz block with core_clk at 909 ps and
 the SRAMs at 3.3 and 2.2 mW (`runs/grade_1100.rst`). SRAM timing and power
 rest on the SRAMs' typical-only Liberty and are estimates.
-
-The compact derivative gets its column with its release run. Its sign-off
-at commit d5beb1c (`runs/compact_1_6.rst`, recorded in `runs/signoff.csv`)
-gave SIGNOFF PASS with setup +32.9 ps at SS, hold +8.3 ps at FF and +20.7 ps
-at SS, port register skew 23.1 ps, clock slew 32.1 ps at TT and 55.1 ps at
-SS, SLVT 6.6%, 57.9% starting utilization (58.9% placed, 60.1% routed), a
-die of 33,126.2 um2 at aspect 1.491, static drop 0.87% and 0.80%, 52.79 mW
-and 99.0 pJ per wave on the workload, 51,535 placed cells with 420 spares,
-0 DRC markers beyond stock blocks, LVS clean, coverage 100% and 100%,
-mutants 100% and 95%, and every own check passing.
 
 ## Status
 
@@ -98,12 +91,12 @@ from the synthesized netlist of release 1.3 with its spare cells, and release
 
 Closed:
 
-- `make release` on a clean checkout of commit 3ad3a31 with an empty home
-  folder took 218 min 8 s with no step failing (`runs/release_1_5.rst`):
-  SIGNOFF PASS with and without `--release` for releases 1.0 to 1.5, every
-  own check passing, the six layouts rebuilt byte for byte, every hand-off
-  matching its manifest and both planted faults of release 1.5 failing its
-  bench. `signoff/pending` is empty.
+- `make release` on a clean checkout of commit 1da6081 with an empty home
+  folder took 164 min 2 s in two lanes with no step failing
+  (`runs/release_1_6.rst`): SIGNOFF PASS with and without `--release` for
+  releases 1.0 to 1.6, every own check passing, the seven layouts rebuilt
+  byte for byte, every hand-off matching its manifest and the planted faults
+  of releases 1.5 and 1.6 failing their benches. `signoff/pending` is empty.
 - Release 1.4, the spare-cell base: 36 clusters, 540 spare cells, setup
   +38.2 ps, hold +9.0 ps, 51.72 mW, its spares kept out of the chains and
   checked on their tie nets (`runs/spare_1_4.rst`). Its LEF equals release
@@ -158,9 +151,6 @@ Open:
 - Why the tree builder splits its clusters more finely with the spare
   clusters in the core (192 nets of fanout 8 against 97) is not shown by its
   log.
-- The release run of the seven configurations, with release 1.6's release
-  bars and the rebuild of releases 1.0 to 1.5 from a clean checkout, has not
-  been made, so release 1.6 has no release commit yet.
 - The outline misses the aim of 60% starting utilization: at 60% the
   candidate that meets the floorplan criteria leaves 2,800 detailed route
   violations over B0 and the best other 894, and without the band cap the
@@ -257,7 +247,7 @@ and its floorplan trials. The main targets follow.
 | `make metal-src`, `make metal-synth`, `make metal-layout`, `make metal-equivalence-rtl`, `make metal-signoff`, `make metal-checks`, `make metal-handoff`, `make metal-check-handoff`, `make metal-handoff-record` | release 1.5 in `build/metal`: the patched copy, its synthesis, the change on the routed base of release 1.4, its proof against the patched RTL, sign-off, own checks and views |
 | `make metal-masks`, `make metal-rerouted`, `make metal-paths`, `make metal-power`, `make metal-drop`, `make spare-tree-cause` | the GDS layers changed against release 1.4, the rerouted nets, the change's paths, power and drop against release 1.4, and release 1.4's tree stage with and without its spares |
 | `make compact-src`, `make compact-synth`, `make compact-place`, `make compact-layout`, `make compact-equivalence`, `make compact-signoff`, `make compact-checks`, `make compact-handoff`, `make compact-check-handoff`, `make compact-handoff-record` | release 1.6 in `build/compact`: the patched copy, its synthesis, layout, proof, sign-off, own checks and views, checked against release 1.0's pin names, edges and order |
-| `make compact-trials`, `make compact-seeds`, `make compact-tie-high`, `make compact-figures` | the outlines and floorplan trials, the seed regression, the tie-high fix in a scratch copy, and the figures beside releases 1.4 and 1.5 |
+| `make compact-trials`, `make compact-seeds`, `make compact-tie-high`, `make compact-figures`, `make compact-power`, `make compact-hold-classes`, `make compact-port-registers` | the outlines and floorplan trials, the seed regression, the tie-high fix in a scratch copy, the figures, power and hold cells beside release 1.4, and the distance from each port to its register |
 | `make release`, `make ci` | sign-off, release bars and hand-off of all seven releases, two lanes side by side, timed, and the checks of every landing |
 
 The build needs the installed sign-off command `signoff`, which is the
