@@ -247,11 +247,14 @@ an entry is replaced, so the two random entries become one. The runs can go
 side by side (``make -j8 compact-seeds``), each on one thread
 (``SEEDS_THREADS``). A run fails when its log holds BENCH FAIL or an ERROR
 line, has no verdict, names another test or seed, or its simulation exits
-non-zero or takes over 300 s (``SEEDS_TIMEOUT``). A failing run that is
-a listed miss (``SEEDS_MISSES``) prints a MISS line, any other a FAIL line,
-and the target passes only if the failing runs are exactly the listed
-misses, so that a miss which starts to pass must be taken off the list. The
-table of results is written to ``build/compact/seeds/summary.txt``.
+non-zero or takes over 300 s (``SEEDS_TIMEOUT``). Each listed miss
+(``SEEDS_MISSES``) names its test, its seed and the one error that its log
+may hold. A listed run counts as the miss only if its verdict is FAIL, it
+names its test and seed, every error it counts is printed, and each printed
+error is the listed one. It then prints a MISS line, and every other failing
+run a FAIL line. The target passes only if every other run passes, and a
+listed miss that passes must be taken off the list. The table of results is
+written to ``build/compact/seeds/summary.txt``.
 
 Two runs are listed misses: ``+test=random`` at seeds 2 and 8. At those
 seeds an earlier segment of the random test sets CREDIT_INIT to 2 or 4 while
@@ -259,10 +262,14 @@ requests still queue, so the return buffer cannot drain within the bound of
 the credit gap that follows (200 cycles against a bound of 37 at seed 2, 47
 against 40 at seed 8). The model agrees with the design in every cycle, and
 the bench of release 1.0 fails at the same seeds, so the cause is the bound
-of the test, which is kept as it is. Of the 88 runs, 86 pass, in 8 s with
+of the test, which is kept as it is. The listed error of both is ``buffer
+took N cycles to drain, bound M``. Of the 88 runs, 86 pass, in 8 s with
 eight runs side by side. ``make compact-seeds-selftest`` runs the
 release 1.5 bench at seeds 3 and 5 of ``+test=stalls`` and passes only if
-the regression fails and seed 3 fails for CONFLICT_BEATS.
+the regression fails and seed 3 fails for CONFLICT_BEATS. It then runs
+``+test=random`` at seeds 2 and 8 on a copy of release 1.6 whose NONE tiles
+return a depth of 3F800001 (``tests/faults/seeds_depth_one.patch``), and
+passes only if the regression fails both runs on that depth.
 
 The bench draws random numbers inside the argument lists of some calls, such
 as the tile, lane kind and mask of a random request. The sign-off's simulator

@@ -9,13 +9,20 @@ SEEDS_TESTS    ?=
 SEEDS_THREADS  ?= 1
 SEEDS_TIMEOUT  ?= 300
 SEEDS_SELFTEST := $(COMPACT_DIR)/seeds/selftest
+SEEDS_FAULT    := $(COMPACT_DIR)/seeds/fault
 
-# Listed misses, as test:seed. The random test at these seeds sets
-# CREDIT_INIT to 2 or 4 while requests still queue, so the buffer cannot
-# drain within the bound of the credit gap that follows. The bench of
-# release 1.0 fails there too. A listed miss that passes, or any other
-# failure, fails the regression.
-SEEDS_MISSES   ?= random:2 random:8
+# Listed misses, as test:seed, each with the one error that its log may hold
+# (a regular expression over the message of every ERROR line). The
+# random test at these seeds sets CREDIT_INIT to 2 or 4 while requests still
+# queue, so the buffer cannot drain within the bound of the credit gap that
+# follows. The bench of release 1.0 fails there too. A listed run passes as
+# a miss only with the verdict FAIL, every error printed and each of them the
+# listed one. A listed miss that passes, or any other failure, fails the
+# regression.
+SEEDS_MISSES        ?= random:2 random:8
+SEEDS_DRAIN_ERROR   := buffer took [0-9]+ cycles to drain, bound [0-9]+
+SEEDS_ERROR_random_2 = $(SEEDS_DRAIN_ERROR)
+SEEDS_ERROR_random_8 = $(SEEDS_DRAIN_ERROR)
 
 .PHONY: compact-seeds compact-seeds-selftest seeds-runs
 
@@ -66,22 +73,13 @@ compact-seeds: $(SEEDS_DESIGN) $(SEEDS_CELLS)
 	done > $(SEEDS_DIR)/results.tsv
 	@awk -F'\t' 'BEGIN { printf "%-14s %4s  %-10s %8s  %s\n", "test", "seed", "verdict", "seconds", "reason" } \
 	    { printf "%-14s %4s  %-10s %8s  %s\n", $$1, $$2, $$3, $$4, $$5 }' $(SEEDS_DIR)/results.tsv > $(SEEDS_DIR)/summary.txt
-	@awk -F'\t' -v misses=" $(SEEDS_MISSES) " \
-	    '$$3 != "PASS" { print "$@: " (index(misses, " " $$1 ":" $$2 " ") ? "MISS " : "FAIL ") $$1 " seed " $$2 ": " $$3 ", " $$5 }' \
-	    $(SEEDS_DIR)/results.tsv
 	@runs=$$(wc -l < $(SEEDS_DIR)/results.tsv); \
 	passed=$$(awk -F'\t' '$$3 == "PASS"' $(SEEDS_DIR)/results.tsv | wc -l); \
-	echo "$@: $$passed of $$runs runs passed at seeds $(SEEDS), $$(cat $(SEEDS_DIR)/wall.txt) s, $(SEEDS_THREADS) thread(s) a run"; \
-	if [ -e $(SEEDS_DIR)/runs.error ]; then echo "$@: FAIL $$(cat $(SEEDS_DIR)/runs.error)"; exit 1; fi; \
-	failed=$$(awk -F'\t' '$$3 != "PASS" { print $$1 ":" $$2 }' $(SEEDS_DIR)/results.tsv | sort | tr '\n' ' '); \
-	listed=$$(for miss in $(SEEDS_MISSES); do \
-	              name=$${miss%%:*}; seed=$${miss##*:}; \
-	              if grep -q "^$$name " $(SEEDS_DIR)/entries.txt && echo " $(SEEDS) " | grep -q " $$seed "; then echo $$miss; fi; \
-	          done | sort | tr '\n' ' '); \
-	if [ "$$failed" != "$$listed" ]; then \
-	    echo "$@: FAIL the failing runs ($${failed:-none}) differ from the listed misses ($${listed:-none})"; exit 1; \
-	fi; \
-	echo "$@: PASS every run passed but the listed misses ($${listed:-none})"
+	echo "$@: $$passed of $$runs runs passed at seeds $(SEEDS), $$(cat $(SEEDS_DIR)/wall.txt) s, $(SEEDS_THREADS) thread(s) a run"
+	@if [ -e $(SEEDS_DIR)/runs.error ]; then echo "$@: FAIL $$(cat $(SEEDS_DIR)/runs.error)"; exit 1; fi
+	@$(PYTHON) -B scripts/seeds_verdict.py --target $@ --results $(SEEDS_DIR)/results.tsv \
+	    --entries $(SEEDS_DIR)/entries.txt --runs $(SEEDS_DIR)/runs --seeds "$(SEEDS)" \
+	    $(foreach miss,$(SEEDS_MISSES),--miss '$(miss)=$(SEEDS_ERROR_$(subst :,_,$(miss)))')
 
 # ------------------------------------------------------------------------------
 # One run
@@ -140,7 +138,14 @@ SEEDS_SELFTEST_REASON := a write of CONFLICT_BEATS must meet an addition
 $(SEEDS_SELFTEST)/src.md5: $(METAL_PATCHES) $(ECO_SOURCES) scripts/eco_design.py
 	$(call patched_copy,$(SEEDS_SELFTEST),$(METAL_PATCHES),$(SEEDS_SELFTEST)/design.json)
 
-compact-seeds-selftest: $(SEEDS_SELFTEST)/src.md5
+# Release 1.6 with a wrong depth for NONE tiles, at the listed seeds alone.
+# Both runs fail on values, so neither may pass as a listed miss.
+SEEDS_FAULT_PATCH := tests/faults/seeds_depth_one.patch
+
+$(SEEDS_FAULT)/src.md5: $(COMPACT_PATCHES) $(SEEDS_FAULT_PATCH) $(ECO_SOURCES) scripts/eco_design.py
+	$(call patched_copy,$(SEEDS_FAULT),$(COMPACT_PATCHES) $(SEEDS_FAULT_PATCH),$(SEEDS_FAULT)/design.json)
+
+compact-seeds-selftest: $(SEEDS_SELFTEST)/src.md5 $(SEEDS_FAULT)/src.md5
 	@if $(MAKE) --no-print-directory compact-seeds SEEDS_DESIGN=$(SEEDS_SELFTEST)/design.json SEEDS_DIR=$(SEEDS_SELFTEST) \
 	        SEEDS="3 5" SEEDS_TESTS=stalls > $(SEEDS_SELFTEST)/regression.log 2>&1; then \
 	    cat $(SEEDS_SELFTEST)/regression.log; echo "$@: FAIL the bench of release 1.5 passed"; exit 1; \
@@ -153,3 +158,14 @@ compact-seeds-selftest: $(SEEDS_SELFTEST)/src.md5
 	@awk -F'\t' '{ print "$@: release 1.5, stalls at seed " $$2 ": " $$3 ($$5 == "" ? "" : ", " $$5) }' \
 	    $(SEEDS_SELFTEST)/results.tsv
 	@echo "$@: the regression fails the bench of release 1.5 for CONFLICT_BEATS"
+	@if $(MAKE) --no-print-directory compact-seeds SEEDS_DESIGN=$(SEEDS_FAULT)/design.json SEEDS_DIR=$(SEEDS_FAULT) \
+	        SEEDS="2 8" SEEDS_TESTS=random > $(SEEDS_FAULT)/regression.log 2>&1; then \
+	    cat $(SEEDS_FAULT)/regression.log; echo "$@: FAIL a wrong depth passed as the listed misses"; exit 1; \
+	fi
+	@for seed in 2 8; do \
+	    grep -q "^compact-seeds: FAIL random seed $$seed: listed miss, but an error other than the listed one: .*depth 3f800001" \
+	        $(SEEDS_FAULT)/regression.log || \
+	        { cat $(SEEDS_FAULT)/regression.log; echo "$@: FAIL seed $$seed did not fail on the depth"; exit 1; }; \
+	done
+	@grep "^compact-seeds: FAIL random seed" $(SEEDS_FAULT)/regression.log | sed 's/^compact-seeds: /$@: wrong depth, /'
+	@echo "$@: the regression fails a wrong depth at the listed seeds"

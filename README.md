@@ -204,9 +204,10 @@ Open:
   mA against 75.4 mA) is what a top must carry in release 1.6's slot.
 - `+test=random` fails its drain bound at seeds 2 and 8 in the project's
   simulator, as the bench of release 1.0 does; the seed regression lists
-  both as misses. In the sign-off's simulator the release 1.5 and 1.6
-  benches miss a COUNT_EN change in the cycle before an addition at seed
-  11 (outside seeds 1 to 8).
+  both as misses, each accepted only when the drain bound is its one error
+  (`runs/seed_misses.rst`). In the sign-off's simulator the release 1.5
+  and 1.6 benches miss a COUNT_EN change in the cycle before an addition at
+  seed 11 (outside seeds 1 to 8).
 - Releases 1.4 and 1.5 list their tie-high cells with no pin, so there the
   sign-off counts a wired tie-high cell as added. Release 1.6's base does
   not.
