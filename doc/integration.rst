@@ -240,9 +240,10 @@ synchronizes each in its own domain (Sueca-DSR Specification, section 2.3).
   ring_clk cycles, 40 ns at the nominal clocks, whether it is asserted alone
   or with the other.
 * On release, counted in rising edges at which the pin is sampled high, the
-  domain leaves reset at edge 3, req_ready and wr_ready can rise from edge 4,
-  and the ring node takes words from edge 4 (Sueca-DSR Interface
-  Specification, section 9).
+  domain leaves reset at edge 3. req_ready and wr_ready follow the handshake
+  rules from edge 3 on, so the first transfer can complete at edge 4, and the
+  ring node takes words from edge 4 (Sueca-DSR Interface Specification,
+  sections 4 and 9).
 * A power-on sequence asserts both pins with both clocks running, holds them
   for the minimum length, and releases them in either order.
 * The result consumer must be reset with core_rst_n. A core reset returns the

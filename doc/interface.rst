@@ -211,7 +211,8 @@ as a 34-bit signed sum, with z0 unsigned 32-bit and the gradients signed
 ==============================
 
 Both the request and the write interface follow one valid/ready rule. Once
-valid is 1 it stays 1, with a stable payload, until the transfer completes.
+valid is 1 it stays 1, with a stable payload, until the transfer completes
+or core_rst_n is asserted.
 req_ready and wr_ready are flip-flop outputs and are never 1 in the same
 cycle.
 
@@ -223,26 +224,29 @@ a. The wave accepted at edge e, if any, is the only wave that can have beats
    wave has beats left after edge e, or no wave was accepted at edge e and at
    most one beat in all is left to issue, which issues at edge e + 1.
 b. No tile write is waiting for its slot, and wr_ready is 0 in the same cycle.
-c. The return buffer entries, the waves in flight (accepted and not yet
-   written to the output register or the buffer, counting a wave accepted at
-   edge e) and one more are at most 64.
+c. The return buffer entries (reads in flight not counted), the waves in
+   flight (accepted and not yet written to the output register or the
+   buffer, counting a wave accepted at edge e) and one more are at most 64.
 d. It was not the case after edge e-1 that the return buffer held entries,
    reads in flight included, while a credit was held (specification, section
-   8). This rule alone takes the state one edge older than the others, because
-   res_credit arrives late at the south edge and req_ready leaves from a flop
-   at the north edge, so the drain decision is registered beside the return
-   buffer. One more wave can therefore be accepted in the cycle after a drain
-   starts, and the intake reopens one cycle after the buffer is empty.
+   8). Here a credit is held against the CREDIT_INIT value in the cycle that
+   ends at edge e-1, so a CREDIT_INIT write reaches this rule one cycle after
+   it reaches the buffer reads. This rule alone takes the state one edge
+   older than the others, because res_credit arrives late at the south edge
+   and req_ready leaves from a flop at the north edge, so the drain decision
+   is registered beside the return buffer. One more wave can therefore be
+   accepted in the cycle after a drain starts, and the intake reopens one
+   cycle after the buffer is empty.
 e. The core domain is out of reset (section 9).
 
 wr_ready is 1 in the cycle after edge e exactly when the write buffer is
 empty after edge e, the core domain is out of reset, wr_valid was 1 at edge e
 and requests do not have the turn. Requests have the turn when req_valid was
 1 at edge e, a request can be accepted by rules a, c, d and e, and the last
-transfer accepted on either interface was a write. Otherwise the write has the
-turn, so under load requests and writes alternate. While the write buffer
-holds a write, req_ready is 0. The write takes its issue slot as described in
-the specification, section 7.
+transfer accepted on either interface since the core reset was a write.
+Otherwise the write has the turn, so under load requests and writes
+alternate. While the write buffer holds a write, req_ready is 0. The write
+takes its issue slot as described in the specification, section 7.
 
 A stream of one-beat waves is accepted at one wave per cycle. PLANE waves are
 accepted in pairs, two waves every 32/E cycles (every 4 cycles at E = 8). The
@@ -335,7 +339,7 @@ Address  Name            Access  Reset               Fields
 0x11     BEATS           RW      0                   request beats issued, write slots not counted
 0x12     CONFLICT_BEATS  RW      0                   beats beyond each wave's minimum (specification, section 5)
 0x13     WRITE_SLOTS     RW      0                   tile writes given a slot, reserved banks included
-0x14     CREDIT_STALLS   RW      0                   cycles in which a result waits (a finished wave or buffer entries) and no credit is held
+0x14     CREDIT_STALLS   RW      0                   cycles in which a result waits (a finished wave or buffer entries, reads in flight not counted) and no credit is held
 0x15     PLANE_WAVES     RW      0                   PLANE waves accepted
 0x16     NONE_READS      RW      0                   waves accepted whose tile mode is NONE or reserved
 0x17     RB_HIGH_WATER   RW      0                   [6:0] highest return buffer occupancy, held while COUNT_EN is 0 (release 1.5). Other bits read 0
@@ -430,10 +434,10 @@ low:
 
 * req_ready and wr_ready are 0 in every cycle after edge 3 until the reset
   ends. A transfer that completes at edge 1, 2 or 3 is accepted by logic that
-  is still running. A wave accepted then, like every wave accepted before
-  the reset, never returns. A tile write accepted then, or less than 32
-  cycles before edge 4, may be performed or lost, so its row holds either the
-  old or the new data after the reset.
+  is still running. A wave accepted then never returns, and an earlier one
+  returns only if it is presented from edge 3 at the latest. A tile write
+  accepted then, or less than 41 cycles before edge 4, may be performed or
+  lost, so its row holds either the old or the new data after the reset.
 * res_valid is 0 in every cycle after edge 4 at the latest, until a wave
   accepted after the reset finishes.
 * ring_out_valid is 0 in every cycle after ring_clk edge 3 until the ring
@@ -442,9 +446,8 @@ low:
 On release, edge 1 is the first rising edge at which the pin is sampled high:
 
 * The domain leaves reset at edge 3.
-* req_ready and wr_ready can rise from edge 4 on, so the first transfer can
-  complete at edge 5. The testbench waits for ready and must not assume when it
-  rises.
+* req_ready and wr_ready follow section 4 from edge 3 on, so the first
+  transfer can complete at edge 4.
 * The ring node takes words from edge 4 on (section 7).
 * Every register holds its reset value in the first cycle after the reset
   ends. REQ_STALLS and WR_STALLS count stalls from that cycle on, and a stall

@@ -131,8 +131,10 @@ Ring node                                        keeps passing words            
 Register access in progress                      exactly one response (interface, 11)         lost without response
 ===============================================  ===========================================  ==========================================
 
-(1) A tile write accepted less than 32 cycles before the pipeline is emptied
-may be performed or lost (interface specification, section 9).
+(1) A tile write accepted less than 41 cycles before the pipeline is emptied
+may be performed or lost (interface specification, section 9), because it can
+wait 39 cycles for its slot behind two 20-beat waves and a payload row is
+written two edges after the slot.
 
 Because credits that arrive during a core reset are ignored, the result
 consumer must be reset with core_rst_n. ring_rst_n is shared by every ring
@@ -302,7 +304,7 @@ one-beat wave                                                       1           
 conflict-free RAW_S wave alone                                      1, 2             9          9
 conflict-free RAW_S wave, another wave accepted at edge 1           1, 3             10         10
 conflict-free RAW_S wave accepted at edge 1 after a RAW_S wave      2, 4             11         10
-conflict-free RAW_S wave accepted at edge 1 after a PLANE wave      2, 3             10         9
+conflict-free RAW_S wave accepted at edge 1 after a PLANE wave      2, 4             11         10
 ==================================================================  ===============  =========  =======
 
 The required bound is 11 cycles for DELTA, DELTA_S and RAW waves and
