@@ -224,9 +224,10 @@ a. The wave accepted at edge e, if any, is the only wave that can have beats
    wave has beats left after edge e, or no wave was accepted at edge e and at
    most one beat in all is left to issue, which issues at edge e + 1.
 b. No tile write is waiting for its slot, and wr_ready is 0 in the same cycle.
-c. The return buffer entries (reads in flight not counted), the waves in
-   flight (accepted and not yet written to the output register or the
-   buffer, counting a wave accepted at edge e) and one more are at most 64.
+c. The return buffer entries (counting an entry whose read issued at edge
+   e, but no earlier read in flight), the waves in flight (accepted and not
+   yet written to the output register or the buffer, counting a wave
+   accepted at edge e) and one more are at most 64.
 d. It was not the case after edge e-1 that the return buffer held entries,
    reads in flight included, while a credit was held (specification, section
    8). Here a credit is held against the CREDIT_INIT value in the cycle that
